@@ -1,0 +1,123 @@
+===========================
+Torrent-SCHED design review
+===========================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second review of the plan followed. Each fault
+below was shown with a failing case. Cases R1 to R6 come from the first review,
+S1 to S5 from the second, and W1 was found while the specification was written.
+Every fix is part of the Torrent-SCHED specification. Testbench runs are named
+by their ``+test=`` argument, and runs that do not exist yet are marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - All four channels send port-0 requests every cycle. A four-entry port
+       queue refuses three requests a cycle, and the refused ones have already
+       left their skid buffers, so they are overwritten and their credits never
+       return. Holding them in the skid instead caps a channel at 0.4 requests
+       a cycle.
+     - high
+     - Eight-entry port queues. A request reserves its slot when it leaves the
+       skid buffer, and a head without a slot waits there.
+     - ``hotspot``, ``workload``
+   * - R2
+     - A flow stores NE = 10 and its next packet arrives at tick 600,000. NE
+       reads as the later time, and the packet waits 1.79 ms until the time
+       base wraps.
+     - high
+     - Flow state expires 2^18 to 2^19 ticks after NE (the validity count of
+       S1).
+     - ``idle``
+   * - R3
+     - A 100 Gb/s flow of 64-byte frames needs 1.28 ticks a packet and runs
+       at 128 or 64 Gb/s with whole ticks. A 10 Mb/s flow of 1,500-byte frames
+       saturates at 262,143 ticks and runs at 11.4 Mb/s without a report.
+     - high, medium for the floor
+     - 18 fraction bits in E and NE. The saturation floor is stated, and a
+       saturation sets a sticky bit and counts.
+     - ``rate``
+   * - R4
+     - ``dep0_ready`` is low for 3 ms. Waiting keys fall more than 2^19 ticks
+       behind now and read as future, so the port stays idle for another
+       1.2 ms while 40 packets wait.
+     - medium
+     - Late flags in both sorters (S2 and S3), which replaced the planned key
+       rewrite.
+     - ``stall``
+   * - R5
+     - A partition holds about 5,000 flops, more than four chains of 1,000.
+       Its scan ports are frozen for the ECO.
+     - medium
+     - Six chains per partition.
+     - Scan shift simulation and the chain-length check in CI
+   * - R6
+     - With the clock at the west edge the trunk to ``u_port3`` is about
+       430 um. Departure flops clocked late against the top's mean arrival
+       spend the 358 ps after the output delay before the output buffer.
+     - medium
+     - ``clk`` enters at the middle of the north edge (trunk about 280 um), and
+       port flops in the partitions are clocked within 30 ps of the mean.
+     - Flat timing across the hierarchy, and the top's sign-off port budgets
+   * - S1
+     - A flow with an increment of 200,000 ticks sends A at 262,000 (NE
+       462,000) and B at 262,100 (E 462,000, NE 662,000). The age bit set at
+       262,144 drops the state at 524,288 while NE is still 137,712 ticks
+       ahead, so C at 524,300 leaves 0.55 ms early.
+     - high
+     - A 3-bit validity count per flow, set from the quarter of NE, that
+       expires the state only when now enters the quarter after next.
+     - ``idle``, ``rate``
+   * - S2
+     - ``dep_ready`` is low from 0 to 600,000 with the deadline sorter full.
+       X waits eligible with D = 1,000. After the stall, new packets with
+       D = 601,000 compare as earlier than X and overtake it for about 1.8 ms.
+     - medium
+     - Eligible entries of the eligibility sorter take a late flag when D is
+       older than now - 2^17, and the flag moves with them.
+     - ``stall``
+   * - S3
+     - After a long stall a sweep has rewritten deadline entries 0 to 2 to
+       100,000 while entry 3 still holds 99,994. A new entry with D = 99,997
+       shifts entries 0 to 2 up, entry 3 does not move, and entry 2 overwrites
+       it. That packet is lost.
+     - high
+     - No key is rewritten. Each deadline entry has a late flag that sorts it
+       in front of every on-time entry, and the late entries form a prefix.
+     - ``stall``
+   * - S4
+     - ``rst_n`` is low for one core cycle between ``aclk`` edges while a
+       flow-table read is in the core. The ``aclk`` side never sees the reset
+       and waits forever. Or ``aresetn`` is low during a read, and the old
+       response answers the next read. Answering SLVERR during a core reset
+       also accepts transfers while the logic is in reset.
+     - high
+     - A core-reset flag stretched to two core cycles holds the AXI readies
+       low and ends a pending access with SLVERR. After ``aresetn`` the slave
+       stays not ready until the old acknowledge has dropped.
+     - ``reset_core``, ``reset_axi``
+   * - S5
+     - Port 0's sorter is full and one enqueue is sent without a credit. The
+       plan drops it and returns a credit, so the next legal request is
+       dropped too, for as long as the sorter stays full, with 41 credits in
+       circulation.
+     - medium
+     - A drop returns no credit and sets ``NO_CREDIT``. A surplus credit is
+       absorbed by the drop.
+     - ``credit``
+   * - W1
+     - A flow with an increment of 262,143 ticks sends packets at ticks 0, 1,
+       2 and 3. The third gets E = 524,286, and the stored NE of 786,429 is
+       more than 2^19 ahead of the fourth arrival, reads as earlier, and the
+       fourth packet leaves at once.
+     - medium
+     - E is clamped to arrival + 2^18 - 1 and ``WINDOW`` is set, which keeps
+       every compared key inside the window.
+     - ``window`` (planned)

@@ -1,0 +1,687 @@
+===========================
+Torrent-SCHED specification
+===========================
+
+Design
+======
+
+Torrent-SCHED is the egress scheduler of four 400GbE ports in a carrier
+deterministic-networking router, which uses eight of them for its 32 ports. The
+traffic manager keeps the per-flow queues and presents the head packet of each
+active flow on one of four enqueue channels. For every packet the block works
+out an eligible time from the flow's rate regulator and a deadline from the
+flow's delay class. The packet waits in an eligibility sorter until its eligible
+time has come, then moves into a deadline sorter, and each port presents its
+earliest deadline on its departure interface. Every port can take one departure
+per clock cycle, which is 900 M/s against the 595 Mpps of minimum-size frames at
+400 Gb/s.
+
+The block is built in ASAP7 for 900 MHz (1.111 ns) at the slow corner (SS,
+0.63 V, 100 C). The top level ``tsched_top`` holds the enqueue channels, the
+crossbar, the register port and the eight flow-table SRAMs. The partition
+``tsched_part`` holds one port's eligibility unit and both sorters. It is
+hardened once and placed four times, as ``u_port0`` to ``u_port3``.
+
+You will find the ports, the registers and the outcome of colliding requests in
+the Torrent-SCHED interface document. This specification gives the function,
+its limits and the physical plan. Numbers are given in 4 ns ticks and 1.111 ns
+clock cycles unless a unit is stated.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 10 46
+
+   * - Unit
+     - Instance (module)
+     - Level
+     - Contents
+   * - Enqueue channel
+     - ``u_enq0`` to ``u_enq3`` (``tsched_enq``)
+     - top
+     - Two-entry skid buffer, lookup in the channel's own flow-table copy (two
+       ``fakeram_256x128``), delay-bound select
+   * - Crossbar
+     - ``u_xbar`` (``tsched_xbar``)
+     - top
+     - One queue of eight entries per port, up to four writes and one read a
+       cycle
+   * - Register port
+     - ``u_regs`` (``tsched_axil`` on ``aclk``, ``tsched_csr`` on ``clk``)
+     - top
+     - AXI4-Lite slave, 16 delay bounds, counters, sticky errors, flow-table
+       access
+   * - Eligibility unit
+     - ``u_elig`` (``tsched_elig``)
+     - partition
+     - Four ``fakeregfile_128x64`` flow-state SRAMs, 512 validity counts, the
+       eligible time, deadline and next-eligible time
+   * - Eligibility sorter
+     - ``u_esort`` (``tsched_esort``)
+     - partition
+     - Four banks of ``ENTRIES_PER_BANK`` entries, keyed by eligible time
+   * - Deadline sorter
+     - ``u_dsort`` (``tsched_dsort``)
+     - partition
+     - 24 entries keyed by deadline, entry 0 drives the departure port
+
+The sizes are set in the package ``tsched_pkg``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Parameter
+     - Value
+     - Note
+   * - ``ENTRIES_PER_BANK``
+     - 10
+     - 8 to 11 are accepted
+   * - ``SLOTS``, eligibility-sorter entries per port
+     - 40
+     - 4 x ``ENTRIES_PER_BANK``
+   * - ``DSORT_ENTRIES``
+     - 24
+     -
+   * - Active flows per port
+     - 64
+     - ``SLOTS`` + 24, one packet of each in the block
+   * - Flows per port
+     - 512
+     - 2,048 in all
+   * - ``TIME_BITS``, ``FRACTION_BITS``
+     - 20, 18
+     -
+
+Pipeline
+========
+
+Edges are numbered from the handshake edge E1, at which ``enq_valid`` and
+``enq_ready`` are both high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 80
+
+   * - Edge
+     - Level
+     - What is registered
+   * - E1
+     - top
+     - The request enters the skid buffer with its arrival time.
+   * - E2
+     - top
+     - The skid head is granted a slot in its port's crossbar queue and the
+       flow-table SRAM of its copy reads the word. Only the addressed SRAM is
+       enabled.
+   * - E3
+     - top
+     - The SRAM output is registered and the 32-bit entry selected.
+   * - E4
+     - top
+     - The delay bound of the entry's class is selected. The request now holds
+       flow[8:0], length, arrival, inverse rate and bound.
+   * - E5
+     - top
+     - The request is written into its reserved queue slot.
+   * - E6
+     - partition
+     - The queue head is loaded into the partition's input register.
+   * - E7
+     - partition
+     - The flow-state SRAM and the validity count are read. The first
+       multiplier stage runs in parallel.
+   * - E8
+     - partition
+     - The eligible time E and the saturated increment are registered.
+   * - E9
+     - partition
+     - The sorter key, the deadline D and the next-eligible time NE are
+       registered.
+   * - E10
+     - partition
+     - NE and the validity count are written back, and the entry is written
+       into an eligibility-sorter bank.
+   * - E11
+     - partition
+     - An entry that was eligible at once moves to the migration register.
+   * - E12
+     - partition
+     - It is inserted into the deadline sorter. In an empty sorter it becomes
+       entry 0, and ``dep_valid`` rises.
+
+The insertion latency without contention is 9 cycles, from E1 to E10, which
+leaves 2 cycles of margin against the 11 allowed. Without contention means that
+the skid buffer was empty, the port's queue had a free slot and nothing was
+ahead in it. At the ports you measure it on a packet that enters an empty port,
+is eligible at once and meets ``dep_ready`` high. It is the edge at which
+``dep_valid`` rises, minus 2, minus the handshake edge.
+
+Each queue slot is held from its reservation at E2 until the entry is read at
+E6, and the free-slot count is registered. Eight slots cover that loop at one
+request per cycle per port. A skid head that finds no free slot waits in the
+skid, so the lookup stages never stall.
+
+Flow IDs and the flow table
+===========================
+
+A flow ID has 11 bits, 512 flows for each port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Flow-ID bits
+     - In the partition
+     - In a flow-table copy
+   * - [10:9]
+     - port, and so the partition
+     - [10] selects one of the copy's two SRAMs
+   * - [8:7]
+     - flow-state SRAM
+     - [9:2] selects the 128-bit word
+   * - [6:0]
+     - word in that SRAM
+     - [1:0] selects the 32-bit entry
+
+The departure port carries flow[8:0], since the port is known.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Entry bits
+     - Field
+   * - [27:0]
+     - Inverse rate in ticks per byte, unsigned, 10 integer and 18 fraction
+       bits.
+   * - [31:28]
+     - Delay class, which selects one of the 16 delay-bound registers.
+
+You compute the inverse rate of a flow of R bits per second as 8 / (R x 4 ns) =
+2 x 10^9 / R ticks per byte, for example 0.02 for 100 Gb/s. Round it up, so that
+the flow is never released faster than it is configured. The step is 2^-18
+ticks per byte, 1 in 1,311 at 400 Gb/s. The slowest rate that fits the 10
+integer bits is 1.95 Mb/s. An inverse rate of 0 leaves the flow unregulated.
+
+The table is kept four times, one copy for each enqueue channel, so that the
+four lookups of a cycle never compete. A write from the register port goes into
+all four copies and a read comes from copy 0. The SRAM has no write mask, so each
+copy reads the 128-bit word, merges the entry and writes the word back, and
+holds its channel's skid buffer for those two cycles. The SRAM contents are
+unknown at power-up and survive both resets, so you must write the entry of every
+flow before its first packet.
+
+Timestamps
+==========
+
+Times are 20-bit counts of 4 ns ticks and wrap every 4.19 ms. A time a is
+earlier than b when bit 19 of (a - b) mod 2^20 is set. Equal times are not
+earlier. This compare is correct only while both times lie within 2^19 ticks
+(2.10 ms) of each other, and that is called the compare window below.
+
+The time base ``tbase`` is registered at the top (``tbase_q``) and again in each
+partition, where it is called now. A request's arrival time is ``tbase_q`` at
+its handshake edge, so it is the ``tbase`` value sampled one edge earlier. In the
+cycle after edge n, now is the ``tbase`` value sampled at edge n - 1. Every
+compare against now in the sorters uses now of the cycle in which it is made.
+
+The time base must never go back, and it must advance by at most 2^16 ticks in
+a cycle. The validity counts then see every quarter boundary, and the sorters'
+flags, which follow now one cycle late, stay within the spare part of the
+compare window. While a packet is between its handshake and its write-back at
+E10, the time base must advance by less than 2^17 ticks in all. In real time it advances
+by less than 4 ticks over that interval. Larger steps are meant only for a
+testbench that skips idle time.
+
+Eligibility unit
+================
+
+The unit computes three times for every request. The stored next-eligible time
+and E carry 18 fraction bits (20.18, 38 bits), so that a flow is held to its
+rate exactly. A 100 Gb/s flow of 64-byte frames, for example, needs 1.28 ticks
+per packet.
+
+#. The increment is length x inverse rate, a 24.18 product.
+#. E is the arrival time (with a zero fraction) when the flow state is not
+   valid. Otherwise E is the stored NE when the arrival time is earlier than NE
+   in a 38-bit modulo compare (bit 37 of the difference), and the arrival time
+   when it is not.
+#. The sorter key is E rounded up to a whole tick, mod 2^20.
+#. The deadline D is the key plus the bound of the flow's delay class, mod 2^20.
+#. NE = E + increment, mod 2^38. It is written back into bits [37:0] of the
+   flow's state word, and the other bits of the word are written 0.
+
+The first packet of a flow after reset is therefore eligible at its arrival
+time, and so is a packet of a flow whose state has expired.
+
+A request that reaches the state read before an earlier request of the same
+flow has written its NE back takes that NE from the later pipeline stages.
+This covers an earlier request one, two or three cycles ahead. The results are exactly those of processing the requests one after the
+other, in the order in which they leave the port's queue.
+
+Flow-state validity
+-------------------
+
+Each flow has a 3-bit validity count c in flops, 512 per partition, and c = 0
+means that its state is not valid. Let q(t) be bits [19:18] of a time, its
+quarter. On a write-back c becomes ((q(NE) - q(now) + 1) mod 4) + 1. Whenever
+q(now) changes, every count decrements and stays at 0. A write-back in the same
+cycle wins and uses the new quarter. Reset clears every count.
+
+Because NE lies less than 2^19 ticks ahead of now, and less than 2^18 behind it,
+q(NE) - q(now) is -1, 0, 1 or 2, and c is 1 to 4. The count reaches 0 when now
+enters quarter q(NE) + 2, which is 2^18 to 2^19 ticks after NE. By then NE is
+past, so E would be the arrival time anyway, and NE has not yet left the compare
+window. Dropping the state changes no result. It only keeps a stale NE from
+being read as a future time after the time base has wrapped.
+
+Eligibility sorter
+==================
+
+The sorter has four banks of ``ENTRIES_PER_BANK`` shift-register entries. An
+entry holds the key, an eligible flag, D, a late flag, flow[8:0], the length and
+a valid bit.
+
+A new entry goes to the bank with the fewest entries, by registered occupancy,
+and a tie goes to the lowest bank. It is eligible at once when its key is not
+later than now. Within a bank the eligible entries come first, in the order in
+which they became eligible, and the waiting entries follow, sorted by key. A new
+eligible entry goes behind every eligible one. A new waiting entry goes in front
+of the first waiting entry whose key is strictly later, so equal keys keep
+insertion order.
+
+Every cycle, each waiting entry whose key is not later than now becomes
+eligible, with one comparator per entry. Since the waiting entries are sorted,
+these are always the front of the waiting part. The flags are updated before the
+new entry is placed, so a new eligible entry goes behind an entry that becomes
+eligible in the same cycle.
+
+Each cycle, when the deadline sorter will have room, the eligible bank head with
+the earliest key moves into the migration register. The heads are compared in a
+fixed tree (bank 0 against 1, 2 against 3, then the two winners), and a tie goes
+to the lower bank. The room rule uses registered values only. A migration
+starts when the deadline-sorter count plus the occupied migration register is
+below 24. An insertion and a migration may use the same bank in one cycle.
+
+Deadline sorter
+===============
+
+The deadline sorter has 24 entries of D, a late flag, flow[8:0], the length and
+a valid bit. Entry 0 drives ``dep_valid``, ``dep_flow`` and ``dep_len``
+directly. Apart from late entries (see Late entries below), the entries are
+ordered by D, and equal deadlines keep insertion order. A new entry goes in
+front of the first entry whose deadline is strictly later.
+
+Each cycle the migration register is inserted, and when ``dep_valid`` and
+``dep_ready`` are both high, entry 0 departs. Entry 0 departs even when the new
+entry sorts ahead of it, because it is the packet that the port saw. The two
+next states, with and without a departure, are computed from registered state,
+and ``dep_ready`` only drives the last 2:1 multiplexer in front of each flop.
+
+The room rule costs no throughput. With a full sorter and ``dep_ready`` high,
+the first departure makes room, a migration starts in the next cycle, and from
+then on one entry enters and one leaves every cycle, with 22 entries held and
+one in the migration register.
+
+Credits
+=======
+
+The traffic manager holds ``SLOTS`` credits per port after reset (read
+``ENTRIES_PER_BANK`` from the identification register) and spends one on every
+enqueue. The block returns one credit, a pulse on ``crd_ret`` of the port, for
+each entry that migrates out of the eligibility sorter. Forty credits cover the
+nine cycles of insertion and the credit return with room to spare.
+
+The block does not count credits. A request that reaches a full eligibility
+sorter is dropped, its port's ``NO_CREDIT`` error bit is set, and no credit is
+returned, since none was spent. A manager that holds one credit too many loses
+it with that drop, and credits again equal slots.
+
+Register port
+=============
+
+The AXI4-Lite slave ``tsched_axil`` runs on ``aclk``, at half the core clock
+with coincident rising edges. The registers themselves, in ``tsched_csr``, run on
+``clk``. The two sides exchange one request at a time through a four-phase
+handshake. The request (operation, address, data and strobes) is held in
+``aclk`` flops from before its valid rises until the core acknowledges, and the
+response and acknowledge are ``clk`` flops. Because the clocks are related,
+these paths are timed as ordinary synchronous paths of one core cycle in both
+directions, with no synchronizers.
+
+The core side also presents a flag, a ``clk`` flop, that is high while
+``rst_n`` is sampled low and for one more cycle. Stretched to two core cycles,
+it is always seen by an ``aclk`` edge. The register map and the access rules are
+in the Torrent-SCHED interface document.
+
+Limits and special cases
+========================
+
+Saturation floor
+----------------
+
+The increment is saturated at 2^18 - 1 ticks (1.05 ms), so that NE stays inside
+the compare window. A saturated increment has a zero fraction, sets the port's
+``SATURATED`` error bit and counts in its saturation counter. This sets the
+lowest rate that is regulated exactly for each packet length. At 1,500 bytes it
+is 12,000 bits / (262,143 x 4 ns) = 11.4 Mb/s. A slower flow of that length is
+released at 11.4 Mb/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Packet length (bytes)
+     - 64
+     - 1,500
+     - 9,000
+     - 16,383
+   * - Lowest exact rate (Mb/s)
+     - 0.49
+     - 11.4
+     - 68.7
+     - 125
+
+Window clamp
+------------
+
+A manager that sends several packets of one flow ahead of its rate builds up a
+backlog, and NE could move more than 2^19 ticks ahead of the arrival time. It
+would then read as an earlier time and release the next packet at once. To keep
+every key inside the compare window, E is clamped. When E would be the stored
+NE and the integer part of NE minus the arrival time (mod 2^20) is at least
+2^18, E becomes the arrival time plus 2^18 - 1 with a zero fraction, and the
+port's ``WINDOW`` error bit is set. With the clamp:
+
+* E - arrival < 2^18, and with the saturated increment NE - now < 2^19,
+* waiting keys in the eligibility sorter lie in (now, now + 2^18],
+* deadline-sorter keys that are still compared lie in [now - 2^17, now + 2^18),
+  since an entry enters only when eligible and the bound is below 2^18.
+
+The last span is 3 x 2^17, which leaves 2^17 ticks of the window for the
+one-cycle lag of the flags and for the time-base step. A manager that presents a
+flow's next packet only after the previous one has departed never meets the
+clamp, because the next arrival is then no earlier than E.
+
+Late entries
+------------
+
+An entry is late when its deadline is earlier than now - 2^17, that is, when
+its deadline passed more than 0.52 ms ago. This happens only after a long
+``dep_ready`` stall. A late deadline is no longer compared, so it cannot leave
+the window and sort behind fresh traffic.
+
+In the eligibility sorter, every eligible entry whose D is earlier than
+now - 2^17 gets its late flag, and the flag migrates with the entry. In the
+deadline sorter every entry whose D is earlier than now - 2^17 becomes late,
+with one comparator per entry. The late entries form the front of the deadline
+sorter, in the order in which they became late, and the rest follow by D. A new
+late entry goes behind every late one, including those that become late in the
+same cycle.
+
+Dropped requests
+----------------
+
+A request that finds all ``SLOTS`` entries full, by registered count, is
+dropped as described under Credits. Requests of a legal manager are never
+dropped, because a returned credit always follows the migration that freed its
+slot.
+
+Resets
+======
+
+Both resets are active low and synchronous to their own clocks, since the ASAP7
+scan flops have no asynchronous reset. Either domain can be reset alone.
+
+A core reset (``rst_n`` low) discards every packet in the block, clears every
+validity count and resets the bound and control registers, the counters and the
+error bits. The flow-table and flow-state SRAMs keep their contents. While
+``rst_n`` is low no enqueue is accepted, no departure is valid and no credit is
+returned. The manager starts again from ``SLOTS`` credits per port, whatever
+pulses were outstanding. ``enq_ready`` is high in the first cycle after the first
+edge that samples ``rst_n`` high. The register port refuses accesses while the
+stretched flag is high and ends a pending access with an error.
+
+A register-port reset (``aresetn`` low) resets the AXI4-Lite slave only, and
+traffic goes on. After it the slave stays not ready until the core has dropped
+the acknowledge of any older request, so that no old response can answer a new
+access.
+
+Clocking
+========
+
+``clk`` (1.111 ns) enters at the middle of the north edge. ``aclk`` (2.222 ns)
+enters on the west edge, divided from ``clk`` outside the block with coincident
+rising edges, and the two arrive balanced. Each clock has its own tree inside,
+and the trees are balanced to each other, so that the one-cycle paths between
+them meet hold with ordinary repair.
+
+The ``clk`` trunk runs south to the crossbar band and then east and west to the
+partitions' clock pins, about 280 um to the farthest one. Port budgets are
+counted from the mean clock arrival at the top level's registers. The partition
+flops on port paths (departure, port-ready and credit) are clocked within 30 ps
+of that mean, so the top tree drives each partition clock pin early by the
+partition's own insertion delay.
+
+The setup uncertainty is 33 ps and the hold uncertainty 8 ps. Every path is
+checked with 5% on-chip variation.
+
+Scan and clock gating
+=====================
+
+The flow has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
+10 ns and ``scan_en`` is 1.
+
+Full scan is inserted after synthesis by swapping every flop for an ``SDFH``
+scan flop. Chains hold at most 1,000 flops and never mix clocks. A partition has
+about 5,000 flops (40 eligibility entries of about 61 bits, 24 deadline entries
+of about 43 bits, the validity counts and the pipeline) in six chains. The top
+has five ``clk`` chains and one ``aclk`` chain. The RTL declares the scan ports,
+so they stay fixed through the ECO.
+
+Clock gates are ``ICGx1`` cells behind the wrapper ``tsched_clock_gate``, with
+the test enable on ``scan_en``. They gate register groups that often hold: the
+eligibility banks, the deadline entries, the validity counts, the crossbar queue
+entries and the bound registers. ``dep_ready`` arrives too late for a gate
+enable, so the deadline-sorter gate leaves it out.
+
+Floorplan
+=========
+
+The die is a rectangle of about 2.5:1. The four partitions sit in a row along
+the south edge and the north strip holds the top logic and the eight flow-table
+SRAMs. The sizes below are derived from the estimates and will be resized after
+the first synthesis.
+
+Partition
+---------
+
+A partition holds about 28,000 cells and four ``fakeregfile_128x64`` SRAMs of
+8.36 x 33.6 um (281 um^2 each, 1,124 um^2 in all). About 5,000 of the cells are
+scan flops of 0.36 um^2, and the other 23,000 average about 0.08 um^2, so the
+cells need about 3,700 um^2. At 47% starting utilization, counting the SRAMs,
+the partition needs (3,700 + 1,124) / 0.47 = 10,260 um^2. It is 112 x 92 um
+(10,304 um^2).
+
+The four flow-state SRAMs sit near the north edge beside the input pins, with
+the eligibility datapath between them. The SRAM pins are on their west side, so
+each facing pair is mirrored. The eligibility banks fill the middle and the
+deadline sorter lies along the south edge beside the departure and port-ready
+pins. The area for the ECO's spare cells is kept beside the flow-state SRAMs.
+Every partition pin except the departure group is on the north edge.
+
+Die
+---
+
+The row of partitions is 4 x 112 + 3 x 10 = 478 um, with 10 um channels, below
+the 12 um allowed. With 6 um to the east and west edges the die is 490 um wide.
+From south to north it holds a 3 um margin, the 92 um partitions and the north
+strip of 100 um, so it is 195 um tall and 490 / 195 = 2.5:1.
+
+The north strip is set by the flow-table SRAMs, ``fakeram_256x128`` of
+16.72 x 84 um, placed upright as a facing pair over each partition with the
+channel's lookup logic between them. A pair and its logic are about 55 um wide.
+Below the SRAMs, a band of about 14 um holds the crossbar and the four port
+queues, each queue above its partition's north pins, and 2 um remain to the north
+edge.
+
+Each SRAM's 128-bit output is registered and reduced to the 32-bit entry between
+the pair, so only the 90-bit requests (valid, flow[8:0], length, arrival,
+inverse rate and bound) run down to the crossbar band, and each queue feeds the
+input pins straight below it. The strip holds far more room than the top's
+16,000 cells need (about 2,500 um^2), because its height is set by the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Edge
+     - Pins
+     - Count
+   * - North
+     - enqueue channels (above each channel's SRAM pair), credits (above each
+       partition), ``clk`` and ``rst_n`` at the middle
+     - 4 x 27 + 4 + 2 = 114
+   * - South
+     - departure groups, each over its own partition
+     - 4 x 25 = 100
+   * - West
+     - AXI4-Lite, ``aclk``, ``aresetn``, ``tbase``, scan
+     - 114 + 2 + 20 + 61 = 197
+
+Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
+power only.
+
+Power grid
+==========
+
+In a partition the grid is the M1 and M2 rails with M5 and M6 straps, and its
+supply pins are on M6. The top adds M7 straps over the whole die and M8 and M9
+straps above them, and its supply pins are on M9. The SRAM supply pins are on
+M4, so the grid over every SRAM must reach down to M4.
+
+Static IR drop is limited to 3% per rail. Since the drops of the two levels add,
+the budget is split into 1% inside a partition (6.3 mV at 0.63 V) and 2% at the
+top (12.6 mV). The analysis takes 3 mW for each ``fakeregfile_128x64`` (12 mW
+per partition) and 5 mW for each ``fakeram_256x128`` (40 mW at the top).
+
+Timing budgets
+==============
+
+The port delays are given in the Torrent-SCHED interface document. Inside the
+block they leave the following budgets at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Path
+     - Derivation
+     - Budget
+   * - ``dep_ready`` to the last multiplexer of each deadline entry
+     - 1,111 - 720 - 33 = 358 ps, less the scan flop's setup (about 25 ps) and
+       the 5% derate on the path and the capture clock (about 30 ps)
+     - about 300 ps
+   * - Departure flops to ``dep*`` pins
+     - 1,111 - 720 - 33 = 358 ps for clock-to-output, port buffer and wire, less
+       5% of the launch clock latency
+     - about 358 ps less derate
+   * - Enqueue pins to the skid buffer, credit flop to ``crd*``
+     - 1,111 - 500 - 33
+     - 578 ps
+   * - ``tbase`` to ``tbase_q``
+     - 1,111 - 440 - 33
+     - 638 ps
+   * - AXI4-Lite pins to and from ``aclk`` flops
+     - 2,222 - 1,000 - 33
+     - 1,189 ps
+
+``dep_ready`` fans out to about 1,000 multiplexer selects of the deadline
+sorter, so its budget must hold an input buffer, the wire from the south pin and
+a buffer tree of three or four stages. No path from ``dep_ready`` to a flop may
+take more than one multiplexer. The multiply-compare path of the eligibility unit
+ends at the flow-state SRAM pins and keeps about 80 ps of slack for the ECO.
+
+Flops and the clock tree use LVT cells. SLVT cells are used only where a path
+needs them, at most 25% of the cells.
+
+Size budgets
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Plan
+     - Measured
+   * - Partition cells
+     - about 28,000
+     - measured at first synthesis
+   * - Top cells of its own
+     - about 16,000
+     - measured at first synthesis
+   * - Cells in all
+     - about 128,000
+     - measured at first synthesis
+   * - Flops per partition
+     - about 5,000
+     - measured at first synthesis
+   * - Longest scan chain
+     - at most 1,000 flops
+     - measured at first synthesis
+   * - SRAMs
+     - 8 at the top and 4 per partition, 24 in all
+     -
+
+Throughput and latency figures
+==============================
+
+The testbench's workload run reports two figures, which the sign-off
+configuration checks against the targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Figure
+     - Definition
+     - Target
+   * - ``FIGURE departures_per_kcycle N``
+     - The workload run sustains traffic on all four ports. N is the smallest,
+       over the four ports, of the departures in a 1,000-cycle window in which
+       every port has departures waiting and its port-ready high.
+     - 1,000
+   * - ``FIGURE insert_cycles N``
+     - The largest enqueue-to-insertion latency seen without contention.
+     - at most 11 (design 9)
+
+The workload run also gives the switching activity for the power analysis.
+
+Functional ECO
+==============
+
+The burst allowance is delivered as an ECO, and both revisions ship. With it,
+the eligible time starts from A = arrival - floor(bound / 4), mod 2^20, in place
+of the arrival time: E is A when the flow state is not valid, and otherwise the
+later of A and NE, with the window clamp taken against A. Everything else is
+unchanged. A flow that has kept to its rate may then send packets up to a
+quarter of its delay bound ahead of its rate, as a burst, and the deadlines of
+those packets move earlier with E.
+
+The change sits beside the flow-state SRAMs. The bound already travels with the
+request into the state-read stage, so A is formed from that stage's registers in
+parallel with the SRAM read, and only the E compare input changes on the path
+from the SRAM. It needs about 100 gates and at most four flops, which join
+existing clock leaves and scan chains. With the step rule for the time base, A
+stays less than 2^17 + 2^16 ticks behind now at the write-back, which is still
+inside the validity-count argument above.
+
+The ECO is a script on the frozen base database. The partition pins, the macro
+placement, the clock tree, the power grid and the top stay frozen, and at most
+400 cells per partition may be added or moved. The cells added and moved are
+reported against that limit. The ECO revision is checked by the same testbench
+runs with the eligible-time rule changed in the reference model, and it is
+signed off against the same limits as the base revision.
