@@ -1,0 +1,122 @@
+// Scheduler partition, one port
+
+module tsched_part
+  import tsched_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [19:0] now_in,
+  input  logic        req_valid,
+  input  logic [8:0]  req_flow,
+  input  logic [13:0] req_len,
+  input  logic [19:0] req_arrival,
+  input  logic [27:0] req_rate,
+  input  logic [17:0] req_bound,
+  output logic        dep_valid,
+  output logic [8:0]  dep_flow,
+  output logic [13:0] dep_len,
+  input  logic        dep_ready,
+  output logic        crd_ret,
+  output logic [5:0]  esort_count,
+  output logic [4:0]  dsort_count,
+  output logic        event_insert,
+  output logic        event_depart,
+  output logic        event_drop,
+  output logic        event_saturate,
+  output logic        event_window,
+  input  logic        scan_en,
+  input  logic [5:0]  scan_in,
+  output logic [5:0]  scan_out
+);
+
+  localparam logic [19:0] LATE_OFFSET = 20'h20000;
+
+  // Register the time base and the late limit together
+  logic [19:0] now;
+  logic [19:0] late_limit;
+
+  always_ff @(posedge clk) begin
+    now <= now_in;
+    late_limit <= now_in - LATE_OFFSET;
+  end
+
+  // Eligibility unit
+  logic        insert_valid;
+  logic [19:0] insert_key;
+  logic [19:0] insert_deadline;
+  logic [8:0]  insert_flow;
+  logic [13:0] insert_len;
+
+  tsched_elig u_elig (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .test_enable     (scan_en),
+    .now             (now),
+    .req_valid       (req_valid),
+    .req_flow        (req_flow),
+    .req_len         (req_len),
+    .req_arrival     (req_arrival),
+    .req_rate        (req_rate),
+    .req_bound       (req_bound),
+    .insert_valid    (insert_valid),
+    .insert_key      (insert_key),
+    .insert_deadline (insert_deadline),
+    .insert_flow     (insert_flow),
+    .insert_len      (insert_len),
+    .saturated       (event_saturate),
+    .window          (event_window)
+  );
+
+  // Eligibility sorter
+  logic        migrate_valid;
+  logic [19:0] migrate_deadline;
+  logic        migrate_late;
+  logic [8:0]  migrate_flow;
+  logic [13:0] migrate_len;
+
+  tsched_esort u_esort (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .test_enable      (scan_en),
+    .now              (now),
+    .late_limit       (late_limit),
+    .insert_valid     (insert_valid),
+    .insert_key       (insert_key),
+    .insert_deadline  (insert_deadline),
+    .insert_flow      (insert_flow),
+    .insert_len       (insert_len),
+    .dsort_count      (dsort_count),
+    .migrate_valid    (migrate_valid),
+    .migrate_deadline (migrate_deadline),
+    .migrate_late     (migrate_late),
+    .migrate_flow     (migrate_flow),
+    .migrate_len      (migrate_len),
+    .credit           (crd_ret),
+    .inserted         (event_insert),
+    .dropped          (event_drop),
+    .count            (esort_count)
+  );
+
+  // Deadline sorter
+  tsched_dsort u_dsort (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .late_limit  (late_limit),
+    .in_valid    (migrate_valid),
+    .in_deadline (migrate_deadline),
+    .in_late     (migrate_late),
+    .in_flow     (migrate_flow),
+    .in_len      (migrate_len),
+    .dep_valid   (dep_valid),
+    .dep_flow    (dep_flow),
+    .dep_len     (dep_len),
+    .dep_ready   (dep_ready),
+    .count       (dsort_count),
+    .departed    (event_depart)
+  );
+
+  // Drive scan outputs low until the chains are stitched
+  assign scan_out = '0;
+
+endmodule

@@ -1,0 +1,33 @@
+// Flow-table SRAM model
+
+module fakeram_256x128 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [127:0] rd_out;
+  input [7:0] addr_in;
+  input we_in;
+  input [127:0] wd_in;
+  input clk;
+  input ce_in;
+
+  reg [127:0] memory [0:255];
+
+  // Read old contents and write the whole word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end
+    else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
