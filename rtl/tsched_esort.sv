@@ -1,0 +1,212 @@
+// Eligibility sorter
+
+module tsched_esort
+  import tsched_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 test_enable,
+  input  logic [TIME_BITS-1:0] now,
+  input  logic [TIME_BITS-1:0] late_limit,
+  input  logic                 insert_valid,
+  input  logic [TIME_BITS-1:0] insert_key,
+  input  logic [TIME_BITS-1:0] insert_deadline,
+  input  logic [PORT_FLOW_BITS-1:0]           insert_flow,
+  input  logic [LENGTH_BITS-1:0]          insert_len,
+  input  logic [4:0]           dsort_count,
+  output logic                 migrate_valid,
+  output logic [TIME_BITS-1:0] migrate_deadline,
+  output logic                 migrate_late,
+  output logic [PORT_FLOW_BITS-1:0]           migrate_flow,
+  output logic [LENGTH_BITS-1:0]          migrate_len,
+  output logic                 credit,
+  output logic                 inserted,
+  output logic                 dropped,
+  output logic [5:0]           count
+);
+
+  localparam int LAST = ENTRIES_PER_BANK - 1;
+
+  function automatic logic earlier(input logic [TIME_BITS-1:0] a, input logic [TIME_BITS-1:0] b);
+    logic [TIME_BITS-1:0] difference;
+    difference = a - b;
+    return difference[TIME_BITS-1];
+  endfunction
+
+  logic                        insert_eligible;
+  logic [BANKS-1:0]            bank_insert;
+  logic [BANKS-1:0]            bank_remove;
+  logic [BANKS-1:0]            head_ready;
+  logic [BANKS-1:0]            head_late;
+  logic [BANKS-1:0]            candidate;
+  logic [TIME_BITS-1:0]        head_key [BANKS];
+  logic [TIME_BITS-1:0]        head_deadline [BANKS];
+  logic [PORT_FLOW_BITS-1:0]                  head_flow [BANKS];
+  logic [LENGTH_BITS-1:0]                 head_len [BANKS];
+  logic [ENTRIES_PER_BANK-1:0] occupied [BANKS];
+  logic [BANKS-1:0]            fewer [BANKS];
+  logic [BANKS-1:0]            least;
+  logic [BANKS-1:0]            bank_full;
+  logic                        accept;
+  logic                        refuse;
+  logic                        room;
+  logic                        low_ready;
+  logic                        high_ready;
+  logic                        low_pick_one;
+  logic                        high_pick_three;
+  logic                        high_earlier;
+  logic                        pick_high;
+  logic                        start;
+  logic [TIME_BITS-1:0]        chosen_deadline;
+  logic                        chosen_late;
+  logic [PORT_FLOW_BITS-1:0]                  chosen_flow;
+  logic [LENGTH_BITS-1:0]                 chosen_len;
+
+  // Check the new entry against now
+  assign insert_eligible = !earlier(now, insert_key);
+
+  // Compare bank occupancies
+  // Occupancy is a thermometer code, so bank a holds fewer entries than bank b exactly
+  // when b has a valid entry where a has none.
+  always_comb begin
+    for (int a = 0; a < BANKS; a++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        fewer[a][b] = |(occupied[b] & ~occupied[a]);
+      end
+      bank_full[a] = occupied[a][LAST];
+    end
+  end
+
+  // Choose the least occupied bank
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      least[b] = 1'b1;
+      for (int a = 0; a < BANKS; a++) begin
+        if (a < b) begin
+          least[b] = least[b] & fewer[b][a];
+        end else if (a > b) begin
+          least[b] = least[b] & !fewer[a][b];
+        end
+      end
+    end
+  end
+
+  // Accept or drop the request
+  assign refuse = insert_valid & (&bank_full);
+  assign accept = insert_valid & !(&bank_full);
+  assign bank_insert = {BANKS{accept}} & least;
+
+  // Check room in the deadline sorter
+  assign room = ({1'b0, dsort_count} + {5'd0, migrate_valid}) < 6'(DSORT_ENTRIES);
+
+  // Restrict the choice to late heads when there are any
+  // Keys of heads that waited through a long stall can alias in the modulo compare, so a
+  // late head must win before keys are compared, or fresh heads could hold it back.
+  assign candidate = head_ready & (head_late | {BANKS{!(|(head_ready & head_late))}});
+
+  // Pick the earliest candidate head
+  // All six key compares run in parallel; the second level only selects among them.
+  // A tie goes to the lower bank.
+  always_comb begin
+    logic earlier_1_0;
+    logic earlier_3_2;
+    logic earlier_2_0;
+    logic earlier_2_1;
+    logic earlier_3_0;
+    logic earlier_3_1;
+
+    earlier_1_0 = earlier(head_key[1], head_key[0]);
+    earlier_3_2 = earlier(head_key[3], head_key[2]);
+    earlier_2_0 = earlier(head_key[2], head_key[0]);
+    earlier_2_1 = earlier(head_key[2], head_key[1]);
+    earlier_3_0 = earlier(head_key[3], head_key[0]);
+    earlier_3_1 = earlier(head_key[3], head_key[1]);
+
+    low_ready = candidate[0] | candidate[1];
+    high_ready = candidate[2] | candidate[3];
+    low_pick_one = candidate[1] & (!candidate[0] | earlier_1_0);
+    high_pick_three = candidate[3] & (!candidate[2] | earlier_3_2);
+
+    case ({high_pick_three, low_pick_one})
+      2'b00: high_earlier = earlier_2_0;
+      2'b01: high_earlier = earlier_2_1;
+      2'b10: high_earlier = earlier_3_0;
+      default: high_earlier = earlier_3_1;
+    endcase
+
+    pick_high = high_ready & (!low_ready | high_earlier);
+    start = room & (low_ready | high_ready);
+    bank_remove[0] = start & !pick_high & !low_pick_one;
+    bank_remove[1] = start & !pick_high & low_pick_one;
+    bank_remove[2] = start & pick_high & !high_pick_three;
+    bank_remove[3] = start & pick_high & high_pick_three;
+  end
+
+  // Select the migrating head
+  always_comb begin
+    chosen_deadline = '0;
+    chosen_late = 1'b0;
+    chosen_flow = '0;
+    chosen_len = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      chosen_deadline = chosen_deadline | ({TIME_BITS{bank_remove[b]}} & head_deadline[b]);
+      chosen_late = chosen_late | (bank_remove[b] & head_late[b]);
+      chosen_flow = chosen_flow | ({PORT_FLOW_BITS{bank_remove[b]}} & head_flow[b]);
+      chosen_len = chosen_len | ({LENGTH_BITS{bank_remove[b]}} & head_len[b]);
+    end
+  end
+
+  // Banks
+  for (genvar b = 0; b < BANKS; b++) begin : bank
+    tsched_esort_bank u_bank (
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .test_enable     (test_enable),
+      .now             (now),
+      .late_limit      (late_limit),
+      .insert_valid    (bank_insert[b]),
+      .insert_eligible (insert_eligible),
+      .insert_key      (insert_key),
+      .insert_deadline (insert_deadline),
+      .insert_flow     (insert_flow),
+      .insert_len      (insert_len),
+      .remove          (bank_remove[b]),
+      .head_ready      (head_ready[b]),
+      .head_key        (head_key[b]),
+      .head_deadline   (head_deadline[b]),
+      .head_late       (head_late[b]),
+      .head_flow       (head_flow[b]),
+      .head_len        (head_len[b]),
+      .occupied        (occupied[b])
+    );
+  end
+
+  // Load the migration register
+  always_ff @(posedge clk) begin
+    if (start) begin
+      migrate_deadline <= chosen_deadline;
+      migrate_late <= chosen_late;
+      migrate_flow <= chosen_flow;
+      migrate_len <= chosen_len;
+    end
+  end
+
+  // Count entries and pulse events
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      migrate_valid <= 1'b0;
+      inserted <= 1'b0;
+      dropped <= 1'b0;
+      count <= '0;
+    end else begin
+      migrate_valid <= start;
+      inserted <= accept;
+      dropped <= refuse;
+      count <= count + {5'd0, accept} - {5'd0, start};
+    end
+  end
+
+  // Return a credit per migrated entry
+  assign credit = migrate_valid;
+
+endmodule
