@@ -341,8 +341,9 @@ resource, and says so where the order is free.
        sorter
      - Insertion order.
    * - Several bank heads eligible in one cycle
-     - The head with the earliest key migrates, and a tie goes to the lower
-       bank. The others wait for later cycles.
+     - A late head goes before any head that is not late. Among the rest, the
+       head with the earliest key migrates, and a tie goes to the lower bank.
+       The others wait for later cycles.
    * - An insertion and a migration in one bank in one cycle
      - Both take place.
    * - An entry becomes eligible, or late, in the cycle in which a new eligible,

@@ -228,13 +228,12 @@ its handshake edge, so it is the ``tbase`` value sampled one edge earlier. In th
 cycle after edge n, now is the ``tbase`` value sampled at edge n - 1. Every
 compare against now in the sorters uses now of the cycle in which it is made.
 
-The time base must never go back, and it must advance by at most 2^16 ticks in
-a cycle. The validity counts then see every quarter boundary, and the sorters'
-flags, which follow now one cycle late, stay within the spare part of the
-compare window. While a packet is between its handshake and its write-back at
-E10, the time base must advance by less than 2^17 ticks in all. In real time it advances
-by less than 4 ticks over that interval. Larger steps are meant only for a
-testbench that skips idle time.
+The time base must never go back, and it must advance by at most 2^12 ticks in
+a cycle. The validity counts then see every quarter boundary, the sorters' flags,
+which follow now one cycle late, stay within the spare part of the compare
+window, and a packet's arrival is less than 12 x 2^12 ticks behind now at its
+write-back. In real time the time base advances by about one tick in 3.6 cycles.
+Larger steps than real time are meant only for a testbench that skips idle time.
 
 Eligibility unit
 ================
@@ -300,9 +299,12 @@ new entry is placed, so a new eligible entry goes behind an entry that becomes
 eligible in the same cycle.
 
 Each cycle, when the deadline sorter will have room, the eligible bank head with
-the earliest key moves into the migration register. The heads are compared in a
-fixed tree (bank 0 against 1, 2 against 3, then the two winners), and a tie goes
-to the lower bank. The room rule uses registered values only. A migration
+the earliest key moves into the migration register. When any eligible head is
+late, only the late heads take part. The heads are compared in a fixed tree
+(bank 0 against 1, 2 against 3, then the two winners), and a tie goes to the
+lower bank. The late heads go first because keys that waited through a long
+port-ready stall can alias in the modulo compare, and a fresh head would then
+win every compare against them. The room rule uses registered values only. A migration
 starts when the deadline-sorter count plus the occupied migration register is
 below 24. An insertion and a migration may use the same bank in one cycle.
 
@@ -676,7 +678,7 @@ request into the state-read stage, so A is formed from that stage's registers in
 parallel with the SRAM read, and only the E compare input changes on the path
 from the SRAM. It needs about 100 gates and at most four flops, which join
 existing clock leaves and scan chains. With the step rule for the time base, A
-stays less than 2^17 + 2^16 ticks behind now at the write-back, which is still
+stays less than 2^17 + 12 x 2^12 ticks behind now at the write-back, which is still
 inside the validity-count argument above.
 
 The ECO is a script on the frozen base database. The partition pins, the macro

@@ -3,7 +3,7 @@
 package tsched_pkg;
 
   // Sorter sizes
-  localparam int ENTRIES_PER_BANK = 10;
+  localparam int ENTRIES_PER_BANK = 8;
   localparam int BANKS = 4;
   localparam int SLOTS = BANKS * ENTRIES_PER_BANK;
   localparam int DSORT_ENTRIES = 24;

@@ -1,0 +1,39 @@
+# Torrent-SCHED top-level sign-off
+include = "signoff/tsched_top.limits.toml"
+design = "design.json"
+patience = 6
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/tsched_top/1_synth.v"
+odb = "build/tsched_top/6_final.odb"
+gds = "build/tsched_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tsched_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tsched_top.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# Hardened partition, placed four times
+[[macro]]
+name = "tsched_part"
+lef = "build/tsched_part/views/tsched_part.lef"
+gds = "build/tsched_part/final.gds"
+lib = { slow = "build/tsched_part/views/tsched_part_slow.lib", fast = "build/tsched_part/views/tsched_part_fast.lib", typical = "build/tsched_part/views/tsched_part_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the ports with outputs tied low"

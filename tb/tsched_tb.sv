@@ -1,0 +1,1319 @@
+// Torrent-SCHED top-level testbench
+`timescale 1ns/1ps
+
+module tsched_tb;
+
+  localparam int MAX_PACKETS = 65536;
+  localparam int HISTORY = 256;
+
+  // Clocks and resets
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+  real period_ns = 1.111;
+  longint cycle = 0;
+
+  // Enqueue channels
+  logic [3:0] enq_valid = '0;
+  logic [3:0] enq_ready;
+  logic [10:0] enq_flow [4];
+  logic [13:0] enq_len [4];
+
+  // Departure ports and credits
+  logic [3:0] crd_ret;
+  logic [3:0] dep_valid;
+  logic [8:0] dep_flow [4];
+  logic [13:0] dep_len [4];
+  logic [3:0] dep_ready = '1;
+
+  // Register port
+  logic s_axil_awvalid = 1'b0;
+  logic s_axil_awready;
+  logic [15:0] s_axil_awaddr = '0;
+  logic s_axil_wvalid = 1'b0;
+  logic s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [1:0] s_axil_bresp;
+  logic s_axil_arvalid = 1'b0;
+  logic s_axil_arready;
+  logic [15:0] s_axil_araddr = '0;
+  logic s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  logic [31:0] s_axil_rdata;
+  logic [1:0] s_axil_rresp;
+
+  // Time base and scan
+  logic [19:0] tbase = '0;
+  logic scan_en = 1'b0;
+  logic [29:0] scan_in = '0;
+  logic [29:0] scan_out;
+
+  tsched_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .aclk(aclk),
+    .aresetn(aresetn),
+    .enq0_valid(enq_valid[0]), .enq0_ready(enq_ready[0]), .enq0_flow(enq_flow[0]), .enq0_len(enq_len[0]),
+    .enq1_valid(enq_valid[1]), .enq1_ready(enq_ready[1]), .enq1_flow(enq_flow[1]), .enq1_len(enq_len[1]),
+    .enq2_valid(enq_valid[2]), .enq2_ready(enq_ready[2]), .enq2_flow(enq_flow[2]), .enq2_len(enq_len[2]),
+    .enq3_valid(enq_valid[3]), .enq3_ready(enq_ready[3]), .enq3_flow(enq_flow[3]), .enq3_len(enq_len[3]),
+    .crd0_ret(crd_ret[0]), .crd1_ret(crd_ret[1]), .crd2_ret(crd_ret[2]), .crd3_ret(crd_ret[3]),
+    .dep0_valid(dep_valid[0]), .dep0_flow(dep_flow[0]), .dep0_len(dep_len[0]), .dep0_ready(dep_ready[0]),
+    .dep1_valid(dep_valid[1]), .dep1_flow(dep_flow[1]), .dep1_len(dep_len[1]), .dep1_ready(dep_ready[1]),
+    .dep2_valid(dep_valid[2]), .dep2_flow(dep_flow[2]), .dep2_len(dep_len[2]), .dep2_ready(dep_ready[2]),
+    .dep3_valid(dep_valid[3]), .dep3_flow(dep_flow[3]), .dep3_len(dep_len[3]), .dep3_ready(dep_ready[3]),
+    .s_axil_awvalid(s_axil_awvalid), .s_axil_awready(s_axil_awready), .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid), .s_axil_wready(s_axil_wready), .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb), .s_axil_bvalid(s_axil_bvalid), .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp), .s_axil_arvalid(s_axil_arvalid), .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr), .s_axil_rvalid(s_axil_rvalid), .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata), .s_axil_rresp(s_axil_rresp),
+    .tbase(tbase),
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
+  );
+
+  // Run selection
+  string test_name = "workload";
+  int slots = 40;
+  int entries_per_bank = 10;
+  bit measuring = 1'b0;
+
+  // Stop on the first failure
+  task automatic fail(input string reason);
+    $display("BENCH FAIL: %s (cycle %0d, tbase %0d)", reason, cycle, tbase);
+    $finish;
+  endtask
+
+  // Generate clk and aclk with coincident rising edges
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Stop a run that hangs
+  longint watchdog_cycles = 400000;
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+    end
+  end
+
+  // Time base: real time, held, or fast-forwarded
+  bit time_held = 1'b0;
+  longint time_target = 0;
+  longint time_absolute = 0;
+  longint tbase_absolute = 0;
+  real time_fraction = 0.0;
+
+  always @(negedge clk) begin
+    if (time_absolute < time_target) begin
+      // Step at most 2^12 ticks per cycle
+      if (time_target - time_absolute > 4096) begin
+        time_absolute = time_absolute + 4096;
+      end else begin
+        time_absolute = time_target;
+      end
+    end else if (!time_held) begin
+      time_fraction = time_fraction + period_ns;
+      while (time_fraction >= 4.0) begin
+        time_fraction = time_fraction - 4.0;
+        time_absolute = time_absolute + 1;
+      end
+      time_target = time_absolute;
+    end
+    tbase <= time_absolute[19:0];
+    tbase_absolute <= time_absolute;
+  end
+
+  // Move the time base forward to a 20-bit value and hold it
+  task automatic time_to(input int value);
+    longint distance;
+    time_held = 1'b1;
+    @(negedge clk);
+    distance = (longint'(value) - longint'(time_absolute[19:0])) & 64'hFFFFF;
+    time_target = time_absolute + distance;
+    while (time_absolute != time_target) @(posedge clk);
+    repeat (3) @(posedge clk);
+  endtask
+
+  // Flow table, bounds and flow state copies for the bench's own model
+  logic [31:0] table_copy [2048];
+  logic [17:0] bound_copy [16];
+  logic [37:0] state_next [2048];
+  bit state_valid [2048];
+  int saturations [4];
+  logic [2:0] error_bits [4];
+
+  function automatic bit earlier20(input logic [19:0] a, input logic [19:0] b);
+    logic [19:0] difference;
+    difference = a - b;
+    return difference[19];
+  endfunction
+
+  // Compute E_key and D of one packet and update the flow state
+  task automatic model_compute(input int flow, input int length, input logic [19:0] arrival,
+                               output logic [19:0] key, output logic [19:0] deadline);
+    logic [27:0] rate;
+    logic [3:0] delay_class;
+    logic [41:0] product;
+    logic [37:0] increment;
+    logic [37:0] arrival_fixed;
+    logic [37:0] eligible;
+    logic [37:0] difference;
+    logic [19:0] distance;
+    int port;
+    port = flow >> 9;
+    rate = table_copy[flow][27:0];
+    delay_class = table_copy[flow][31:28];
+    arrival_fixed = {arrival, 18'd0};
+    eligible = arrival_fixed;
+    difference = arrival_fixed - state_next[flow];
+    if (state_valid[flow] && difference[37]) begin
+      eligible = state_next[flow];
+      distance = state_next[flow][37:18] - arrival;
+      if (distance >= 20'd262144) begin
+        eligible = {arrival + 20'd262143, 18'd0};
+        error_bits[port][2] = 1'b1;
+      end
+    end
+    product = 42'(length) * 42'(rate);
+    if (product[41:18] >= 24'd262144) begin
+      increment = {20'd262143, 18'd0};
+      error_bits[port][1] = 1'b1;
+      if (saturations[port] < 65535) saturations[port] = saturations[port] + 1;
+    end else begin
+      increment = product[37:0];
+    end
+    key = eligible[37:18] + ((eligible[17:0] != 0) ? 20'd1 : 20'd0);
+    deadline = key + 20'(bound_copy[delay_class]);
+    state_next[flow] = eligible + increment;
+    state_valid[flow] = 1'b1;
+  endtask
+
+  // Packet records and scoreboard
+  int packet_count = 0;
+  int packet_port [MAX_PACKETS];
+  int packet_flow [MAX_PACKETS];
+  int packet_length [MAX_PACKETS];
+  logic [19:0] packet_key [MAX_PACKETS];
+  logic [19:0] packet_deadline [MAX_PACKETS];
+  longint packet_key_absolute [MAX_PACKETS];
+  bit packet_key_known [MAX_PACKETS];
+  bit packet_deadline_known [MAX_PACKETS];
+  longint packet_edge [MAX_PACKETS];
+  int packet_state [MAX_PACKETS];
+  int case_packet [4096];
+  int waiting [4][$];
+  int departure_log [4][$];
+
+  // Manager and bench counters per port
+  int credits [4];
+  int inserted [4];
+  int departed [4];
+  int credit_pulses [4];
+  int outstanding [4];
+  longint calm_cycles [4];
+  logic [19:0] tbase_history [HISTORY];
+  longint absolute_history [HISTORY];
+
+  // Request presented on each channel
+  bit request_known [4];
+  bit request_drop [4];
+  int request_case [4];
+  logic [19:0] request_key [4];
+  logic [19:0] request_deadline [4];
+  bit handshake_seen [4];
+  longint uncertain_until = -1;
+
+  // Edge samples
+  logic rst_n_seen = 1'b0;
+  logic [7:0] rst_n_history = '0;
+  longint reset_end_edge = -1;
+  logic [3:0] dep_valid_seen = '0;
+  longint probe_edge [4];
+  int insert_cycles = -1;
+
+  // Window for the departure figure
+  longint streak = 0;
+  int window_departures [4];
+  int departures_per_kcycle = -1;
+
+  initial begin
+    for (int index = 0; index < 4; index++) begin
+      enq_flow[index] = '0;
+      enq_len[index] = '0;
+      probe_edge[index] = -1;
+      credits[index] = 0;
+      inserted[index] = 0;
+      departed[index] = 0;
+      credit_pulses[index] = 0;
+      outstanding[index] = 0;
+      calm_cycles[index] = 0;
+      window_departures[index] = 0;
+      saturations[index] = 0;
+      error_bits[index] = '0;
+      request_known[index] = 1'b0;
+      request_drop[index] = 1'b0;
+      request_case[index] = -1;
+      handshake_seen[index] = 1'b1;
+    end
+    for (int index = 0; index < HISTORY; index++) begin
+      tbase_history[index] = '0;
+      absolute_history[index] = 0;
+    end
+    for (int index = 0; index < 4096; index++) case_packet[index] = -1;
+    for (int index = 0; index < 2048; index++) begin
+      table_copy[index] = '0;
+      state_valid[index] = 1'b0;
+      state_next[index] = '0;
+    end
+    for (int index = 0; index < 16; index++) bound_copy[index] = '0;
+  end
+
+  function automatic logic [19:0] history_at(input int back);
+    return tbase_history[int'((cycle - back) % HISTORY)];
+  endfunction
+
+  function automatic longint absolute_at(input int back);
+    return absolute_history[int'((cycle - back) % HISTORY)];
+  endfunction
+
+  // Forget every packet inside the block at a core reset
+  task automatic core_reset_bookkeeping();
+    for (int port = 0; port < 4; port++) begin
+      for (int index = 0; index < waiting[port].size(); index++) packet_state[waiting[port][index]] = 3;
+      waiting[port].delete();
+      credits[port] = slots;
+      inserted[port] = 0;
+      departed[port] = 0;
+      credit_pulses[port] = 0;
+      outstanding[port] = 0;
+      saturations[port] = 0;
+      error_bits[port] = '0;
+      probe_edge[port] = -1;
+    end
+    for (int index = 0; index < 2048; index++) state_valid[index] = 1'b0;
+    for (int index = 0; index < 16; index++) bound_copy[index] = '0;
+  endtask
+
+  // Check one departure against the waiting packets of its port
+  task automatic take_departure(input int port);
+    int found;
+    int packet;
+    found = -1;
+    for (int index = 0; index < waiting[port].size(); index++) begin
+      packet = waiting[port][index];
+      if (found < 0 && packet_flow[packet] == int'(dep_flow[port]) && packet_length[packet] == int'(dep_len[port])) begin
+        found = index;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("port %0d departed flow %0d length %0d that was never enqueued or already left",
+                     port, dep_flow[port], dep_len[port]));
+    end
+    packet = waiting[port][found];
+    if (packet_state[packet] == 2) begin
+      fail($sformatf("port %0d departed packet %0d that had no credit and must be dropped", port, packet));
+    end
+
+    // Check the eligible time against the time base of three edges back
+    if (packet_key_known[packet] && absolute_at(3) < packet_key_absolute[packet]) begin
+      fail($sformatf("port %0d packet %0d (flow %0d) departed at tbase %0d before its eligible time %0d",
+                     port, packet, packet_flow[packet], history_at(3), packet_key[packet]));
+    end
+
+    // Check deadline order once the port has been quiet
+    if (packet_deadline_known[packet] && calm_cycles[port] > 200) begin
+      for (int index = 0; index < waiting[port].size(); index++) begin
+        int other;
+        other = waiting[port][index];
+        if (other != packet && packet_state[other] == 0 && packet_deadline_known[other] && packet_key_known[other]
+            && packet_edge[other] < cycle - 60 && absolute_at(40) >= packet_key_absolute[other]
+            && earlier20(packet_deadline[other], packet_deadline[packet])) begin
+          fail($sformatf("port %0d packet %0d (D %0d) departed while packet %0d (D %0d) waited eligible",
+                         port, packet, packet_deadline[packet], other, packet_deadline[other]));
+        end
+      end
+    end
+    waiting[port].delete(found);
+    packet_state[packet] = 1;
+    departure_log[port].push_back(packet);
+    departed[port]++;
+    outstanding[port]--;
+  endtask
+
+  // Record a handshake on one channel
+  task automatic take_handshake(input int channel);
+    int packet;
+    int port;
+    int flow;
+    logic [19:0] key;
+    logic [19:0] deadline;
+    packet = packet_count;
+    packet_count++;
+    flow = int'(enq_flow[channel]);
+    port = flow >> 9;
+    packet_port[packet] = port;
+    packet_flow[packet] = flow & 511;
+    packet_length[packet] = int'(enq_len[channel]);
+    packet_edge[packet] = cycle;
+    packet_state[packet] = request_drop[channel] ? 2 : 0;
+    if (request_known[channel]) begin
+      packet_key[packet] = request_key[channel];
+      packet_deadline[packet] = request_deadline[channel];
+      packet_key_known[packet] = request_case[channel] >= 0 && !request_drop[channel];
+      packet_deadline_known[packet] = packet_key_known[packet];
+      if (request_case[channel] >= 0) case_packet[request_case[channel]] = packet;
+    end else begin
+      model_compute(flow, int'(enq_len[channel]), history_at(1), key, deadline);
+      packet_key[packet] = key;
+      packet_deadline[packet] = deadline;
+      packet_key_known[packet] = 1'b1;
+      packet_deadline_known[packet] = cycle > uncertain_until;
+    end
+    packet_key_absolute[packet] = absolute_at(1) + longint'(20'(packet_key[packet] - history_at(1)));
+    if (!request_drop[channel]) begin
+      waiting[port].push_back(packet);
+      inserted[port]++;
+      outstanding[port]++;
+    end
+
+    // Start a latency probe on an empty port
+    if (outstanding[port] == 1 && !request_drop[channel] && packet_key_known[packet]
+        && packet_key_absolute[packet] <= absolute_at(1)) begin
+      probe_edge[port] = cycle;
+    end else begin
+      probe_edge[port] = -1;
+    end
+    handshake_seen[channel] = 1'b1;
+  endtask
+
+  // Sample every interface at each clk edge
+  always @(posedge clk) begin
+    int departures_now [4];
+    tbase_history[int'(cycle % HISTORY)] = tbase;
+    absolute_history[int'(cycle % HISTORY)] = tbase_absolute;
+    rst_n_history = {rst_n_history[6:0], rst_n};
+    if (rst_n_history[0] && !rst_n_history[1]) reset_end_edge = cycle;
+
+    // Check outputs held by the core reset
+    if (rst_n_history[1] == 1'b0 && reset_end_edge >= 0) begin
+      if (enq_ready != 4'b0) fail("enq_ready high while rst_n is low");
+      if (dep_valid != 4'b0) fail("dep_valid high while rst_n is low");
+      if (crd_ret != 4'b0) fail("crd_ret pulsed while rst_n is low");
+    end
+
+    // Check ready in the first cycle after reset
+    if (reset_end_edge >= 0 && cycle == reset_end_edge + 1 && enq_ready != 4'hF) begin
+      fail($sformatf("enq_ready %b in the first cycle after rst_n rose", enq_ready));
+    end
+
+    // Check control outputs for unknown values
+    if (reset_end_edge >= 0 && cycle > reset_end_edge) begin
+      if ($isunknown({enq_ready, dep_valid, crd_ret, s_axil_awready, s_axil_wready, s_axil_bvalid,
+                      s_axil_arready, s_axil_rvalid})) begin
+        fail("control output unknown after reset");
+      end
+    end
+    for (int port = 0; port < 4; port++) departures_now[port] = 0;
+    if (rst_n) begin
+      // Take handshakes
+      for (int channel = 0; channel < 4; channel++) begin
+        if (enq_valid[channel] && enq_ready[channel]) take_handshake(channel);
+      end
+
+      // Take departures
+      for (int port = 0; port < 4; port++) begin
+        if (dep_valid[port] && dep_ready[port]) begin
+          take_departure(port);
+          departures_now[port] = 1;
+        end
+      end
+
+      // Count credits
+      for (int port = 0; port < 4; port++) begin
+        if (crd_ret[port]) begin
+          credits[port]++;
+          credit_pulses[port]++;
+          if (credits[port] > slots) fail($sformatf("port %0d returned more credits than slots", port));
+          if (credit_pulses[port] > inserted[port]) fail($sformatf("port %0d credit without an insertion", port));
+        end
+        if (departed[port] > credit_pulses[port] + 3) begin
+          fail($sformatf("port %0d departed %0d packets but returned %0d credits", port, departed[port],
+                         credit_pulses[port]));
+        end
+      end
+
+      // Measure insertion latency on an empty port
+      for (int port = 0; port < 4; port++) begin
+        if (probe_edge[port] >= 0 && !dep_ready[port]) probe_edge[port] = -1;
+        if (probe_edge[port] >= 0 && dep_valid[port] && !dep_valid_seen[port]) begin
+          int latency;
+          latency = int'(cycle - 1 - probe_edge[port] - 2);
+          if (latency > insert_cycles) insert_cycles = latency;
+          probe_edge[port] = -1;
+        end
+      end
+
+      // Track quiet ports for the deadline order check
+      for (int port = 0; port < 4; port++) begin
+        if (outstanding[port] > 20) calm_cycles[port] = 0;
+        else calm_cycles[port]++;
+      end
+
+      // Count departures in windows with every port busy and ready
+      if (measuring && outstanding[0] > 0 && outstanding[1] > 0 && outstanding[2] > 0 && outstanding[3] > 0
+          && dep_ready == 4'hF) begin
+        streak++;
+        for (int port = 0; port < 4; port++) window_departures[port] += departures_now[port];
+        if (streak == 1000) begin
+          int smallest;
+          smallest = window_departures[0];
+          for (int port = 1; port < 4; port++) begin
+            if (window_departures[port] < smallest) smallest = window_departures[port];
+          end
+          if (departures_per_kcycle < 0 || smallest < departures_per_kcycle) departures_per_kcycle = smallest;
+          streak = 0;
+          for (int port = 0; port < 4; port++) window_departures[port] = 0;
+        end
+      end else begin
+        streak = 0;
+        for (int port = 0; port < 4; port++) window_departures[port] = 0;
+      end
+    end
+    dep_valid_seen = dep_valid;
+  end
+
+  // Enqueue drivers
+  // Present one request and wait for its handshake
+  task automatic enqueue(input int channel, input int flow, input int length, input bit known,
+                         input int case_ident, input logic [19:0] key, input logic [19:0] deadline,
+                         input bit without_credit);
+    int port;
+    int waited;
+    port = flow >> 9;
+    waited = 0;
+    if (clk) @(negedge clk);
+    while (!without_credit && credits[port] <= 0) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) fail($sformatf("no credit returned on port %0d", port));
+    end
+    if (!without_credit) credits[port]--;
+    request_known[channel] = known;
+    request_case[channel] = case_ident;
+    request_key[channel] = key;
+    request_deadline[channel] = deadline;
+    request_drop[channel] = without_credit;
+    handshake_seen[channel] = 1'b0;
+    enq_flow[channel] = 11'(flow);
+    enq_len[channel] = 14'(length);
+    enq_valid[channel] = 1'b1;
+    waited = 0;
+    while (!handshake_seen[channel]) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 20000) fail($sformatf("channel %0d never ready", channel));
+    end
+    enq_valid[channel] = 1'b0;
+  endtask
+
+  // Register port master and protocol checks
+  int writes_open = 0;
+  longint write_accept_edge = 0;
+  longint read_accept_edge = 0;
+  int reads_open = 0;
+  logic bvalid_held = 1'b0;
+  logic rvalid_held = 1'b0;
+  logic [1:0] bresp_held;
+  logic [31:0] rdata_held;
+  logic [1:0] rresp_held;
+  logic aresetn_seen = 1'b0;
+  logic [3:0] core_reset_seen = '1;
+
+  always @(posedge aclk) begin
+    // Check that every output is low after an aresetn edge
+    if (!aresetn_seen) begin
+      if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid
+          || s_axil_bresp != 0 || s_axil_rresp != 0 || s_axil_rdata != 0) begin
+        fail("AXI output high while aresetn is low");
+      end
+      writes_open = 0;
+      reads_open = 0;
+    end else begin
+      // Hold responses until accepted
+      if (bvalid_held && (!s_axil_bvalid || s_axil_bresp != bresp_held)) fail("BVALID or BRESP changed before BREADY");
+      if (rvalid_held && (!s_axil_rvalid || s_axil_rdata != rdata_held || s_axil_rresp != rresp_held)) begin
+        fail("RVALID, RDATA or RRESP changed before RREADY");
+      end
+
+      // Refuse transfers while the core is in reset
+      if (core_reset_seen == 4'b0 && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        fail("AXI ready high while rst_n is low");
+      end
+
+      // Accept a write with both channels together
+      if ((s_axil_awvalid && s_axil_awready) != (s_axil_wvalid && s_axil_wready)) begin
+        fail("AW and W accepted in different cycles");
+      end
+      if (s_axil_awvalid && s_axil_awready) begin
+        writes_open++;
+        write_accept_edge = cycle;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        reads_open++;
+        read_accept_edge = cycle;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        if (writes_open <= 0) fail("BVALID without a write");
+        writes_open--;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        if (reads_open <= 0) fail("RVALID without a read");
+        if (s_axil_rresp != 0 && s_axil_rdata != 0) fail("RDATA not zero with an error response");
+        reads_open--;
+      end
+      if (writes_open + reads_open > 1) fail("more than one AXI transaction accepted");
+    end
+    bvalid_held = aresetn && s_axil_bvalid && !s_axil_bready;
+    rvalid_held = aresetn && s_axil_rvalid && !s_axil_rready;
+    bresp_held = s_axil_bresp;
+    rdata_held = s_axil_rdata;
+    rresp_held = s_axil_rresp;
+    aresetn_seen = aresetn;
+  end
+
+  // Keep the core reset of the last clk edges for the AXI check
+  always @(posedge clk) begin
+    core_reset_seen = {core_reset_seen[2:0], rst_n};
+  end
+
+  bit axi_abort = 1'b0;
+  bit side_done = 1'b0;
+
+  // Write one register; resp is 3 when aresetn cut the access
+  task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp);
+    int waited;
+    @(posedge aclk);
+    @(negedge clk);
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = data;
+    s_axil_wstrb = strobe;
+    s_axil_bready = 1'b1;
+    resp = 2'd3;
+    waited = 0;
+    forever begin
+      @(posedge aclk);
+      if (!aresetn || axi_abort) begin
+        @(negedge clk);
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        return;
+      end
+      if (s_axil_awready && s_axil_wready) break;
+      waited++;
+      if (waited > 5000) fail($sformatf("write to %h never accepted", address));
+    end
+    @(negedge clk);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    waited = 0;
+    forever begin
+      @(posedge aclk);
+      if (!aresetn || axi_abort) return;
+      if (s_axil_bvalid) break;
+      waited++;
+      if (waited > 5000) fail($sformatf("write to %h never answered", address));
+    end
+    resp = s_axil_bresp;
+    @(negedge clk);
+    s_axil_bready = 1'b0;
+  endtask
+
+  // Read one register; resp is 3 when aresetn cut the access
+  task automatic axi_read(input logic [15:0] address, output logic [31:0] data, output logic [1:0] resp);
+    int waited;
+    int delay;
+    @(posedge aclk);
+    @(negedge clk);
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = address;
+    s_axil_rready = 1'b0;
+    resp = 2'd3;
+    data = '0;
+    waited = 0;
+    forever begin
+      @(posedge aclk);
+      if (!aresetn || axi_abort) begin
+        @(negedge clk);
+        s_axil_arvalid = 1'b0;
+        return;
+      end
+      if (s_axil_arready) break;
+      waited++;
+      if (waited > 5000) fail($sformatf("read of %h never accepted", address));
+    end
+    @(negedge clk);
+    s_axil_arvalid = 1'b0;
+
+    // Hold RREADY low for a while to test the held response
+    delay = address[2] ? 2 : 0;
+    repeat (delay) @(posedge aclk);
+    @(negedge clk);
+    s_axil_rready = 1'b1;
+    waited = 0;
+    forever begin
+      @(posedge aclk);
+      if (!aresetn || axi_abort) return;
+      if (s_axil_rvalid) break;
+      waited++;
+      if (waited > 5000) fail($sformatf("read of %h never answered", address));
+    end
+    data = s_axil_rdata;
+    resp = s_axil_rresp;
+    @(negedge clk);
+    s_axil_rready = 1'b0;
+  endtask
+
+  // Write and expect a response
+  task automatic write_expect(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                              input logic [1:0] expected);
+    logic [1:0] resp;
+    axi_write(address, data, strobe, resp);
+    if (resp != expected) fail($sformatf("write %h -> %h: response %0d, expected %0d", address, data, resp, expected));
+
+    // Keep the bench copies in step
+    if (resp == 0 && address >= 16'h0040 && address < 16'h0080) begin
+      for (int index = 0; index < 3; index++) begin
+        if (strobe[index]) bound_copy[address[5:2]][index * 8 +: 8] = 8'(data >> (index * 8));
+      end
+    end
+    if (resp == 0 && address >= 16'h8000 && address < 16'hA000) begin
+      for (int index = 0; index < 4; index++) begin
+        if (strobe[index]) table_copy[address[12:2]][index * 8 +: 8] = data[index * 8 +: 8];
+      end
+    end
+  endtask
+
+  // Read and compare under a mask
+  task automatic read_expect(input logic [15:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                             input logic [1:0] expected_resp);
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp != expected_resp) fail($sformatf("read %h: response %0d, expected %0d", address, resp, expected_resp));
+    if ((data & mask) != (expected & mask)) begin
+      fail($sformatf("read %h: %h, expected %h under mask %h", address, data, expected, mask));
+    end
+  endtask
+
+  // Compare the counters and occupancy of every port with the bench
+  task automatic check_counts(input bit drained);
+    for (int port = 0; port < 4; port++) begin
+      read_expect(16'h0108 + 16'(port * 32), 32'(inserted[port]), '1, 0);
+      read_expect(16'h010C + 16'(port * 32), 32'(departed[port]), '1, 0);
+      if (drained) read_expect(16'h0100 + 16'(port * 32), 0, '1, 0);
+    end
+    $display("counts: inserted %0d %0d %0d %0d departed %0d %0d %0d %0d", inserted[0], inserted[1], inserted[2],
+             inserted[3], departed[0], departed[1], departed[2], departed[3]);
+  endtask
+
+  // Check sticky errors and saturation counts of the bench's model
+  task automatic check_errors();
+    for (int port = 0; port < 4; port++) begin
+      read_expect(16'h0104 + 16'(port * 32), 32'(error_bits[port]), '1, 0);
+      read_expect(16'h0110 + 16'(port * 32), 32'(saturations[port]), '1, 0);
+    end
+  endtask
+
+  // Wait until every packet has left and every credit is back
+  task automatic drain(input int limit);
+    int waited;
+    waited = 0;
+    while (outstanding[0] + outstanding[1] + outstanding[2] + outstanding[3] > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        for (int port = 0; port < 4; port++) begin
+          if (waiting[port].size() > 0) begin
+            int packet;
+            packet = waiting[port][0];
+            fail($sformatf("port %0d: %0d packets never departed, first %0d (flow %0d length %0d E %0d D %0d)",
+                           port, waiting[port].size(), packet, packet_flow[packet], packet_length[packet],
+                           packet_key[packet], packet_deadline[packet]));
+          end
+        end
+      end
+    end
+    repeat (30) @(posedge clk);
+    for (int port = 0; port < 4; port++) begin
+      if (credits[port] != slots) fail($sformatf("port %0d holds %0d credits after draining, expected %0d", port,
+                                                  credits[port], slots));
+    end
+  endtask
+
+  // Resets
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge clk);
+    traffic_on = 1'b0;
+    rst_n = 1'b0;
+    enq_valid = '0;
+    for (int channel = 0; channel < 4; channel++) handshake_seen[channel] = 1'b1;
+    repeat (cycles) @(negedge clk);
+    core_reset_bookkeeping();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic read_identification();
+    logic [31:0] data;
+    logic [1:0] resp;
+    axi_read(16'h0000, data, resp);
+    if (resp != 0 || data[31:8] != 24'h75C401) fail($sformatf("ID register %h", data));
+    if (data[7:0] < 8 || data[7:0] > 11) fail($sformatf("ENTRIES_PER_BANK %0d outside 8 to 11", data[7:0]));
+    entries_per_bank = int'(data[7:0]);
+    slots = 4 * entries_per_bank;
+    for (int port = 0; port < 4; port++) credits[port] = slots;
+    $display("ID %h: %0d entries per bank, %0d slots", data, entries_per_bank, slots);
+  endtask
+
+  // Directed cases from the generator
+  task automatic case_check();
+    int waited;
+    bit due;
+    repeat (24) @(posedge clk);
+    waited = 0;
+    forever begin
+      due = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        for (int index = 0; index < waiting[port].size(); index++) begin
+          int packet;
+          packet = waiting[port][index];
+          if (dep_ready[port] && packet_key_known[packet] && tbase_absolute >= packet_key_absolute[packet]) due = 1'b1;
+        end
+      end
+      if (!due) break;
+      @(posedge clk);
+      waited++;
+      if (waited > 300) begin
+        for (int port = 0; port < 4; port++) begin
+          for (int index = 0; index < waiting[port].size(); index++) begin
+            int packet;
+            packet = waiting[port][index];
+            if (dep_ready[port] && packet_key_known[packet] && tbase_absolute >= packet_key_absolute[packet]) begin
+              fail($sformatf("port %0d packet %0d (flow %0d length %0d) with eligible time %0d not departed at tbase %0d",
+                             port, packet, packet_flow[packet], packet_length[packet], packet_key[packet], tbase));
+            end
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_case(input string name);
+    int file;
+    int code;
+    int values [8];
+    logic [8*16-1:0] word;
+    logic [8*200-1:0] rest;
+    string path;
+    int steps;
+    path = {"tests/cases/", name, ".txt"};
+    file = $fopen(path, "r");
+    if (file == 0) fail({"cannot open ", path});
+    steps = 0;
+    forever begin
+      code = $fscanf(file, "%s", word);
+      if (code != 1) fail({"case file ended without end: ", path});
+      steps++;
+      if (word[7:0] == "#" || word[15:0] == "# ") begin
+        code = $fgets(rest, file);
+      end else if (word == "end") begin
+        break;
+      end else if (word == "time") begin
+        code = $fscanf(file, "%d", values[0]);
+        repeat (16) @(posedge clk);
+        time_to(values[0]);
+      end else if (word == "flow") begin
+        code = $fscanf(file, "%d %d %d", values[0], values[1], values[2]);
+        write_expect(16'h8000 + 16'(values[0] * 4), {4'(values[2]), 28'(values[1])}, 4'hF, 0);
+      end else if (word == "bound") begin
+        code = $fscanf(file, "%d %d", values[0], values[1]);
+        write_expect(16'h0040 + 16'(values[0] * 4), 32'(values[1]), 4'hF, 0);
+      end else if (word == "ready") begin
+        code = $fscanf(file, "%d %d", values[0], values[1]);
+        @(negedge clk);
+        dep_ready[values[0]] = values[1][0];
+      end else if (word == "enq") begin
+        code = $fscanf(file, "%d %d %d %d %d %d", values[0], values[1], values[2], values[3], values[4], values[5]);
+        enqueue(values[1], values[2], values[3], 1'b1, values[0], 20'(values[4]), 20'(values[5]), 1'b0);
+      end else if (word == "enqx") begin
+        code = $fscanf(file, "%d %d %d %d", values[0], values[1], values[2], values[3]);
+        enqueue(values[1], values[2], values[3], 1'b1, values[0], 20'hFFFFF, 20'hFFFFF, 1'b1);
+      end else if (word == "fill") begin
+        int added;
+        int quiet;
+        code = $fscanf(file, "%d %d %d %d", values[0], values[1], values[2], values[3]);
+        added = 0;
+        quiet = 0;
+        while (quiet < 60) begin
+          if (credits[values[2] >> 9] > 0) begin
+            enqueue(values[1], values[2], values[3] + added, 1'b1, -1, 20'hFFFFF, 20'hFFFFF, 1'b0);
+            added++;
+            quiet = 0;
+          end else begin
+            @(posedge clk);
+            quiet++;
+          end
+        end
+        $display("fill: %0d packets held on port %0d", added, values[2] >> 9);
+        read_expect(16'h0100 + 16'((values[2] >> 9) * 32), 32'((24 << 8) | slots), '1, 0);
+      end else if (word == "wait") begin
+        code = $fscanf(file, "%d", values[0]);
+        repeat (values[0]) @(posedge clk);
+      end else if (word == "check") begin
+        case_check();
+      end else if (word == "mark") begin
+        code = $fscanf(file, "%d", values[0]);
+        departure_log[values[0]].delete();
+      end else if (word == "order") begin
+        int waited;
+        code = $fscanf(file, "%d %d", values[0], values[1]);
+        waited = 0;
+        while (departure_log[values[0]].size() < values[1]) begin
+          @(posedge clk);
+          waited++;
+          if (waited > 5000) fail($sformatf("port %0d: %0d of %0d ordered departures", values[0],
+                                            departure_log[values[0]].size(), values[1]));
+        end
+        for (int index = 0; index < values[1]; index++) begin
+          code = $fscanf(file, "%d", values[2]);
+          if (departure_log[values[0]][index] != case_packet[values[2]]) begin
+            fail($sformatf("port %0d departure %0d was case packet %0d, expected %0d", values[0], index,
+                           find_case(departure_log[values[0]][index]), values[2]));
+          end
+        end
+        $display("order on port %0d: %0d departures as expected", values[0], values[1]);
+      end else if (word == "reg") begin
+        code = $fscanf(file, "%d %d %d %d", values[0], values[1], values[2], values[3]);
+        read_expect(16'(values[0]), 32'(values[1]), 32'(values[2]), 2'(values[3]));
+      end else if (word == "regw") begin
+        code = $fscanf(file, "%d %d %d %d", values[0], values[1], values[2], values[3]);
+        write_expect(16'(values[0]), 32'(values[1]), 4'(values[2]), 2'(values[3]));
+      end else if (word == "drain") begin
+        drain(20000);
+      end else if (word == "counts") begin
+        check_counts(1'b1);
+      end else if (word == "clear") begin
+        for (int port = 0; port < 4; port++) begin
+          inserted[port] = 0;
+          departed[port] = 0;
+          credit_pulses[port] = 0;
+        end
+      end else begin
+        fail($sformatf("unknown case command %s", word));
+      end
+      if (steps % 100 == 0) $display("case %s: %0d commands, tbase %0d", name, steps, tbase);
+    end
+    $fclose(file);
+    $display("case %s: done after %0d commands", name, steps);
+  endtask
+
+  function automatic int find_case(input int packet);
+    for (int index = 0; index < 4096; index++) begin
+      if (case_packet[index] == packet) return index;
+    end
+    return -1;
+  endfunction
+
+  // Random traffic
+  int pattern = 0;
+  int hot_port = 0;
+  int enqueue_percent = 100;
+  int ready_percent = 100;
+  bit traffic_on = 1'b0;
+  bit ready_random = 1'b0;
+  int seed = 1;
+
+  // Flow of channel c on port p, k in 0..3, spread over the state SRAMs
+  function automatic int traffic_flow(input int port, input int channel, input int index);
+    return (port << 9) | (index << 7) | (((5 * index + 1) & 31) << 2) | channel;
+  endfunction
+
+  // Write entries for every traffic flow
+  task automatic setup_traffic(input int regulated_percent, input int fastest);
+    for (int index = 0; index < 16; index++) begin
+      write_expect(16'h0040 + 16'(index * 4), 32'($urandom_range(4000, 0)), 4'hF, 0);
+    end
+    for (int port = 0; port < 4; port++) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        for (int index = 0; index < 4; index++) begin
+          logic [27:0] rate;
+          rate = ($urandom_range(99, 0) < regulated_percent) ? 28'($urandom_range(fastest, 1)) : 28'd0;
+          write_expect(16'h8000 + 16'(traffic_flow(port, channel, index) * 4),
+                       {4'($urandom_range(15, 0)), rate}, 4'hF, 0);
+        end
+      end
+    end
+  endtask
+
+  // Choose the port of each channel from the pattern
+  function automatic int choose_port(input int channel);
+    case (pattern)
+      1: return int'((channel + cycle) % 4);
+      2: return hot_port;
+      3: return int'((cycle / 64) % 4);
+      4: return int'((channel + cycle / 16) % 4);
+      default: return int'($urandom_range(3, 0));
+    endcase
+  endfunction
+
+  // Drive random requests while traffic is on
+  always @(negedge clk) begin
+    // Drop every request taken at the last edge
+    for (int channel = 0; channel < 4; channel++) begin
+      if (enq_valid[channel] && handshake_seen[channel]) enq_valid[channel] = 1'b0;
+    end
+    if (rst_n && traffic_on) begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (!enq_valid[channel] && $urandom_range(99, 0) < enqueue_percent) begin
+          int port;
+          port = choose_port(channel);
+          if (credits[port] > 0) begin
+            credits[port]--;
+            request_known[channel] = 1'b0;
+            request_drop[channel] = 1'b0;
+            request_case[channel] = -1;
+            handshake_seen[channel] = 1'b0;
+            enq_flow[channel] = 11'(traffic_flow(port, channel, $urandom_range(3, 0)));
+            enq_len[channel] = ($urandom_range(9, 0) == 0) ? 14'($urandom_range(16383, 64))
+                                                           : 14'($urandom_range(1518, 64));
+            enq_valid[channel] = 1'b1;
+          end
+        end
+      end
+    end
+    if (rst_n && ready_random) begin
+      for (int port = 0; port < 4; port++) dep_ready[port] = $urandom_range(99, 0) < ready_percent;
+    end
+  end
+
+  // Stop traffic once every open request is taken
+  task automatic stop_traffic();
+    if (clk) @(negedge clk);
+    traffic_on = 1'b0;
+    forever begin
+      for (int channel = 0; channel < 4; channel++) begin
+        if (enq_valid[channel] && handshake_seen[channel]) enq_valid[channel] = 1'b0;
+      end
+      if (enq_valid == 4'b0) break;
+      @(negedge clk);
+    end
+    ready_random = 1'b0;
+    dep_ready = 4'hF;
+  endtask
+
+  task automatic progress(input string phase);
+    $display("%s: cycle %0d tbase %0d inserted %0d %0d %0d %0d departed %0d %0d %0d %0d", phase, cycle, tbase,
+             inserted[0], inserted[1], inserted[2], inserted[3], departed[0], departed[1], departed[2], departed[3]);
+  endtask
+
+  task automatic run_traffic(input int cycles, input string phase);
+    traffic_on = 1'b1;
+    for (int step = 0; step < cycles; step += 1000) begin
+      repeat ((cycles - step < 1000) ? cycles - step : 1000) @(posedge clk);
+      progress(phase);
+    end
+    stop_traffic();
+  endtask
+
+  // Runs
+  task automatic test_workload();
+    setup_traffic(25, 100);
+
+    // Keep every port busy: rotate ports, one request per channel and cycle
+    pattern = 1;
+    enqueue_percent = 100;
+    dep_ready = 4'h0;
+    traffic_on = 1'b1;
+    repeat (40) @(posedge clk);
+    dep_ready = 4'hF;
+    measuring = 1'b1;
+    run_traffic(6000, "workload sustained");
+    measuring = 1'b0;
+    if (departures_per_kcycle < 0) fail("no 1,000-cycle window with every port busy");
+    $display("FIGURE departures_per_kcycle %0d", departures_per_kcycle);
+    if (departures_per_kcycle < 1000) fail("fewer than one departure per cycle on a busy port");
+    drain(5000);
+
+    // Mix random traffic with port-ready held off at random
+    pattern = 0;
+    enqueue_percent = 60;
+    ready_percent = 70;
+    ready_random = 1'b1;
+    run_traffic(4000, "workload mixed");
+    drain(5000);
+
+    // Measure insertion latency with sparse traffic
+    enqueue_percent = 2;
+    run_traffic(3000, "workload sparse");
+    drain(5000);
+    if (insert_cycles < 0) fail("no insertion latency measured");
+    $display("FIGURE insert_cycles %0d", insert_cycles);
+    if (insert_cycles > 11) fail("insertion latency above 11 cycles");
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
+  task automatic test_hotspot();
+    setup_traffic(10, 400);
+
+    // Send all four channels to each port in turn
+    for (int port = 0; port < 4; port++) begin
+      pattern = 2;
+      hot_port = port;
+      enqueue_percent = 100;
+      run_traffic(700, $sformatf("hotspot port %0d", port));
+      drain(5000);
+    end
+
+    // Rotate the hot port and the channel pairing
+    pattern = 3;
+    run_traffic(1500, "hotspot rotating");
+    pattern = 4;
+    ready_random = 1'b1;
+    ready_percent = 80;
+    run_traffic(1500, "hotspot pairs");
+    drain(5000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] old_bound;
+    logic [31:0] data;
+    logic [1:0] resp;
+    setup_traffic(25, 100);
+    pattern = 0;
+    enqueue_percent = 80;
+    ready_random = 1'b1;
+    ready_percent = 70;
+    traffic_on = 1'b1;
+    repeat (1500) @(posedge clk);
+    progress("reset_core before");
+
+    // Start a read that meets the core reset
+    old_bound = {14'd0, bound_copy[0]};
+    side_done = 1'b0;
+    fork
+      begin
+        axi_read(16'h0040, data, resp);
+        if (resp == 0 && data != old_bound && data != 0) fail($sformatf("read across core reset returned %h", data));
+        if (resp == 2 && data != 0) fail("SLVERR read with data");
+        side_done = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge clk);
+    pulse_core_reset(12);
+    while (!side_done) @(posedge clk);
+    drain(5000);
+    check_counts(1'b1);
+    progress("reset_core first");
+
+    // Reset again in traffic with the register port idle
+    ready_random = 1'b1;
+    traffic_on = 1'b1;
+    repeat (700) @(posedge clk);
+    pulse_core_reset(6);
+    traffic_on = 1'b0;
+
+    // Enqueue and access in the first cycle after reset
+    fork
+      enqueue(0, traffic_flow(1, 0, 2), 77, 1'b0, -1, 0, 0, 1'b0);
+      begin
+        axi_read(16'h0040, data, resp);
+        if (resp != 0 || data != 0) fail($sformatf("BOUND_0 after core reset: %h response %0d", data, resp));
+      end
+    join
+    if (packet_edge[packet_count - 1] != reset_end_edge + 1) begin
+      fail($sformatf("first enqueue after core reset taken at edge %0d, reset ended at %0d",
+                     packet_edge[packet_count - 1], reset_end_edge));
+    end
+    check_counts(1'b0);
+    read_expect(16'h0000, 32'h75C40100, 32'hFFFFFF00, 0);
+    for (int index = 0; index < 16; index++) read_expect(16'h0040 + 16'(index * 4), 0, '1, 0);
+    drain(5000);
+    check_counts(1'b1);
+    progress("reset_core after");
+
+    // Restart traffic with fresh bounds
+    for (int index = 0; index < 16; index++) write_expect(16'h0040 + 16'(index * 4), 32'(index * 37), 4'hF, 0);
+    ready_random = 1'b1;
+    run_traffic(2000, "reset_core traffic");
+    drain(5000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
+  task automatic test_reset_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int departed_before;
+    setup_traffic(25, 100);
+    uncertain_until = 64'h7FFFFFFFFFFFFFFF;
+    pattern = 0;
+    enqueue_percent = 70;
+    ready_random = 1'b1;
+    ready_percent = 80;
+    traffic_on = 1'b1;
+
+    // Keep the register port busy while traffic flows
+    for (int round = 0; round < 3; round++) begin
+      side_done = 1'b0;
+      fork
+        begin
+          for (int access = 0; access < 40; access++) begin
+            axi_write(16'h0040 + 16'((access % 16) * 4), 32'(access), 4'hF, resp);
+            axi_read(16'h0000, data, resp);
+            if (!aresetn || axi_abort) break;
+            if (resp != 0 || data[31:8] != 24'h75C401) fail($sformatf("ID read %h response %0d", data, resp));
+          end
+          side_done = 1'b1;
+        end
+      join_none
+      repeat (200 + 37 * round) @(posedge clk);
+      progress("reset_axi before");
+
+      // Reset the register port alone
+      departed_before = departed[0] + departed[1] + departed[2] + departed[3];
+      @(negedge clk);
+      aresetn = 1'b0;
+      repeat (30) @(posedge clk);
+      while (!side_done) @(posedge clk);
+      if (departed[0] + departed[1] + departed[2] + departed[3] == departed_before) begin
+        fail("no departure while aresetn was low");
+      end
+      @(posedge aclk);
+      @(negedge clk);
+      aresetn = 1'b1;
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+
+      // Access in the first aclk cycle after reset
+      axi_read(16'h0000, data, resp);
+      if (resp != 0 || data[31:8] != 24'h75C401) fail($sformatf("ID read after aresetn: %h response %0d", data, resp));
+      write_expect(16'h0040 + 16'(round * 4), 32'h100 + 32'(round), 4'hF, 0);
+      read_expect(16'h0040 + 16'(round * 4), 32'h100 + 32'(round), '1, 0);
+      progress("reset_axi after");
+    end
+    stop_traffic();
+    drain(5000);
+    check_counts(1'b1);
+  endtask
+
+  // Forget deadlines of packets that may meet a bound write
+  task automatic forget_deadlines(input int back);
+    for (int index = 0; index < packet_count; index++) begin
+      if (packet_edge[index] > cycle - back) packet_deadline_known[index] = 1'b0;
+    end
+  endtask
+
+  task automatic test_config();
+    logic [31:0] read_data;
+    logic [1:0] read_resp;
+    logic [1:0] write_resp;
+    run_case("config");
+    check_errors();
+    time_held = 1'b0;
+
+    // Present a read and a write of one register in the same cycle
+    write_expect(16'h004C, 32'h111, 4'hF, 0);
+    fork
+      axi_write(16'h004C, 32'h222, 4'hF, write_resp);
+      axi_read(16'h004C, read_data, read_resp);
+    join
+    if (read_resp != 0 || read_data != 32'h111) fail($sformatf("read beside a write returned %h", read_data));
+    if (write_resp != 0) fail("write beside a read failed");
+    if (read_accept_edge >= write_accept_edge) fail("write taken before the read presented with it");
+    bound_copy[3] = 18'h222;
+    read_expect(16'h004C, 32'h222, '1, 0);
+
+    // Write bounds and unused flow entries during traffic
+    setup_traffic(25, 100);
+    pattern = 0;
+    enqueue_percent = 70;
+    ready_random = 1'b1;
+    ready_percent = 85;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 20; round++) begin
+      logic [31:0] value;
+      logic [15:0] address;
+      value = $urandom();
+      uncertain_until = cycle + 100000;
+      forget_deadlines(40);
+      write_expect(16'h0040 + 16'((round % 16) * 4), value, 4'hF, 0);
+      uncertain_until = cycle + 40;
+      read_expect(16'h0040 + 16'((round % 16) * 4), {14'd0, value[17:0]}, '1, 0);
+      address = 16'h8000 + 16'((traffic_flow(round % 4, round % 4, 0) + 16 + round) * 4);
+      write_expect(address, value, 4'hF, 0);
+      read_expect(address, value, '1, 0);
+      read_expect(16'h0100 + 16'((round % 4) * 32), 0, 32'hFFFFE0C0, 0);
+      if (round % 5 == 0) progress("config traffic");
+    end
+    stop_traffic();
+    drain(5000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
+  initial begin
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+
+    // Reset both domains
+    rst_n = 1'b0;
+    aresetn = 1'b0;
+    for (int port = 0; port < 4; port++) handshake_seen[port] = 1'b1;
+    repeat (10) @(negedge clk);
+    @(posedge aclk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    aresetn = 1'b1;
+    repeat (4) @(posedge clk);
+    read_identification();
+
+    case (test_name)
+      "workload": test_workload();
+      "hotspot": test_hotspot();
+      "reset_core": test_reset_core();
+      "reset_axi": test_reset_axi();
+      "config": test_config();
+      "idle", "rate", "stall", "credit", "order", "window": begin
+        run_case(test_name);
+      end
+      default: fail({"unknown test ", test_name});
+    endcase
+    $display("run %s done at cycle %0d", test_name, cycle);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
