@@ -37,10 +37,10 @@ module tsched_dsort
   endfunction
 
   logic                  gated_clk;
-  logic [ENTRY_BITS-1:0] entry [ENTRIES];
-  logic [ENTRY_BITS-1:0] stay_entry [ENTRIES];
-  logic [ENTRY_BITS-1:0] depart_entry [ENTRIES];
-  logic [ENTRY_BITS-1:0] updated [ENTRIES+2];
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] stay_entry;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] depart_entry;
+  logic [ENTRIES+1:0][ENTRY_BITS-1:0] updated;
   logic [ENTRY_BITS-1:0] new_entry;
   logic [ENTRIES-1:0]    valid;
   logic [ENTRIES-1:0]    late;

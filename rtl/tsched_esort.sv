@@ -39,12 +39,12 @@ module tsched_esort
   logic [BANKS-1:0]            head_ready;
   logic [BANKS-1:0]            head_late;
   logic [BANKS-1:0]            candidate;
-  logic [TIME_BITS-1:0]        head_key [BANKS];
-  logic [TIME_BITS-1:0]        head_deadline [BANKS];
-  logic [PORT_FLOW_BITS-1:0]                  head_flow [BANKS];
-  logic [LENGTH_BITS-1:0]                 head_len [BANKS];
-  logic [ENTRIES_PER_BANK-1:0] occupied [BANKS];
-  logic [BANKS-1:0]            fewer [BANKS];
+  logic [BANKS-1:0][TIME_BITS-1:0] head_key;
+  logic [BANKS-1:0][TIME_BITS-1:0] head_deadline;
+  logic [BANKS-1:0][PORT_FLOW_BITS-1:0] head_flow;
+  logic [BANKS-1:0][LENGTH_BITS-1:0] head_len;
+  logic [BANKS-1:0][ENTRIES_PER_BANK-1:0] occupied;
+  logic [BANKS-1:0][BANKS-1:0] fewer;
   logic [BANKS-1:0]            least;
   logic [BANKS-1:0]            bank_full;
   logic                        accept;

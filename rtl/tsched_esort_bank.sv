@@ -43,9 +43,9 @@ module tsched_esort_bank
   endfunction
 
   logic                  gated_clk;
-  logic [ENTRY_BITS-1:0] entry [ENTRIES];
-  logic [ENTRY_BITS-1:0] entry_next [ENTRIES];
-  logic [ENTRY_BITS-1:0] updated [ENTRIES+2];
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry;
+  logic [ENTRIES-1:0][ENTRY_BITS-1:0] entry_next;
+  logic [ENTRIES+1:0][ENTRY_BITS-1:0] updated;
   logic [ENTRY_BITS-1:0] new_entry;
   logic [ENTRIES-1:0]    valid;
   logic [ENTRIES-1:0]    eligible;

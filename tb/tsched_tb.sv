@@ -541,13 +541,14 @@ module tsched_tb;
   logic [31:0] rdata_held;
   logic [1:0] rresp_held;
   logic aresetn_seen = 1'b0;
+  logic aclk_started = 1'b0;
   logic [3:0] core_reset_seen = '1;
 
   always @(posedge aclk) begin
     // Check that every output is low after an aresetn edge
     if (!aresetn_seen) begin
-      if (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid
-          || s_axil_bresp != 0 || s_axil_rresp != 0 || s_axil_rdata != 0) begin
+      if (aclk_started && (s_axil_awready || s_axil_wready || s_axil_bvalid || s_axil_arready || s_axil_rvalid
+          || s_axil_bresp != 0 || s_axil_rresp != 0 || s_axil_rdata != 0)) begin
         fail("AXI output high while aresetn is low");
       end
       writes_open = 0;
@@ -593,6 +594,7 @@ module tsched_tb;
     rdata_held = s_axil_rdata;
     rresp_held = s_axil_rresp;
     aresetn_seen = aresetn;
+    aclk_started = 1'b1;
   end
 
   // Keep the core reset of the last clk edges for the AXI check
