@@ -295,7 +295,7 @@ Register map
      - [27:0] inverse rate, [31:28] delay class, as in the section Flow IDs and
        the flow table of the Torrent-SCHED specification
 
-The ``ID`` reset value is that of the planned ``ENTRIES_PER_BANK`` of 10. Every
+The ``ID`` value gives ``ENTRIES_PER_BANK``, which is 8 (0x75C4_0108). Every
 other address is unmapped. Flow-table entries keep their value through both
 resets and are unknown at power-up. A status or counter read returns the value
 of one core cycle between the address handshake and the response.

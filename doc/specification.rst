@@ -77,16 +77,16 @@ The sizes are set in the package ``tsched_pkg``.
      - Value
      - Note
    * - ``ENTRIES_PER_BANK``
-     - 10
-     - 8 to 11 are accepted
+     - 8
+     - 8 to 11 are accepted, 10 was planned (see Size budgets)
    * - ``SLOTS``, eligibility-sorter entries per port
-     - 40
+     - 32
      - 4 x ``ENTRIES_PER_BANK``
    * - ``DSORT_ENTRIES``
      - 24
      -
    * - Active flows per port
-     - 64
+     - 56
      - ``SLOTS`` + 24, one packet of each in the block
    * - Flows per port
      - 512
@@ -300,7 +300,7 @@ eligible in the same cycle.
 
 Each cycle, when the deadline sorter will have room, the eligible bank head with
 the earliest key moves into the migration register. When any eligible head is
-late, only the late heads take part. The heads are compared in a fixed tree
+late by the flags stored at the last edge, only the late heads take part. The heads are compared in a fixed tree
 (bank 0 against 1, 2 against 3, then the two winners), and a tie goes to the
 lower bank. The late heads go first because keys that waited through a long
 port-ready stall can alias in the modulo compare, and a fresh head would then

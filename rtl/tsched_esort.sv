@@ -38,6 +38,7 @@ module tsched_esort
   logic [BANKS-1:0]            bank_remove;
   logic [BANKS-1:0]            head_ready;
   logic [BANKS-1:0]            head_late;
+  logic [BANKS-1:0]            head_urgent;
   logic [BANKS-1:0]            candidate;
   logic [BANKS-1:0][TIME_BITS-1:0] head_key;
   logic [BANKS-1:0][TIME_BITS-1:0] head_deadline;
@@ -101,8 +102,10 @@ module tsched_esort
 
   // Restrict the choice to late heads when there are any
   // Keys of heads that waited through a long stall can alias in the modulo compare, so a
-  // late head must win before keys are compared, or fresh heads could hold it back.
-  assign candidate = head_ready & (head_late | {BANKS{!(|(head_ready & head_late))}});
+  // late head must win before keys are compared, or fresh heads could hold it back. The
+  // choice uses the stored late flags, one cycle behind the payload's, to keep the late
+  // compare out of the migration path.
+  assign candidate = head_ready & (head_urgent | {BANKS{!(|(head_ready & head_urgent))}});
 
   // Pick the earliest candidate head
   // All six key compares run in parallel; the second level only selects among them.
@@ -175,6 +178,7 @@ module tsched_esort
       .head_key        (head_key[b]),
       .head_deadline   (head_deadline[b]),
       .head_late       (head_late[b]),
+      .head_urgent     (head_urgent[b]),
       .head_flow       (head_flow[b]),
       .head_len        (head_len[b]),
       .occupied        (occupied[b])

@@ -12,15 +12,16 @@ module tsched_esort_bank
   input  logic                        insert_eligible,
   input  logic [TIME_BITS-1:0]        insert_key,
   input  logic [TIME_BITS-1:0]        insert_deadline,
-  input  logic [PORT_FLOW_BITS-1:0]                  insert_flow,
-  input  logic [LENGTH_BITS-1:0]                 insert_len,
+  input  logic [PORT_FLOW_BITS-1:0]   insert_flow,
+  input  logic [LENGTH_BITS-1:0]      insert_len,
   input  logic                        remove,
   output logic                        head_ready,
   output logic [TIME_BITS-1:0]        head_key,
   output logic [TIME_BITS-1:0]        head_deadline,
   output logic                        head_late,
-  output logic [PORT_FLOW_BITS-1:0]                  head_flow,
-  output logic [LENGTH_BITS-1:0]                 head_len,
+  output logic                        head_urgent,
+  output logic [PORT_FLOW_BITS-1:0]   head_flow,
+  output logic [LENGTH_BITS-1:0]      head_len,
   output logic [ENTRIES_PER_BANK-1:0] occupied
 );
 
@@ -163,6 +164,7 @@ module tsched_esort_bank
   assign head_key = entry[0][KEY_LSB +: TIME_BITS];
   assign head_deadline = entry[0][DEADLINE_LSB +: TIME_BITS];
   assign head_late = late_next[0];
+  assign head_urgent = late[0];
   assign head_flow = entry[0][FLOW_LSB +: PORT_FLOW_BITS];
   assign head_len = entry[0][LEN_LSB +: LENGTH_BITS];
   assign occupied = valid;
