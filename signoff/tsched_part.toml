@@ -31,3 +31,76 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; the RTL declares the ports with outputs tied low"
+
+# Port budgets of the partition, shared with the top level as the
+# specification's section Timing budgets derives them
+[[timing.port]]
+name = "dep*"
+modes = ["func"]
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.77]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "now_in*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+load_ff = 4
+
+[[timing.port]]
+name = "crd_ret"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+load_ff = 4
+
+[[timing.port]]
+name = "*_count*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+load_ff = 4
+
+[[timing.port]]
+name = "event_*"
+modes = ["func"]
+output_ns = [0.0, 0.6]
+load_ff = 4
+
+# Scan shift at 100 MHz
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

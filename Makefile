@@ -1,0 +1,158 @@
+# Torrent-SCHED build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+THREADS ?= 4
+BUILD ?= build
+CONSTRAINTS_DIR ?= constraints
+PART_VIEW_STAGE ?= 6_final
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+
+OPENROAD := openroad -no_init -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON := openroad -no_splash -exit -threads $(THREADS) -python
+SCAN := $(wildcard flow/scan.py)
+export FLOW_HOME PYTHON_EXE
+
+LEVELS := tsched_part tsched_top
+
+# Scan chains of each level: clock:count in port order, and the first port
+SCAN_CHAINS_tsched_part := clk:6
+SCAN_FIRST_tsched_part := 0
+SCAN_CHAINS_tsched_top := clk:5,aclk:1
+SCAN_FIRST_tsched_top := 24
+
+.PHONY: all clean $(LEVELS)
+all: $(LEVELS)
+clean: $(addprefix clean-,$(LEVELS))
+
+-include flow/synth.mk
+
+# Level and stage targets
+tsched_part: tsched_part-final tsched_part-views
+tsched_top: tsched_top-final
+%-floorplan: $(BUILD)/%/2_floorplan.odb ;
+%-place: $(BUILD)/%/3_place.odb ;
+%-cts: $(BUILD)/%/4_cts.odb ;
+%-route: $(BUILD)/%/5_route.odb ;
+%-final: $(BUILD)/%/6_final.odb $(BUILD)/%/final.gds ;
+tsched_part-views: $(BUILD)/tsched_part/views/tsched_part.lef ;
+
+clean-%:
+	rm -rf $(BUILD)/$*/[2-6]_* $(BUILD)/$*/final.* $(BUILD)/$*/stamps $(BUILD)/$*/logs $(BUILD)/$*/views
+
+# Run one step of a level with its log, and report its time
+define run_step
+	@mkdir -p $(BUILD)/$(1)/logs
+	@echo "== $(1) $(2)"
+	@start=$$(date +%s); \
+	LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) CONSTRAINTS=$(CONSTRAINTS_DIR)/$(1).func.sdc \
+	  BLOCK_VIEWS=$(BUILD)/tsched_part/views $(3) 2>&1 | tee $(BUILD)/$(1)/logs/$(2).log && \
+	echo "== $(1) $(2): $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/$(1)/logs/times.log
+endef
+
+# Rewrite a stamp only when its inputs' content or settings change, so dates alone redo nothing
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo "$(1)"; } | cmp -s - $@ || \
+	  { { sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@; echo "== inputs of $(@F) changed"; }
+endef
+
+FORCE:
+
+# Floorplan: die and tracks, macros and pins, taps and grid
+$(BUILD)/%/stamps/floorplan: $(BUILD)/%/1_synth.v flow/common.tcl flow/%.cfg.tcl \
+    flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl FORCE
+	$(call stamp)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
+	$(call run_step,$*,2_1_floorplan,NETLIST=$(BUILD)/$*/1_synth.v $(OPENROAD) flow/floorplan.tcl)
+	$(call run_step,$*,2_2_macros,$(OPENROAD_PYTHON) flow/floorplan.py)
+	$(call run_step,$*,2_3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# Placement: scan swap, global placement, chain stitching, repair and legalization
+$(BUILD)/%/stamps/place: $(BUILD)/%/2_floorplan.odb flow/common.tcl flow/%.cfg.tcl \
+    flow/place.tcl $(CONSTRAINTS_DIR)/%.func.sdc $(SCAN) FORCE
+	$(call stamp,scan chains $(SCAN_CHAINS_$*) from $(SCAN_FIRST_$*))
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
+ifneq ($(SCAN),)
+	$(call run_step,$*,3_0_scan,$(OPENROAD_PYTHON) flow/scan.py replace \
+	  $(BUILD)/$*/2_floorplan.odb $(BUILD)/$*/3_0_scan.odb)
+	$(call run_step,$*,3_1_global,INPUT_DB=$(BUILD)/$*/3_0_scan.odb STEP=global $(OPENROAD) flow/place.tcl)
+	$(call run_step,$*,3_2_stitch,$(OPENROAD_PYTHON) flow/scan.py stitch \
+	  $(BUILD)/$*/3_1_global.odb $(BUILD)/$*/3_2_stitch.odb \
+	  --chains $(SCAN_CHAINS_$*) --first $(SCAN_FIRST_$*) --report $(BUILD)/$*/scan_chains.json)
+	$(call run_step,$*,3_3_detail,INPUT_DB=$(BUILD)/$*/3_2_stitch.odb STEP=detail $(OPENROAD) flow/place.tcl)
+else
+	$(call run_step,$*,3_1_global,INPUT_DB=$(BUILD)/$*/2_floorplan.odb STEP=global $(OPENROAD) flow/place.tcl)
+	$(call run_step,$*,3_3_detail,INPUT_DB=$(BUILD)/$*/3_1_global.odb STEP=detail $(OPENROAD) flow/place.tcl)
+endif
+
+# Clock tree
+$(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb flow/common.tcl flow/%.cfg.tcl flow/cts.tcl \
+    $(CONSTRAINTS_DIR)/%.func.sdc FORCE
+	$(call stamp)
+
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
+	$(call run_step,$*,4_cts,$(OPENROAD) flow/cts.tcl)
+
+# Routing
+$(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb flow/common.tcl flow/%.cfg.tcl flow/route.tcl \
+    $(CONSTRAINTS_DIR)/%.func.sdc FORCE
+	$(call stamp)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
+	$(call run_step,$*,5_route,$(OPENROAD) flow/route.tcl)
+
+# Fill, GDS and DEF
+$(BUILD)/%/stamps/final: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/finish.tcl \
+    $(CONSTRAINTS_DIR)/%.func.sdc FORCE
+	$(call stamp)
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/final.gds &: $(BUILD)/%/stamps/final
+	$(call run_step,$*,6_finish,$(OPENROAD) flow/finish.tcl)
+
+# Partition views: abstract LEF and one Liberty per corner, each in its own session
+$(BUILD)/tsched_part/stamps/views: $(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb flow/common.tcl \
+    flow/tsched_part.cfg.tcl flow/views.tcl $(CONSTRAINTS_DIR)/tsched_part.func.sdc FORCE
+	$(call stamp)
+
+PART_VIEWS := $(addprefix $(BUILD)/tsched_part/views/tsched_part,.lef _slow.lib _typical.lib _fast.lib)
+
+$(PART_VIEWS) &: $(BUILD)/tsched_part/stamps/views
+	$(call run_step,tsched_part,views_slow,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call run_step,tsched_part,views_typical,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=typical $(OPENROAD) flow/views.tcl)
+	$(call run_step,tsched_part,views_fast,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=fast $(OPENROAD) flow/views.tcl)
+
+# The top reads the partition's views
+$(BUILD)/tsched_top/stamps/floorplan $(BUILD)/tsched_top/stamps/place: $(PART_VIEWS)
+
+# Project checks of the placed levels: floorplan and scan targets, then the same
+# check on a deliberately damaged copy, which must fail
+CHECK_LEVELS ?= tsched_part
+
+.PHONY: check-floorplan ci ci-place
+check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/3_place.odb)
+	@for level in $(CHECK_LEVELS); do \
+	  echo "== floorplan and scan targets of $$level"; \
+	  $(OPENROAD_PYTHON) scripts/check_floorplan.py $$level $(BUILD)/$$level/2_floorplan.odb \
+	    $(BUILD)/$$level/3_place.odb || exit 1; \
+	done
+	@mkdir -p $(BUILD)/checks
+	$(OPENROAD_PYTHON) tests/faults/damage_floorplan.py $(BUILD)/tsched_part/2_floorplan.odb $(BUILD)/checks/damaged_floorplan.odb
+	$(OPENROAD_PYTHON) tests/faults/damage_floorplan.py $(BUILD)/tsched_part/3_place.odb $(BUILD)/checks/damaged_place.odb
+	@echo "== the same check on a damaged copy, which must fail"
+	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py tsched_part $(BUILD)/checks/damaged_floorplan.odb \
+	    $(BUILD)/checks/damaged_place.odb; then echo "the check passed a damaged floorplan"; exit 1; \
+	  else echo "the check failed the damaged floorplan, as it must"; fi
+
+# The partition through placement, for CI
+ci-place: tsched_part-place
+
+# Landing checks
+ci:
+	THREADS=$(THREADS) scripts/ci.sh

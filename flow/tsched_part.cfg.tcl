@@ -1,0 +1,56 @@
+# Partition settings
+
+# Kit
+set kit(vts) {L SL}
+set kit(macros) {fakeregfile_128x64}
+set kit(blocks) {}
+
+# Floorplan
+set floorplan(utilization) 0.47
+set floorplan(aspect) [expr {112.0 / 92.0}]
+set floorplan(core_margin) 1.08
+
+# Flow-state SRAMs: two facing pairs under the north edge
+set floorplan(ram_pair_centers) {0.30 0.70}
+set floorplan(ram_channel) 10.0
+set floorplan(ram_north_gap) 4.0
+set floorplan(macro_halo) 2.0
+
+# Pins by edge, west to east or south to north, each group centred on its fraction
+set floorplan(pin_pitch_tracks) 3
+set floorplan(pins_north) {
+  {0.20 {crd_ret esort_count* dsort_count* event_*}}
+  {0.50 {req_valid req_flow* req_len* req_arrival* clk rst_n req_rate* req_bound* now_in*}}
+}
+set floorplan(pins_south) {
+  {0.50 {dep_valid dep_ready dep_flow* dep_len*}}
+}
+set floorplan(pins_west) {
+  {0.50 {scan_en scan_in* scan_out*}}
+}
+set floorplan(pins_east) {}
+
+# Power grid: rails on M1 and M2, straps on M5 and M6, pins on M6
+set pdn(pin_layers) {M6}
+set pdn(m5_pitch) 5.4
+set pdn(m6_pitch) 5.4
+set pdn(top_layers) {}
+
+# Taps every 25 um, inside the 30 um rule
+set place(tap_distance) 25
+
+# Placement
+set place(density) 0.62
+set place(signal_layers) {M2 M6}
+set place(clock_layers) {M4 M6}
+
+# Clock tree
+set cts(buffers) {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(cluster_size) 20
+set cts(cluster_diameter) 40
+set cts(hold_margin) 10
+set cts(setup_margin) 0
+
+# Routing
+set route(layer_adjustment) 0.25
