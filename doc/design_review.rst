@@ -5,7 +5,8 @@ Torrent-SCHED design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second review of the plan followed. Each fault
 below was shown with a failing case. Cases R1 to R6 come from the first review,
-S1 to S5 from the second, and W1 was found while the specification was written.
+S1 to S5 from the second, and W1 to W4 were found while the specification and
+the RTL were written. W1 to W4 have not had a review of their own.
 Every fix is part of the Torrent-SCHED specification. Testbench runs are named
 by their ``+test=`` argument, and runs that do not exist yet are marked planned.
 
@@ -57,7 +58,8 @@ by their ``+test=`` argument, and runs that do not exist yet are marked planned.
        Its scan ports are frozen for the ECO.
      - medium
      - Six chains per partition.
-     - Scan shift simulation and the chain-length check in CI
+     - The chain trace of the floorplan and scan target check in CI; scan
+       shift simulation (planned)
    * - R6
      - With the clock at the west edge the trunk to ``u_port3`` is about
        430 um. Departure flops clocked late against the top's mean arrival
@@ -65,7 +67,8 @@ by their ``+test=`` argument, and runs that do not exist yet are marked planned.
      - medium
      - ``clk`` enters at the middle of the north edge (trunk about 280 um), and
        port flops in the partitions are clocked within 30 ps of the mean.
-     - Flat timing across the hierarchy, and the top's sign-off port budgets
+     - Flat timing across the hierarchy (planned), and the top's sign-off port
+       budgets (planned)
    * - S1
      - A flow with an increment of 200,000 ticks sends A at 262,000 (NE
        462,000) and B at 262,100 (E 462,000, NE 662,000). The age bit set at
@@ -74,7 +77,7 @@ by their ``+test=`` argument, and runs that do not exist yet are marked planned.
      - high
      - A 3-bit validity count per flow, set from the quarter of NE, that
        expires the state only when now enters the quarter after next.
-     - ``idle``, ``rate``
+     - ``window``, ``idle``
    * - S2
      - ``dep_ready`` is low from 0 to 600,000 with the deadline sorter full.
        X waits eligible with D = 1,000. After the stall, new packets with
@@ -120,4 +123,31 @@ by their ``+test=`` argument, and runs that do not exist yet are marked planned.
      - medium
      - E is clamped to arrival + 2^18 - 1 and ``WINDOW`` is set, which keeps
        every compared key inside the window.
-     - ``window`` (planned)
+     - ``window``
+   * - W2
+     - ``dep0_ready`` is low for 3 ms with every bank holding eligible entries.
+       After the stall the least-occupied bank keeps taking fresh eligible
+       entries, and (old key - fresh key) mod 2^20 = 298,576 has bit 19 clear,
+       so the fresh head wins every compare. Late heads in the other banks wait
+       about 1.2 ms more.
+     - medium
+     - A late bank head goes before any head that is not late, by the late
+       flags stored at the last edge.
+     - ``stall``, with fresh packets entered before the release
+   * - W3
+     - A flow-table write is in progress in the core when ``aresetn`` falls.
+       The slave comes out of reset, sees the acknowledge low and sends a new
+       request, and the old write's acknowledge then answers the new one.
+     - medium
+     - The core side notes a request that is withdrawn during an operation and
+       finishes that operation without an acknowledge.
+     - ``reset_axi`` resets the register port in traffic; the withdrawn
+       flow-table write itself is not aimed at
+   * - W4
+     - A testbench steps the time base by 2^16 ticks a cycle. Over the nine
+       cycles from handshake to write-back an arrival falls more than 2^19
+       behind now, its key reads as future, and a validity count of 4 is set
+       for an NE long past.
+     - low
+     - The time base may advance by at most 2^12 ticks a cycle.
+     - ``idle`` and ``stall`` fast-forward within that step

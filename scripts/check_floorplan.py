@@ -90,6 +90,10 @@ if "start_utilization" in target:
         master = inst.getMaster()
         if master.getType() in ("CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST"):
             continue
+        # Count each flop at the size of the scan flop that replaces it
+        match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)", master.getName())
+        if match:
+            master = design.findMaster(f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}") or master
         cell_area += master.getWidth() * master.getHeight()
     utilization = cell_area / (core.dx() * core.dy())
     low, high = target["start_utilization"]
@@ -224,12 +228,35 @@ plain_flops = [inst for inst in block.getInsts() if re.match(r"DFFH", inst.getMa
 check(not plain_flops, f"every flop is a scan flop ({len(plain_flops)} plain)")
 on_chain = set()
 lengths = []
+
+
+def follow_buffers(net):
+    """Pass repair buffers and inverters until a scan input or a port is reached."""
+    while net is not None and not any(i.getMTerm().getName() == "SI" for i in net.getITerms()) \
+            and not net.getBTerms():
+        drivers = [i for i in net.getITerms() if i.isInputSignal()
+                   and re.match(r"(BUF|INV|HB)", i.getInst().getMaster().getName())]
+        if not drivers:
+            break
+        net = drivers[0].getInst().findITerm("Y").getNet()
+    return net
+
+
+def follow_buffers_from_port(net):
+    """Pass the port buffer that follows a scan input port."""
+    drivers = [i for i in net.getITerms() if i.isInputSignal()
+               and re.match(r"(BUF|INV|HB)", i.getInst().getMaster().getName())]
+    if not drivers or any(i.getMTerm().getName() == "SI" for i in net.getITerms()):
+        return net
+    return follow_buffers(drivers[0].getInst().findITerm("Y").getNet())
+
+
 for index in target["chains"]:
     port = block.findBTerm(f"scan_in[{index}]")
     if port is None:
         check(False, f"scan_in[{index}] exists")
         continue
-    net = port.getNet()
+    net = follow_buffers_from_port(port.getNet())
     length = 0
     ended = False
     while net is not None and length <= len(scan_flops):
@@ -240,16 +267,7 @@ for index in target["chains"]:
         flop = sinks[0].getInst()
         on_chain.add(flop.getName())
         length += 1
-        output = flop.findITerm("QN")
-        net = output.getNet()
-        # Follow a buffer or inverter between flops
-        while net is not None and not any(i.getMTerm().getName() == "SI" for i in net.getITerms()) \
-                and not net.getBTerms():
-            drivers = [i for i in net.getITerms() if i.isInputSignal()
-                       and re.match(r"(BUF|INV|HB)", i.getInst().getMaster().getName())]
-            if not drivers:
-                break
-            net = drivers[0].getInst().findITerm("Y").getNet()
+        net = follow_buffers(flop.findITerm("QN").getNet())
     lengths.append(length)
     check(ended and 0 < length <= target["chain_limit"],
           f"chain {index} from scan_in to scan_out, {length} flops (limit {target['chain_limit']})")

@@ -43,6 +43,11 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
 name = "req_*"
 modes = ["func"]
 input_ns = [0.0, 0.6]
