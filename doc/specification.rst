@@ -250,11 +250,33 @@ per packet.
    when it is not.
 #. The sorter key is E rounded up to a whole tick, mod 2^20.
 #. The deadline D is the key plus the bound of the flow's delay class, mod 2^20.
-#. NE = E + increment, mod 2^38. It is written back into bits [37:0] of the
-   flow's state word, and the other bits of the word are written 0.
+#. NE = E + increment, mod 2^38. It is written back into the flow's state
+   word as shown below.
 
 The first packet of a flow after reset is therefore eligible at its arrival
 time, and so is a packet of a flow whose state has expired.
+
+.. list-table:: Flow-state word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Content
+   * - [37:0]
+     - NE, 20.18
+   * - [57:38]
+     - NE rounded up to a whole tick, mod 2^20
+   * - [63:58]
+     - written 0
+
+The rounded-up copy is formed in the write-back stage from the NE register, and
+it shortens the path from the SRAM output to E. A whole-tick time is earlier
+than NE exactly when it is earlier than NE rounded up, so a 20-bit compare of
+the arrival time against bits [57:38] gives the same result as the 38-bit
+compare against NE. The window clamp still uses the integer part of NE, bits
+[37:18]. The time that the burst allowance compares is also a whole tick, so
+the rounded-up compare stays exact with it. An NE taken from a later pipeline
+stage is compared in full, since that compare starts from registers.
 
 A request that reaches the state read before an earlier request of the same
 flow has written its NE back takes that NE from the later pipeline stages.

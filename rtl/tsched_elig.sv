@@ -83,6 +83,13 @@ module tsched_elig
     stage0_bound <= req_bound;
   end
 
+  // Store the new state with its value rounded up
+  logic [19:0] state_ceiling;
+  logic [63:0] state_word;
+
+  assign state_ceiling = stage3_state[37:18] + {19'd0, stage3_state[17:0] != 18'd0};
+  assign state_word = {6'd0, state_ceiling, stage3_state};
+
   // Read the addressed flow-state SRAM
   logic [3:0]   read_enable;
   logic [3:0]   write_enable;
@@ -100,7 +107,7 @@ module tsched_elig
     .read_data     (ram_data[0 +: 64]),
     .write_enable  (write_enable[0]),
     .write_address (stage3_flow[6:0]),
-    .write_data    ({26'd0, stage3_state})
+    .write_data    (state_word)
   );
 
   tsched_state_ram u_state1 (
@@ -110,7 +117,7 @@ module tsched_elig
     .read_data     (ram_data[64 +: 64]),
     .write_enable  (write_enable[1]),
     .write_address (stage3_flow[6:0]),
-    .write_data    ({26'd0, stage3_state})
+    .write_data    (state_word)
   );
 
   tsched_state_ram u_state2 (
@@ -120,7 +127,7 @@ module tsched_elig
     .read_data     (ram_data[128 +: 64]),
     .write_enable  (write_enable[2]),
     .write_address (stage3_flow[6:0]),
-    .write_data    ({26'd0, stage3_state})
+    .write_data    (state_word)
   );
 
   tsched_state_ram u_state3 (
@@ -130,7 +137,7 @@ module tsched_elig
     .read_data     (ram_data[192 +: 64]),
     .write_enable  (write_enable[3]),
     .write_address (stage3_flow[6:0]),
-    .write_data    ({26'd0, stage3_state})
+    .write_data    (state_word)
   );
 
   // Read the validity count
@@ -197,52 +204,154 @@ module tsched_elig
       stage1_bypass_state <= stage3_state;
   end
 
-  // Select the stored state or a bypassed one
+  // Select the addressed SRAM word
+  logic [63:0] ram_word;
   logic [37:0] ram_state;
-  logic [37:0] previous_state;
-  logic        previous_valid;
+  logic [19:0] ram_ceiling;
 
   always_comb begin
-    ram_state = '0;
+    ram_word = '0;
     for (int ram = 0; ram < STATE_RAMS; ram++) begin
       if (stage1_ram_select[ram])
-        ram_state = ram_state | ram_data[ram*64 +: 38];
+        ram_word = ram_word | ram_data[ram*64 +: 64];
     end
   end
 
-  always_comb begin
-    if (stage1_bypass_near)
-      previous_state = next_state;
-    else if (stage1_bypass_far)
-      previous_state = stage1_bypass_state;
-    else
-      previous_state = ram_state;
+  assign ram_state = ram_word[37:0];
+  assign ram_ceiling = ram_word[57:38];
+
+  // Compare the arrival time with the stored word in blocks
+  // Synthesis sees the SRAM output at time zero and would fold a plain
+  // subtraction into a ripple chain, so the block results are kept as nets.
+  localparam int BLOCKS = 4;
+  localparam int BLOCK_BITS = 5;
+
+  logic [19:0]       take_arrival;
+  logic [19:0]       take_ceiling;
+  logic [19:0]       lead_state;
+  logic [19:0]       lead_arrival;
+  (* keep *) logic [BLOCKS-1:0] take_less;
+  (* keep *) logic [BLOCKS-1:0] take_equal;
+  (* keep *) logic [BLOCKS-1:0] lead_less;
+  (* keep *) logic [BLOCKS-1:0] lead_equal;
+
+  assign take_arrival = {1'b0, stage1_arrival[18:0]};
+  assign take_ceiling = {1'b0, ram_ceiling[18:0]};
+  assign lead_state = {2'd0, ram_state[35:18]};
+  assign lead_arrival = {2'd0, stage1_arrival[17:0]};
+
+  for (genvar block = 0; block < BLOCKS; block++) begin : g_block
+    assign take_less[block] = take_arrival[block*BLOCK_BITS +: BLOCK_BITS] < take_ceiling[block*BLOCK_BITS +: BLOCK_BITS];
+    assign take_equal[block] = take_arrival[block*BLOCK_BITS +: BLOCK_BITS] == take_ceiling[block*BLOCK_BITS +: BLOCK_BITS];
+    assign lead_less[block] = lead_state[block*BLOCK_BITS +: BLOCK_BITS] < lead_arrival[block*BLOCK_BITS +: BLOCK_BITS];
+    assign lead_equal[block] = lead_state[block*BLOCK_BITS +: BLOCK_BITS] == lead_arrival[block*BLOCK_BITS +: BLOCK_BITS];
   end
 
-  assign previous_valid = stage1_state_valid || stage1_bypass_near || stage1_bypass_far;
+  // Join the blocks into the borrows of the two subtractions
+  logic take_borrow;
+  logic lead_borrow;
 
-  // Compare arrival with the stored next-eligible time
+  always_comb begin
+    take_borrow = 1'b0;
+    lead_borrow = 1'b0;
+    for (int block = 0; block < BLOCKS; block++) begin
+      take_borrow = take_less[block] || (take_equal[block] && take_borrow);
+      lead_borrow = lead_less[block] || (lead_equal[block] && lead_borrow);
+    end
+  end
+
+  // Decide from the stored word
+  // The word also holds NE rounded up. An arrival time with a zero fraction is
+  // earlier than NE exactly when it is earlier than NE rounded up, which is
+  // bit 19 of arrival - ceiling. The clamp tests bits 19:18 of NE_int - arrival.
+  logic [1:0] arrival_next_quarter;
+  logic       beyond_same;
+  logic       beyond_next;
+  logic       ram_take;
+  logic       ram_beyond;
+
+  assign arrival_next_quarter = stage1_arrival[19:18] + 2'd1;
+  assign beyond_same = ram_state[37:36] != stage1_arrival[19:18];
+  assign beyond_next = ram_state[37:36] != arrival_next_quarter;
+  assign ram_take = stage1_state_valid && (stage1_arrival[19] ^ ram_ceiling[19] ^ take_borrow);
+  assign ram_beyond = lead_borrow ? beyond_next : beyond_same;
+
+  // Decide from the request one ahead and from the bypass register
   logic [37:0] arrival_state;
-  logic [37:0] arrival_difference;
-  logic [19:0] state_lead;
-  logic        take_state;
-  logic        clamp;
-  logic [37:0] eligible;
+  logic [37:0] near_difference;
+  logic [19:0] near_lead;
+  logic        near_take;
+  logic        near_beyond;
+  logic [37:0] far_difference;
+  logic [19:0] far_lead;
+  logic        far_take;
+  logic        far_beyond;
 
   assign arrival_state = {stage1_arrival, 18'd0};
-  assign arrival_difference = arrival_state - previous_state;
-  assign state_lead = previous_state[37:18] - stage1_arrival;
-  assign take_state = previous_valid && arrival_difference[37];
-  assign clamp = take_state && state_lead[19:18] != 2'd0;
 
-  // Limit a stored time that lies beyond the compare window
+  assign near_difference = arrival_state - next_state;
+  assign near_lead = next_state[37:18] - stage1_arrival;
+  assign near_take = near_difference[37];
+  assign near_beyond = near_lead[19:18] != 2'd0;
+
+  assign far_difference = arrival_state - stage1_bypass_state;
+  assign far_lead = stage1_bypass_state[37:18] - stage1_arrival;
+  assign far_take = far_difference[37];
+  assign far_beyond = far_lead[19:18] != 2'd0;
+
+  // Form the eligible time from each source
+  logic [37:0] limited_state;
+  logic [37:0] ram_eligible;
+  logic [37:0] near_eligible;
+  logic [37:0] far_eligible;
+
+  assign limited_state = {stage1_arrival + WINDOW_LAST, 18'd0};
+
   always_comb begin
-    if (clamp)
-      eligible = {stage1_arrival + WINDOW_LAST, 18'd0};
-    else if (take_state)
-      eligible = previous_state;
+    if (ram_take && ram_beyond)
+      ram_eligible = limited_state;
+    else if (ram_take)
+      ram_eligible = ram_state;
     else
-      eligible = arrival_state;
+      ram_eligible = arrival_state;
+  end
+
+  always_comb begin
+    if (near_take && near_beyond)
+      near_eligible = limited_state;
+    else if (near_take)
+      near_eligible = next_state;
+    else
+      near_eligible = arrival_state;
+  end
+
+  always_comb begin
+    if (far_take && far_beyond)
+      far_eligible = limited_state;
+    else if (far_take)
+      far_eligible = stage1_bypass_state;
+    else
+      far_eligible = arrival_state;
+  end
+
+  // Take the nearest earlier request
+  // The bypass flags are registered, so the SRAM path meets them only here.
+  logic [37:0] eligible;
+  logic        clamp;
+
+  always_comb begin
+    if (stage1_bypass_near) begin
+      eligible = near_eligible;
+      clamp = near_take && near_beyond;
+    end
+    else if (stage1_bypass_far) begin
+      eligible = far_eligible;
+      clamp = far_take && far_beyond;
+    end
+    else begin
+      eligible = ram_eligible;
+      clamp = ram_take && ram_beyond;
+    end
   end
 
   // Sum the partial products and saturate
