@@ -146,9 +146,13 @@ check-floorplan: $(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/3_place.odb)
 	$(OPENROAD_PYTHON) tests/faults/damage_floorplan.py $(BUILD)/tsched_part/2_floorplan.odb $(BUILD)/checks/damaged_floorplan.odb
 	$(OPENROAD_PYTHON) tests/faults/damage_floorplan.py $(BUILD)/tsched_part/3_place.odb $(BUILD)/checks/damaged_place.odb
 	@echo "== the same check on a damaged copy, which must fail"
-	@if $(OPENROAD_PYTHON) scripts/check_floorplan.py tsched_part $(BUILD)/checks/damaged_floorplan.odb \
-	    $(BUILD)/checks/damaged_place.odb; then echo "the check passed a damaged floorplan"; exit 1; \
-	  else echo "the check failed the damaged floorplan, as it must"; fi
+	@status=0; $(OPENROAD_PYTHON) scripts/check_floorplan.py tsched_part $(BUILD)/checks/damaged_floorplan.odb \
+	    $(BUILD)/checks/damaged_place.odb > $(BUILD)/checks/damaged.log 2>&1 || status=$$?; \
+	  grep -E '^(FAIL|ok  )|checks passed' $(BUILD)/checks/damaged.log | grep -v '^ok'; \
+	  if [ $$status -eq 0 ]; then echo "the check passed a damaged floorplan"; exit 1; fi; \
+	  if ! grep -Eq '^[0-9]+ of [0-9]+ checks passed' $(BUILD)/checks/damaged.log; then \
+	    echo "the check did not finish on the damaged floorplan"; exit 1; fi; \
+	  echo "the check failed the damaged floorplan, as it must"
 
 # The partition through placement, for CI
 ci-place: tsched_part-place

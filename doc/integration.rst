@@ -100,13 +100,13 @@ to a single clock.
      - Length
    * - 6p to 6p + 5
      - partition p (``u_port0`` to ``u_port3``), on ``clk``
-     - at most 1,000 flops, measured at first synthesis
+     - 881 to 884 flops (run place-part-5)
    * - 24 to 28
      - top level, on ``clk``
-     - at most 1,000 flops, measured at first synthesis
+     - 992 to 994 flops (run place-top-4)
    * - 29
      - top level, on ``aclk``
-     - at most 1,000 flops, measured at first synthesis
+     - 92 flops (run place-top-4)
 
 Power
 =====

@@ -643,19 +643,20 @@ Size budgets
      - Measured
    * - Partition cells
      - about 28,000
-     - measured at first synthesis
+     - 35,159 logic cells at synthesis (run place-part-5), with
+       ``ENTRIES_PER_BANK`` at 8
    * - Top cells of its own
      - about 16,000
-     - measured at first synthesis
+     - 24,605 logic cells at synthesis (run place-top-4)
    * - Cells in all
      - about 128,000
-     - measured at first synthesis
+     - about 165,200 logic cells
    * - Flops per partition
      - about 5,000
-     - measured at first synthesis
+     - 5,301
    * - Longest scan chain
      - at most 1,000 flops
-     - measured at first synthesis
+     - 884 in the partition, 994 at the top
    * - SRAMs
      - 8 at the top and 4 per partition, 24 in all
      -

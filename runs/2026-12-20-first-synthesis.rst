@@ -50,8 +50,14 @@ late flags (about 53 cells each). The 512 three-bit flow-validity counts take
 about 10,000 generic cells before mapping. At the top, the crossbar's 32 queue
 entries of 89 bits take about 10,100 cells and each enqueue channel about 1,900.
 
-Four partitions and the top then hold about 161,600 logic cells, against the
-128,000 of the plan. Both levels stay inside the ceilings of their locked limits
+Later RTL changes moved the partition to 35,159 logic cells (commit 4c1bed5,
+run ``place-part-5``), 3,970 buffers and 11.9% SLVT. Near-identical netlists
+were seen to differ by up to 8% in cell count between runs, since the mapper
+restructures logic far from the change.
+
+Four partitions and the top then held about 161,600 logic cells at
+``synth-epb8`` and about 165,200 at ``place-part-5``, against the 128,000 of the
+plan. Both levels stay inside the ceilings of their locked limits
 (56,000 and 32,000 cells).
 
 Not checked: the cell counts at 9 and 11 entries per bank were not synthesized.

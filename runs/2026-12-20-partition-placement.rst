@@ -33,7 +33,19 @@ to ``now[16]``. ``place-part-4``, with the change, placed at -26.1 ps on the sam
 kind of path: the eligible compare of each bank entry against now (a ripple of
 12 majority gates), the new entry's position among the entries, and the bank's
 shift multiplexers. The change kept the late compare out of the migration
-choice but did not move the worst path. The next step is the compare itself.
+choice but did not move the worst path.
+
+The flow-state SRAM's path to the eligible-time register had -1.5 ps in
+``place-part-4``, against the 80 ps the functional ECO needs. Commit 4c1bed5
+stores ceil(NE) in the SRAM word, so that path compares 20 bits instead of 38,
+and lets each source decide in parallel. ``place-part-5`` placed that path at
++62.4 ps. Synthesis also mapped the sorter compares differently in that run,
+and the worst path went back to ``dep_ready``::
+
+   dep_ready (in)                       772.1
+   input367/Y (BUFx8)                   804.8   fanout 6
+   ... buffer tree to 1,080 entry flops
+   u_dsort.entry[313]$_DFF_P_/D                 slack -14.7
 
 .. list-table::
    :header-rows: 1
@@ -73,24 +85,40 @@ choice but did not move the worst path. The next step is the compare itself.
      - -5,121
      - 47%
      - eligible compare into a bank shift
+   * - place-part-5
+     - 8
+     - 770
+     - -14.7
+     - -363
+     - 46%
+     - dep_ready to the deadline sorter
 
-Paths named by the specification, from ``place-part-4``:
+Paths named by the specification, from ``place-part-4`` and ``place-part-5``:
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - slack (ps)
+     - place-part-4 (ps)
+     - place-part-5 (ps)
    * - ``dep_ready`` to a deadline-sorter entry (port-ready)
      - -12.6
+     - -14.7
    * - flow-state SRAM output to the eligible-time register (multiply-compare)
-     - -1.5, against the 80 ps the functional ECO needs
+     - -1.5
+     - +62.4, against the 80 ps the functional ECO needs
    * - deadline-sorter entry 0 to ``dep_valid`` (departure)
      - met
+     - met
 
-The die is 132.84 x 109.08 um at 47% starting utilization, with six scan chains
-of 881 to 884 flops. The placed level holds 36,840 cells (5,333 buffers and
-inverters, 8.2% SLVT) and 2,562 taps.
+In ``place-part-5`` the die is 132.84 x 110.16 um at 46.9% starting
+utilization, with six scan chains of 881 to 884 flops. The placed level holds
+37,515 cells (5,345 buffers and inverters, 5.9% SLVT) and 2,580 taps.
+
+The port-ready path is the specification's first known risk, and the next
+step is the deadline sorter's structure rather than the flow: a departure
+changes every entry, so ``dep_ready`` reaches 1,080 flops through a buffer tree
+of five stages in about 290 ps.
 
 Not run on these placements: the clock tree and routing of the 8-entry
 partition, hold, and any corner but the slow one.

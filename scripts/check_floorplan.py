@@ -230,25 +230,29 @@ on_chain = set()
 lengths = []
 
 
-def follow_buffers(net):
-    """Pass repair buffers and inverters until a scan input or a port is reached."""
-    while net is not None and not any(i.getMTerm().getName() == "SI" for i in net.getITerms()) \
-            and not net.getBTerms():
-        drivers = [i for i in net.getITerms() if i.isInputSignal()
-                   and re.match(r"(BUF|INV|HB)", i.getInst().getMaster().getName())]
-        if not drivers:
-            break
-        net = drivers[0].getInst().findITerm("Y").getNet()
+def is_scan_end(net, index):
+    """A net that feeds a scan input or the chain's scan output."""
+    return any(i.getMTerm().getName() == "SI" for i in net.getITerms()) \
+        or any(b.getName() == f"scan_out[{index}]" for b in net.getBTerms())
+
+
+def follow_buffers(net, index):
+    """Search the buffers and inverters that a net drives for the next scan input."""
+    if net is None:
+        return None
+    frontier = [net]
+    for _ in range(8):
+        if any(is_scan_end(each, index) for each in frontier):
+            return next(each for each in frontier if is_scan_end(each, index))
+        following = []
+        for each in frontier:
+            for iterm in each.getITerms():
+                if iterm.isInputSignal() and re.match(r"(BUF|INV|HB)", iterm.getInst().getMaster().getName()):
+                    output = iterm.getInst().findITerm("Y").getNet()
+                    if output is not None:
+                        following.append(output)
+        frontier = following
     return net
-
-
-def follow_buffers_from_port(net):
-    """Pass the port buffer that follows a scan input port."""
-    drivers = [i for i in net.getITerms() if i.isInputSignal()
-               and re.match(r"(BUF|INV|HB)", i.getInst().getMaster().getName())]
-    if not drivers or any(i.getMTerm().getName() == "SI" for i in net.getITerms()):
-        return net
-    return follow_buffers(drivers[0].getInst().findITerm("Y").getNet())
 
 
 for index in target["chains"]:
@@ -256,7 +260,7 @@ for index in target["chains"]:
     if port is None:
         check(False, f"scan_in[{index}] exists")
         continue
-    net = follow_buffers_from_port(port.getNet())
+    net = follow_buffers(port.getNet(), index)
     length = 0
     ended = False
     while net is not None and length <= len(scan_flops):
@@ -267,12 +271,12 @@ for index in target["chains"]:
         flop = sinks[0].getInst()
         on_chain.add(flop.getName())
         length += 1
-        net = follow_buffers(flop.findITerm("QN").getNet())
+        net = follow_buffers(flop.findITerm("QN").getNet(), index)
     lengths.append(length)
     check(ended and 0 < length <= target["chain_limit"],
           f"chain {index} from scan_in to scan_out, {length} flops (limit {target['chain_limit']})")
 print(f"chain lengths {lengths}")
 check(len(on_chain) == len(scan_flops), f"{len(on_chain)} of {len(scan_flops)} scan flops on the checked chains")
 
-print(f"{checked - len(failures)} passed, {len(failures)} failed")
+print(f"{checked - len(failures)} of {checked} checks passed")
 sys.exit(1 if failures else 0)

@@ -1,0 +1,155 @@
+Runs
+====
+
+One row per run that decided something. Times are at the slow corner with
+ideal clocks unless the stage says otherwise; area is the placed standard-cell
+area reported by the placer, macros included, with its utilization of the core.
+Overflow and DRC are given once global and detailed routing have run. The
+record of each run is named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um^2)
+     - record
+   * - synth-epb10
+     - tsched_part
+     - db750e7
+     - synthesis
+     - +113 (no wires)
+     -
+     - -14 (no wires)
+     - not run
+     - not run
+     - 6,731 (cells)
+     - First synthesis and the size parameter
+   * - synth-epb8
+     - both
+     - 10aad8d
+     - synthesis
+     -
+     -
+     -
+     - not run
+     - not run
+     -
+     - First synthesis and the size parameter
+   * - pd-part-1
+     - tsched_part
+     - (scratch flow)
+     - detailed placement
+     - -15.3
+     - -490
+     - not run
+     - not run
+     - not run
+     - 7,960 (47%)
+     - Partition placement
+   * - pd-part-2
+     - tsched_part
+     - (scratch flow)
+     - clock tree
+     - +3.6 (propagated)
+     - 0
+     - +8.1
+     - not run
+     - not run
+     - 8,144 (48%)
+     - Partition placement
+   * - place-part-3
+     - tsched_part
+     - 0762911
+     - detailed placement
+     - -26.9
+     - -8,602
+     - not run
+     - not run
+     - not run
+     - 6,753 (47%)
+     - Partition placement
+   * - place-part-4
+     - tsched_part
+     - 934c808
+     - detailed placement
+     - -26.1
+     - -5,121
+     - not run
+     - not run
+     - not run
+     - 6,503 (47%)
+     - Partition placement
+   * - place-part-5
+     - tsched_part
+     - 4c1bed5
+     - detailed placement
+     - -14.7
+     - -363
+     - not run
+     - not run
+     - not run
+     - 6,559 (46%)
+     - Partition placement
+   * - pd-top-1
+     - tsched_top
+     - (scratch flow)
+     - detailed placement
+     - -73.8
+     - -22,441
+     - not run
+     - not run
+     - not run
+     - 86,165 (55%)
+     - Top-level placement
+   * - pd-top-2
+     - tsched_top
+     - (scratch flow)
+     - detailed placement
+     - -232.3
+     - -46,042
+     - not run
+     - not run
+     - not run
+     - 86,157 (55%)
+     - Top-level placement
+   * - place-top-3
+     - tsched_top
+     - 62a197f
+     - detailed placement
+     - +4.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 73,562 (57%)
+     - Top-level placement
+   * - place-top-4
+     - tsched_top
+     - 4c1bed5
+     - detailed placement
+     - -26.3
+     - -26.3
+     - not run
+     - not run
+     - not run
+     - 74,134 (57%)
+     - Top-level placement
+   * - mutants-top-1
+     - tsched_top
+     - 10aad8d, 2450693
+     - mutation harness
+     -
+     -
+     -
+     -
+     -
+     -
+     - Mutation run stops before the first mutant
