@@ -8,7 +8,7 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Placed partition: flops coloured by unit (blue eligibility unit, orange eligibility sorter, red deadline sorter), other cells grey, SRAMs dark](runs/pictures/tsched_part_placed.png)
+![Placed top level: partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_placed.png)
 
 ## Status
 
@@ -53,7 +53,8 @@ Open items are listed in `signoff/pending` and in the records under `runs/`. The
   strip, and misses by 26.3 ps.
 * Cell counts are above the plan at both levels (partition 26% over at the smallest accepted `ENTRIES_PER_BANK`).
 
-![Placed top level: partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_placed.png)
+The placed partition is pictured in `runs/pictures/tsched_part_placed.png`.
+
 
 ## Layout of the repository
 
@@ -79,9 +80,10 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks that CI runs: `signoff run --only lock,design,bench` at both levels with mutants at the top, the partition through global placement with its checks, `signoff run --early` on both levels, and the floorplan and scan target check (also on a damaged copy, which must fail) |
+| `make ci` | the landing checks that CI runs: `signoff run --only lock,design,bench` at both levels with mutants at the top, the partition through placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), `signoff run --early` on both levels, and the floorplan and scan target check (also on a damaged copy, which must fail) |
 | `make tsched_part-place` | synthesis, floorplan, power grid, scan, placement of the partition (`build/tsched_part/`) |
-| `make tsched_top-place` | the same for the top level, with the partition's abstract and timing views |
-| `make check-floorplan` | the floorplan and scan target check of both placed levels |
+| `make PART_VIEW_STAGE=3_place tsched_top-place` | the same for the top level, with the partition's abstract and timing views written from its placed database (the default stage for the views, `6_final`, needs the routed partition) |
+| `make check-floorplan` | the floorplan and scan target check of the placed partition (add `CHECK_LEVELS="tsched_part tsched_top"` for both levels), then the same check on a damaged copy, which must fail |
 
-The test command is `make ci`. Set `THREADS` to pin the thread count of every tool (default 4).
+The test command is `make ci`; it takes about 15 minutes at eight threads. Set `THREADS` to pin the thread count
+of every tool (default 4). `build/` may be a link to a cache folder; every result rebuilds from the committed files.
