@@ -103,6 +103,10 @@ module tsched_enq
   logic [2:0]                 request_slot_q;
   logic [RATE_BITS-1:0]       request_rate_q;
   logic [BOUND_BITS-1:0]      request_bound_q;
+  logic                       table_write_q;
+  logic [FLOW_BITS-1:0]       table_flow_q;
+  logic [31:0]                table_data_q;
+  logic [3:0]                 table_strobe_q;
 
   // Decide skid moves
   assign accept = enq_valid & ready_q;
@@ -158,16 +162,28 @@ module tsched_enq
     end
   end
 
-  assign table_writing = table_finish_cycle & table_write;
+  // Keep a copy of the operation in each channel
+  // The register port holds one copy for all four channels, which lie up to 400 um
+  // apart; a local copy keeps that long wire off the lookup's selects.
+  always_ff @(posedge clk) begin
+    if (table_start) begin
+      table_write_q <= table_write;
+      table_flow_q <= table_flow;
+      table_data_q <= table_data;
+      table_strobe_q <= table_strobe;
+    end
+  end
+
+  assign table_writing = table_finish_cycle & table_write_q;
   assign table_active = table_read_cycle | table_writing;
   assign skid_hold = table_active;
 
   // Drive the macros
   always_comb begin
-    ram_address = table_active ? table_flow[9:2] : head_flow[9:2];
+    ram_address = table_active ? table_flow_q[9:2] : head_flow[9:2];
     ram_write = table_writing;
-    ram_enable[0] = table_active ? ~table_flow[10] : head_leaves & ~head_flow[10];
-    ram_enable[1] = table_active ? table_flow[10] : head_leaves & head_flow[10];
+    ram_enable[0] = table_active ? ~table_flow_q[10] : head_leaves & ~head_flow[10];
+    ram_enable[1] = table_active ? table_flow_q[10] : head_leaves & head_flow[10];
   end
 
   tsched_table_ram u_table0 (
@@ -206,8 +222,8 @@ module tsched_enq
 
   // Select the word and entry
   always_comb begin
-    select_ram = table_finish_cycle ? table_flow[10] : read_flow[10];
-    select_entry = table_finish_cycle ? table_flow[1:0] : read_flow[1:0];
+    select_ram = table_finish_cycle ? table_flow_q[10] : read_flow[10];
+    select_entry = table_finish_cycle ? table_flow_q[1:0] : read_flow[1:0];
     read_word = select_ram ? ram_read_data1 : ram_read_data0;
     read_entry = read_word[select_entry*32 +: 32];
   end
@@ -216,10 +232,10 @@ module tsched_enq
   always_comb begin
     for (int entry = 0; entry < 4; entry++) begin
       for (int lane = 0; lane < 4; lane++) begin
-        replace_mask[entry*32+lane*8 +: 8] = {8{table_flow[1:0] == entry[1:0] && table_strobe[lane]}};
+        replace_mask[entry*32+lane*8 +: 8] = {8{table_flow_q[1:0] == entry[1:0] && table_strobe_q[lane]}};
       end
     end
-    ram_write_data = (read_word & ~replace_mask) | ({4{table_data}} & replace_mask);
+    ram_write_data = (read_word & ~replace_mask) | ({4{table_data_q}} & replace_mask);
   end
 
   // Register the entry stage
