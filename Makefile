@@ -22,7 +22,7 @@ LEVELS := tsched_part tsched_top
 # Scan chains of each level: clock:count in port order, and the first port
 SCAN_CHAINS_tsched_part := clk:6
 SCAN_FIRST_tsched_part := 0
-SCAN_CHAINS_tsched_top := clk:5,aclk:1
+SCAN_CHAINS_tsched_top := clk:6,aclk:1
 SCAN_FIRST_tsched_top := 24
 
 .PHONY: all clean $(LEVELS)

@@ -73,7 +73,7 @@ set_input_delay {*}$outside -min 0 [get_ports scan_en]
 # Scan data of the core clock chains, those of the partitions included
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 29} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
@@ -95,7 +95,7 @@ set_input_delay {*}$register_side -max 1000 [get_ports aresetn]
 set_input_delay {*}$register_side -min 0 [get_ports aresetn]
 
 # Scan data of the register port clock chain
-set_input_delay {*}$register_side -max 400 [get_ports {scan_in[29]}]
-set_input_delay {*}$register_side -min 0 [get_ports {scan_in[29]}]
-set_output_delay {*}$register_side -max 400 [get_ports {scan_out[29]}]
-set_output_delay {*}$register_side -min 0 [get_ports {scan_out[29]}]
+set_input_delay {*}$register_side -max 400 [get_ports {scan_in[30]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[30]}]
+set_output_delay {*}$register_side -max 400 [get_ports {scan_out[30]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[30]}]

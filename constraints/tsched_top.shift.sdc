@@ -41,7 +41,7 @@ set register_side [at_mean_arrival aclk]
 # Scan data of the core clock chains, those of the partitions included
 set core_scan_inputs {}
 set core_scan_outputs {}
-for {set chain 0} {$chain < 29} {incr chain} {
+for {set chain 0} {$chain < 30} {incr chain} {
     lappend core_scan_inputs "scan_in\[$chain\]"
     lappend core_scan_outputs "scan_out\[$chain\]"
 }
@@ -53,10 +53,10 @@ set_output_delay {*}$outside -max 2000 $core_scan_outputs
 set_output_delay {*}$outside -min 0 $core_scan_outputs
 
 # Scan data of the register port clock chain
-set_input_delay {*}$register_side -max 2000 [get_ports {scan_in[29]}]
-set_input_delay {*}$register_side -min 0 [get_ports {scan_in[29]}]
-set_output_delay {*}$register_side -max 2000 [get_ports {scan_out[29]}]
-set_output_delay {*}$register_side -min 0 [get_ports {scan_out[29]}]
+set_input_delay {*}$register_side -max 2000 [get_ports {scan_in[30]}]
+set_input_delay {*}$register_side -min 0 [get_ports {scan_in[30]}]
+set_output_delay {*}$register_side -max 2000 [get_ports {scan_out[30]}]
+set_output_delay {*}$register_side -min 0 [get_ports {scan_out[30]}]
 
 # Functional ports carry no shift data; time them at a third of the period
 set core_inputs [get_ports {rst_n enq* tbase* dep*_ready} -filter "direction == input"]

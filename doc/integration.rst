@@ -86,7 +86,7 @@ without changing the chip floorplan.
 Scan
 ====
 
-The block has 30 chains, with ``scan_in[29:0]``, ``scan_out[29:0]`` and one
+The block has 31 chains, with ``scan_in[30:0]``, ``scan_out[30:0]`` and one
 ``scan_en`` on the west edge. Hold ``scan_en`` at 0 in functional operation and
 at 1 while shifting. The flops are ``SDFH`` scan flops, and each chain belongs
 to a single clock.
@@ -101,12 +101,12 @@ to a single clock.
    * - 6p to 6p + 5
      - partition p (``u_port0`` to ``u_port3``), on ``clk``
      - 881 to 884 flops (run place-part-5)
-   * - 24 to 28
+   * - 24 to 29
      - top level, on ``clk``
-     - 992 to 994 flops (run place-top-4)
-   * - 29
+     - 844 flops each (run place-top-5)
+   * - 30
      - top level, on ``aclk``
-     - 92 flops (run place-top-4)
+     - 92 flops (run place-top-5)
 
 Power
 =====

@@ -160,20 +160,20 @@ counted from the mean clock arrival at the top level's registers. In the
      - 
      - Held at 0 in ``func`` and at 1 in ``shift``
    * - ``scan_in``
-     - 30
+     - 31
      - in
      - west
      - both
-     - 3,000 ps in ``shift``, the project's own budget
+     - 400 ps in ``func`` and 2,000 ps in ``shift``, the project's own budgets
    * - ``scan_out``
-     - 30
+     - 31
      - out
      - west
      - both
-     - 3,000 ps in ``shift``, the project's own budget
+     - 400 ps in ``func`` and 2,000 ps in ``shift``, the project's own budgets
 
-Scan chain 6p + k (k = 0 to 5) is chain k of partition p. Chains 24 to 28 are
-the top level's ``clk`` chains and chain 29 its ``aclk`` chain.
+Scan chain 6p + k (k = 0 to 5) is chain k of partition p. Chains 24 to 29 are
+the top level's ``clk`` chains and chain 30 its ``aclk`` chain.
 
 Enqueue channels
 ================

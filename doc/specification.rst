@@ -500,10 +500,11 @@ The flow has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
 
 Full scan is inserted after synthesis by swapping every flop for an ``SDFH``
 scan flop. Chains hold at most 1,000 flops and never mix clocks. A partition has
-about 5,000 flops (40 eligibility entries of about 61 bits, 24 deadline entries
-of about 43 bits, the validity counts and the pipeline) in six chains. The top
-has five ``clk`` chains and one ``aclk`` chain. The RTL declares the scan ports,
-so they stay fixed through the ECO.
+5,301 flops at 8 entries per bank (32 eligibility entries of 66 bits, 24
+deadline entries of 45 bits, 1,536 validity-count bits and the pipeline) in six
+chains. The top has about 5,100 ``clk`` flops in six chains and 92 ``aclk``
+flops in one chain. The RTL declares the scan ports, so they stay fixed through
+the ECO.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``tsched_clock_gate``, with
 the test enable on ``scan_en``. They gate register groups that often hold: the
@@ -647,16 +648,16 @@ Size budgets
        ``ENTRIES_PER_BANK`` at 8
    * - Top cells of its own
      - about 16,000
-     - 24,605 logic cells at synthesis (run place-top-4)
+     - 25,026 logic cells at synthesis (run place-top-5)
    * - Cells in all
      - about 128,000
-     - about 165,200 logic cells
+     - about 165,700 logic cells
    * - Flops per partition
      - about 5,000
      - 5,301
    * - Longest scan chain
      - at most 1,000 flops
-     - 884 in the partition, 994 at the top
+     - 884 in the partition, 844 at the top
    * - SRAMs
      - 8 at the top and 4 per partition, 24 in all
      -

@@ -38,6 +38,6 @@ package tsched_pkg;
 
   // Scan
   localparam int PART_SCAN_CHAINS = 6;
-  localparam int TOP_SCAN_CHAINS = 30;
+  localparam int TOP_SCAN_CHAINS = 31;
 
 endpackage

@@ -3,8 +3,9 @@ Top-level placement
 
 Runs ``pd-top-1`` and ``pd-top-2`` (the flow's first versions, in a scratch
 folder, with the partition at 10 entries per bank), ``place-top-3``
-(commit 62a197f) and ``place-top-4`` (commit 4c1bed5, with the partition's
-views from ``place-part-5``): ``make PART_VIEW_STAGE=3_place tsched_top-place`` at 4
+(commit 62a197f), ``place-top-4`` (commit 4c1bed5, with the partition's
+views from ``place-part-5``) and ``place-top-5`` (the commit that records it,
+the same partition views, 6 threads): ``make PART_VIEW_STAGE=3_place tsched_top-place`` at 4
 threads, with the partition's abstract and timing views written from its placed
 database, slow corner, ideal clocks.
 
@@ -54,6 +55,11 @@ into the cycle, and the partition expects them at 600 ps, which gives the top
      - -26.3
      - 571.32 x 230.04
      - flow-table address of channel 0 into channel 3's lookup
+   * - place-top-5
+     - +27.0
+     - 0
+     - 571.32 x 230.04
+     - core-reset flag into the register port
 
 ``place-top-4`` has one violating path::
 
@@ -65,13 +71,23 @@ into the cycle, and the partition expects them at 600 ps, which gives the top
 The flow-table operation's address is one register in the core registers,
 held for the whole operation, and it drives the lookup selects of all four
 channels across 400 um of the strip. The netlist names that register after one
-of the wires it drives (``g_channel[0].u_enq.table_flow``). A copy registered in
-each channel when the operation starts is the next step. ``dep_ready`` into the partitions has +27 ps.
+of the wires it drives (``g_channel[0].u_enq.table_flow``). Each channel now
+captures the operation in the cycle it starts, so the long wire ends at a flop.
+The copies took the top's ``clk`` flops from 4,968 to 5,064, more than five
+chains of 1,000 hold, and the scan stitch stopped::
+
+   scan: 5064 flops on clk do not fit 5 chains of 1000
+
+The top therefore has a sixth ``clk`` chain: ``scan_in`` and ``scan_out`` are
+31 bits, chains 24 to 29 are on ``clk`` and chain 30 on ``aclk``.
+``place-top-5`` placed with no violation: WNS +27.0 ps, TNS 0, with the worst
+path from the core-reset flag into the register port. ``dep_ready`` into the partitions has +27 ps.
 
 In both runs the die is 2.48:1 with the four partitions in a row on the south edge, channels
 of 10.6 um, and the eight flow-table SRAMs upright as a facing pair over each
-partition. In ``place-top-4`` the top holds 27,513 cells (5,584 buffers and
-inverters, 0.4% SLVT) and 12,327 taps, and the cells fill 8.3% of its rows.
+partition. In ``place-top-5`` the top holds 27,782 cells (5,441 buffers and
+inverters, 0.5% SLVT) and 12,327 taps, and the cells fill 8.4% of its rows. Its
+chains hold 844 flops each on ``clk`` and 92 on ``aclk``.
 
 What the picture shows and what is still wrong:
 

@@ -142,6 +142,17 @@ record of each run is named in the last column.
      - not run
      - 74,134 (57%)
      - Top-level placement
+   * - place-top-5
+     - tsched_top
+     - this record's commit
+     - detailed placement
+     - +27.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 74,173 (57%)
+     - Top-level placement
    * - mutants-top-1
      - tsched_top
      - 10aad8d, 2450693

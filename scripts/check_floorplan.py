@@ -32,7 +32,7 @@ TARGETS = {
         "macros": {"fakeram_256x128": 8, "tsched_part": 4},
         "channel_limit": 12.0,
         "top_layer": "M7",
-        "chains": range(24, 30),
+        "chains": range(24, 31),
         "chain_limit": 1000,
         "pins": {
             "north": ["enq*", "crd*", "clk", "rst_n"],

@@ -49,8 +49,8 @@ module tsched_tb;
   // Time base and scan
   logic [19:0] tbase = '0;
   logic scan_en = 1'b0;
-  logic [29:0] scan_in = '0;
-  logic [29:0] scan_out;
+  logic [30:0] scan_in = '0;
+  logic [30:0] scan_out;
 
   tsched_top dut (
     .clk(clk),

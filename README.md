@@ -14,7 +14,8 @@ one hardened partition, `tsched_part`, placed four times with four flow-state SR
 
 The design is **not signed off**. It is at the trial-netlist stage: the specification, the RTL of every
 unit at full size, the testbench and both levels placed at 900 MHz. Clock trees, routing, GDS, hand-off views and
-the functional ECO are not done. The figures below come from commit 4c1bed5 and the runs named in
+the functional ECO are not done. The partition's figures come from commit 4c1bed5 and the top's from the commit that records run place-top-5,
+with the runs named in
 `runs/runs.rst`; timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and placement parasitics.
 
 | target | specification | measured | source |
@@ -24,18 +25,18 @@ the functional ECO are not done. The figures below come from commit 4c1bed5 and 
 | enqueue to insertion without contention | at most 11 cycles | 9 (`FIGURE insert_cycles`) | bench workload |
 | mutants caught | 85% and 70% | not judged: the harness fails before the first mutant (open) | runs: mutation run |
 | partition cells | about 28,000 | 35,159 logic cells at synthesis, 37,515 placed, at 8 entries per bank | place-part-5 |
-| top cells of its own | about 16,000 | 24,605 logic cells at synthesis, 27,513 placed | place-top-4 |
-| cells in all | about 128,000 | about 165,000 logic cells | synthesis |
+| top cells of its own | about 16,000 | 25,026 logic cells at synthesis, 27,782 placed | place-top-5 |
+| cells in all | about 128,000 | about 165,700 logic cells | synthesis |
 | SRAMs | 24 | 24 (8 flow-table, 4 flow-state per partition) | |
 | partition setup at placement | within about 5% (55 ps) | WNS -14.7 ps, TNS -363 ps (`dep_ready` to the deadline sorter) | place-part-5 |
-| top setup at placement | within about 5% (55 ps) | WNS -26.3 ps, TNS -26.3 ps (one path: the flow-table address register into channel 3) | place-top-4 |
-| port-ready into the partition at the top | 720 ps input delay | +27 ps at the partition pin | place-top-4 |
+| top setup at placement | within about 5% (55 ps) | WNS +27.0 ps, TNS 0 | place-top-5 |
+| port-ready into the partition at the top | 720 ps input delay | +27 ps at the partition pin | place-top-5 |
 | flow-state SRAM to eligible time, room for the ECO | about 80 ps | +62.4 ps (open) | place-part-5 |
-| SLVT share | at most 25% | 5.9% partition, 0.4% top (placed) | place-part-5, place-top-4 |
-| floorplan aspect | about 2.5:1 | 2.48:1, 571.32 x 230.04 um | place-top-4 |
-| channels between partitions | at most 12 um | 10.6 um | place-top-4 |
+| SLVT share | at most 25% | 5.9% partition, 0.5% top (placed) | place-part-5, place-top-5 |
+| floorplan aspect | about 2.5:1 | 2.48:1, 571.32 x 230.04 um | place-top-5 |
+| channels between partitions | at most 12 um | 10.6 um | place-top-5 |
 | partition starting utilization | 47% | 46.9%, die 132.84 x 110.16 um | place-part-5 |
-| scan chains | at most 1,000 flops | partition 6 x 881 to 884, top 5 x 992 to 994 and 92 | floorplan check |
+| scan chains | at most 1,000 flops | partition 6 x 881 to 884, top 6 x 844 on `clk` and 92 on `aclk` | floorplan check |
 | hold, clock skew, port skew, IR drop, DRC, LVS, power | sign-off limits | not run yet | |
 
 Open items are listed in `signoff/pending` and in the records under `runs/`. The main ones:
@@ -49,8 +50,6 @@ Open items are listed in `signoff/pending` and in the records under `runs/`. The
   the paths that start inside a partition.
 * The top's crossbar and enqueue logic cluster in the middle of the north strip instead of over their partitions
   and SRAM pairs.
-* The flow-table operation's address is one register that drives all four channels' lookup selects across the
-  strip, and misses by 26.3 ps.
 * Cell counts are above the plan at both levels (partition 26% over at the smallest accepted `ENTRIES_PER_BANK`).
 
 The placed partition is pictured in `runs/pictures/tsched_part_placed.png`.
