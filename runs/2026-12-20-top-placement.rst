@@ -4,7 +4,7 @@ Top-level placement
 Runs ``pd-top-1`` and ``pd-top-2`` (the flow's first versions, in a scratch
 folder, with the partition at 10 entries per bank), ``place-top-3``
 (commit 62a197f), ``place-top-4`` (commit 4c1bed5, with the partition's
-views from ``place-part-5``) and ``place-top-5`` (the commit that records it,
+views from ``place-part-5``) and ``place-top-5`` (commit 3daa3b6,
 the same partition views, 6 threads): ``make PART_VIEW_STAGE=3_place tsched_top-place`` at 4
 threads, with the partition's abstract and timing views written from its placed
 database, slow corner, ideal clocks.

@@ -144,7 +144,7 @@ record of each run is named in the last column.
      - Top-level placement
    * - place-top-5
      - tsched_top
-     - this record's commit
+     - 3daa3b6
      - detailed placement
      - +27.0
      - 0

@@ -14,8 +14,7 @@ one hardened partition, `tsched_part`, placed four times with four flow-state SR
 
 The design is **not signed off**. It is at the trial-netlist stage: the specification, the RTL of every
 unit at full size, the testbench and both levels placed at 900 MHz. Clock trees, routing, GDS, hand-off views and
-the functional ECO are not done. The partition's figures come from commit 4c1bed5 and the top's from the commit that records run place-top-5,
-with the runs named in
+the functional ECO are not done. The partition's figures come from commit 4c1bed5 and the top's from commit 3daa3b6, with the runs named in
 `runs/runs.rst`; timing is at the slow corner (SS, 0.63 V, 100 C) with ideal clocks and placement parasitics.
 
 | target | specification | measured | source |
