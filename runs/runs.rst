@@ -98,6 +98,17 @@ record of each run is named in the last column.
      - not run
      - 6,559 (46%)
      - Partition placement
+   * - cts-part-1
+     - tsched_part
+     - 3daa3b6
+     - clock tree, repaired
+     - -74.1 (propagated)
+     - -466
+     - +6.4
+     - not run
+     - not run
+     - 6,731 (48%)
+     - First clock tree of the partition
    * - pd-top-1
      - tsched_top
      - (scratch flow)
