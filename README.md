@@ -45,6 +45,8 @@ Open items are listed in `signoff/pending` and in the records under `runs/`. The
 * The partition's `dep_ready` path misses by 14.7 ps at placement: port-ready fans out to all 1,080 deadline-sorter
   entry flops in the cycle, as the specification's known risk says.
 * The SRAM-to-eligible-time path has 62 ps, against about 80 ps wanted for the ECO.
+* The partition's first clock tree (run cts-part-1) repairs to -74.1 ps setup and +6.4 ps hold: the eligibility
+  banks' per-entry compare against now feeds both the bank shift and the bank's clock-gate enable.
 * The partition's views written before its clock tree carry a 2.5 ns clock-tree path, so the top does not yet time
   the paths that start inside a partition.
 * The top's crossbar and enqueue logic cluster in the middle of the north strip instead of over their partitions
