@@ -30,3 +30,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at the 47% starting utilization of the frozen RTL (15,017 um^2 die)
+[[goal]]
+figure = "die_area_um2"
+max = 15100

@@ -85,3 +85,9 @@ min = 1000
 [[goal]]
 figure = "bench_insert_cycles"
 max = 11
+
+# Outline: four partitions in a row with channels of at most 12 um, about 2.5:1
+# (135,919 um^2 die)
+[[goal]]
+figure = "die_area_um2"
+max = 136700
