@@ -963,6 +963,21 @@ def credit_case():
     case.emit("drain")
     case.emit("counts")
 
+    # Drop a request at port 0 as well, and keep port 3's bit clear
+    drop_flow = flow_id(0, 0x44, 0)
+    case.flow(drop_flow, 0, 4)
+    case.set_ready(0, 0)
+    case.emit("fill", 1100, 0, drop_flow, 400)
+    case.emit("enqx", 1099, 0, drop_flow, 399)
+    case.emit("wait", 30)
+    case.emit("reg", error_address(0), 0x1, 0xFFFFFFFF, 0)
+    case.emit("reg", error_address(3), 0x0, 0xFFFFFFFF, 0)
+    case.emit("regw", error_address(0), 0x1, 0xF, 0)
+    case.emit("reg", error_address(0), 0x0, 0xFFFFFFFF, 0)
+    case.set_ready(0, 1)
+    case.emit("drain")
+    case.emit("counts")
+
     # Clear every counter and count again
     case.emit("regw", 0x0004, 0x1, 0xF, 0)
     case.emit("reg", 0x0004, 0x0, 0xFFFFFFFF, 0)
