@@ -6,9 +6,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second review of the plan followed. Each fault
 below was shown with a failing case. Cases R1 to R6 come from the first review,
 S1 to S5 from the second, and W1 to W5 were found while the specification, the
-RTL and the layout were made. W1 to W5 have not had a review of their own.
-Every fix is part of the Torrent-SCHED specification. Testbench runs are named
-by their ``+test=`` argument, and runs that do not exist yet are marked planned.
+RTL and the layout were made. Cases V1 to V7 come from a review of the changes
+W1 to W5 and the later architecture changes, by a reviewer who had only the
+requirements and the specification. Every fix that is not marked open is part
+of the Torrent-SCHED specification, except that of V2, which belongs to the ECO
+revision. Testbench runs are named by their ``+test=`` argument and directed
+benches by their own name, and runs that do not exist yet are marked planned.
+The directed bench of an open case fails until its fix is made.
 
 .. list-table::
    :header-rows: 1
@@ -163,3 +167,78 @@ by their ``+test=`` argument, and runs that do not exist yet are marked planned.
        chosen by their current flags.
      - every run, unchanged; the clock-tree run that follows is in the run
        records
+   * - V1
+     - ``dep0_ready`` is low from tick 0 with the deadline sorter full. X enters
+       bank 0 at tick 1,000 and Y bank 1 at 656,360, both with bound 0. At
+       800,000 both heads are late and are compared by key, and
+       (656,360 - 1,000) mod 2^20 has bit 19 set, so Y leaves first although X
+       became late 2.6 ms earlier. A late head that migrates also goes behind
+       deadline entries that became late after it.
+     - medium
+     - Open. Late entries need an order that does not age, for example a stamp
+       taken when the late flag is set and compared in both sorters, which is
+       an RTL change. Until then the rule of the specification's Late entries
+       section, that late entries leave in the order in which they became late,
+       does not hold.
+     - ``late_order`` and ``late_join`` (directed benches)
+   * - V2
+     - ECO revision. A flow whose increment saturates sends two packets at tick
+       a, which leaves NE = a + 524,286. Its class bound is then raised to
+       262,143, so A falls 65,535 behind the arrival, and for a packet at
+       a + 1,000 (A - NE) mod 2^20 = 459,755 has bit 19 clear. NE reads as
+       earlier and the packet is eligible at A, 1.05 ms before the clamped
+       time.
+     - high
+     - The ECO revision's rule.
+     - planned: the ECO revision's directed tests
+   * - V3
+     - The time base steps 2^12 ticks a cycle. Two packets of a flow whose
+       increment saturates leave NE = a0 + 524,286. While channels 0, 2 and 3
+       load port 0, a third packet waits on channel 0 and a fourth arrives
+       2^13 ticks later on the idle channel 1, which the round robin grants
+       first. The fourth is clamped and moves NE more than 2^19 past the third
+       packet's arrival, so the third is eligible at once instead of 1.05 ms
+       later. In real time a reorder of 2 ticks is enough. Under the same load
+       arrivals reach the partition up to 14 cycles behind the time base, so
+       the stated lag of less than 12 x 2^12 ticks at the write-back does not
+       hold.
+     - medium
+     - Open. Each port grants its skid heads oldest first by arrival, which is
+       an RTL change, and the specification states a bound on the skid wait
+       and gives the lag at the write-back from it.
+     - ``grant_order`` (directed bench)
+   * - V4
+     - At 11 entries per bank, which the requirements accept, a partition has
+       6,111 flops, 1,019 a chain in its six chains, over the 1,000 allowed.
+       The scan ports are frozen for the ECO.
+     - low, since the design is built at 8
+     - The specification states that six chains hold up to 10 entries per bank
+       and that 11 would need a seventh chain.
+     - The chain trace of the floorplan and scan target check in CI, at 8
+       entries per bank (887 flops in the longest chain)
+   * - V5
+     - The west-edge pin table counts 61 scan pins and 197 pins in all, which
+       fits five top ``clk`` chains. The RTL and the interface have 31 chains,
+       so the scan pins are 31 inputs, 31 outputs and ``scan_en``, 63 in all,
+       and the west edge holds 199.
+     - low
+     - The pin table of the specification's Floorplan section gives 63 scan
+       pins and 199 on the west edge.
+     - The pin sides of the floorplan and scan target check in CI, which place
+       every scan port on the west edge
+   * - V6
+     - The credit rule speaks of forty credits, while ``SLOTS`` is 32 at 8
+       entries per bank.
+     - low
+     - The specification's Credits section gives 32, which still covers the
+       credit loop of about 13 cycles.
+     - ``credit``
+   * - V7
+     - The saturation table gives 0.49 Mb/s as the lowest exact rate at 64
+       bytes. The largest increment at 64 bytes is 65,535 ticks, which never
+       saturates, so the lowest rate there is the 1.95 Mb/s floor of the
+       inverse rate.
+     - low
+     - The table gives 1.95 Mb/s, and the specification states that no
+       inverse rate saturates the increment up to 256 bytes.
+     - ``rate`` for the saturation at 1,500 bytes, and the arithmetic above

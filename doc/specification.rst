@@ -78,7 +78,8 @@ The sizes are set in the package ``tsched_pkg``.
      - Note
    * - ``ENTRIES_PER_BANK``
      - 8
-     - 8 to 11 are accepted, 10 was planned (see Size budgets)
+     - 8 to 11 are accepted, 10 was planned (see Size budgets). The six scan
+       chains of a partition hold at most 10
    * - ``SLOTS``, eligibility-sorter entries per port
      - 32
      - 4 x ``ENTRIES_PER_BANK``
@@ -362,7 +363,7 @@ Credits
 The traffic manager holds ``SLOTS`` credits per port after reset (read
 ``ENTRIES_PER_BANK`` from the identification register) and spends one on every
 enqueue. The block returns one credit, a pulse on ``crd_ret`` of the port, for
-each entry that migrates out of the eligibility sorter. Forty credits cover the
+each entry that migrates out of the eligibility sorter. The 32 credits cover the
 nine cycles of insertion and the credit return with room to spare.
 
 The block does not count credits. A request that reaches a full eligibility
@@ -398,7 +399,8 @@ the compare window. A saturated increment has a zero fraction, sets the port's
 ``SATURATED`` error bit and counts in its saturation counter. This sets the
 lowest rate that is regulated exactly for each packet length. At 1,500 bytes it
 is 12,000 bits / (262,143 x 4 ns) = 11.4 Mb/s. A slower flow of that length is
-released at 11.4 Mb/s.
+released at 11.4 Mb/s. Up to 256 bytes no inverse rate saturates the increment,
+so the lowest rate there is the 1.95 Mb/s that the inverse rate can express.
 
 .. list-table::
    :header-rows: 1
@@ -409,7 +411,7 @@ released at 11.4 Mb/s.
      - 9,000
      - 16,383
    * - Lowest exact rate (Mb/s)
-     - 0.49
+     - 1.95
      - 11.4
      - 68.7
      - 125
@@ -507,11 +509,13 @@ The flow has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
 
 Full scan is inserted after synthesis by swapping every flop for an ``SDFH``
 scan flop. Chains hold at most 1,000 flops and never mix clocks. A partition has
-5,301 flops at 8 entries per bank (32 eligibility entries of 66 bits, 24
+5,319 flops at 8 entries per bank (32 eligibility entries of 66 bits, 24
 deadline entries of 45 bits, 1,536 validity-count bits and the pipeline) in six
-chains. The top has about 5,100 ``clk`` flops in six chains and 92 ``aclk``
-flops in one chain. The RTL declares the scan ports, so they stay fixed through
-the ECO.
+chains. Each further entry per bank adds 264 flops, so six chains hold up to 10
+entries per bank (5,847 flops, 975 a chain). At 11 a partition would have 6,111
+flops, 1,019 a chain, and would need a seventh chain. The top has about 5,100
+``clk`` flops in six chains and 92 ``aclk`` flops in one chain. The RTL declares
+the scan ports, so they stay fixed through the ECO.
 
 Clock gates are ``ICGx1`` cells behind the wrapper ``tsched_clock_gate``, with
 the test enable on ``scan_en``. They gate register groups that often hold: the
@@ -524,46 +528,90 @@ Floorplan
 
 The die is a rectangle of about 2.5:1. The four partitions sit in a row along
 the south edge and the north strip holds the top logic and the eight flow-table
-SRAMs. The sizes below are derived from the estimates and will be resized after
-the first synthesis.
+SRAMs. The sizes below are derived from the synthesized cell counts at
+``ENTRIES_PER_BANK`` = 8, as read by runs ``signoff-part-4`` and
+``signoff-top-2``. The floorplan stage sizes both levels from the same netlists,
+counting each flop at the size of the scan flop that replaces it after
+synthesis.
 
 Partition
 ---------
 
-A partition holds about 28,000 cells and four ``fakeregfile_128x64`` SRAMs of
-8.36 x 33.6 um (281 um^2 each, 1,124 um^2 in all). About 5,000 of the cells are
-scan flops of 0.36 um^2, and the other 23,000 average about 0.08 um^2, so the
-cells need about 3,700 um^2. At 47% starting utilization, counting the SRAMs,
-the partition needs (3,700 + 1,124) / 0.47 = 10,260 um^2. It is 112 x 92 um
-(10,304 um^2).
+A partition holds 41,807 standard cells after synthesis (37,339 logic cells,
+4,182 buffers and 286 tie cells) and four ``fakeregfile_128x64`` SRAMs of
+8.36 x 33.6 um (281 um^2 each, 1,124 um^2 in all). Its 5,319 flops become
+``SDFHx1`` scan flops of 0.36 um^2 and need 1,939 um^2. The other 36,488 cells
+average 0.10 um^2 and need 3,712 um^2, so the cells need 5,651 um^2. At 47%
+starting utilization, counting the SRAMs, the core needs
+(5,651 + 1,124) / 0.47 = 14,415 um^2.
+
+The core keeps an aspect of 112:92 (1.22:1). Its height is rounded to a whole
+number of 1.08 um steps (four rows) and its width is rounded up to the same
+step, which gives 132.84 x 109.08 um (14,490 um^2, 46.8% full at the start).
+With a margin of 1.08 um on every side the partition is 135.00 x 111.24 um
+(15,017 um^2).
+
+The first estimate was about 28,000 cells, namely about 5,000 scan flops and
+23,000 other cells of about 0.08 um^2, which needed 3,700 um^2 and gave a
+partition of 112 x 92 um. The flops came out close to it. The excess is in the
+other cells, which number 36,488 instead of 23,000 and are also larger on
+average. Of these, 15,599 are AND-OR and OR-AND gates, 9,644 are two- to
+five-input AND, OR, NAND and NOR gates, 3,932 are inverters, 4,182 are buffers
+and 2,824 are majority, XOR and XNOR gates. The synthesis is flat, so its log
+gives no count per unit. Since 8 entries per bank is the smallest value
+accepted, the partition stays above the first estimate.
 
 The four flow-state SRAMs sit near the north edge beside the input pins, with
 the eligibility datapath between them. The SRAM pins are on their west side, so
 each facing pair is mirrored. The eligibility banks fill the middle and the
 deadline sorter lies along the south edge beside the departure and port-ready
 pins. The area for the ECO's spare cells is kept beside the flow-state SRAMs.
-Every partition pin except the departure group is on the north edge.
+The scan pins are on the west edge, and every other partition pin except the
+departure group is on the north edge.
 
 Die
 ---
 
-The row of partitions is 4 x 112 + 3 x 10 = 478 um, with 10 um channels, below
-the 12 um allowed. With 6 um to the east and west edges the die is 490 um wide.
-From south to north it holds a 3 um margin, the 92 um partitions and the north
-strip of 100 um, so it is 195 um tall and 490 / 195 = 2.5:1.
+The flow asks for 10 um channels and snaps each partition to a 1.728 um grid
+that keeps its tracks on the top's, so the channels come out at 10.15 um, below
+the 12 um allowed. The row of partitions is 4 x 135.00 + 3 x 10.15 = 570.46 um.
+The core width leaves one grid step per partition for the snap,
+4 x (135.00 + 1.728) + 3 x 10 = 576.91 um, rounded up to 577.80 um. With 1.08 um
+margins the die is 579.96 um wide, and the row is 5.18 um from the west edge and
+4.32 um from the east edge.
+
+From south to north the core holds 4.32 um below the partitions, which keeps
+eight rows beyond their halo for the departure ports' buffers, the 111.24 um
+partitions and the north strip. The strip needs at least 100 um for the SRAMs,
+so the core needs 4.32 + 111.24 + 100 = 215.56 um. An aspect of 2.5:1 needs
+577.80 / 2.5 = 231.12 um, so the aspect sets the height. The flow's rounding
+lands one 1.08 um step higher, at 232.20 um, so the die is 234.36 um tall
+(135,919 um^2) with an aspect of 579.96 / 234.36 = 2.47:1. With the margin and
+the snap to the grid the partitions sit 5.57 um above the south edge, and the
+north strip is 116.47 um tall inside the core.
 
 The north strip is set by the flow-table SRAMs, ``fakeram_256x128`` of
-16.72 x 84 um, placed upright as a facing pair over each partition with the
-channel's lookup logic between them. A pair and its logic are about 55 um wide.
-Below the SRAMs, a band of about 14 um holds the crossbar and the four port
-queues, each queue above its partition's north pins, and 2 um remain to the north
-edge.
+16.72 x 84 um (1,405 um^2 each, 11,236 um^2 for the eight), placed upright as a
+facing pair centred over each partition with the channel's lookup logic in a
+12 um channel between them. A pair spans 45.5 um. The SRAMs end 2 um below the
+north edge of the core. Below them, a band of 30.5 um down to the partitions
+holds the crossbar and the four port queues, each queue planned above its
+partition's north pins. In the placed top the four queues still form one
+cluster in the middle of the strip (run record "Top-level placement").
 
 Each SRAM's 128-bit output is registered and reduced to the 32-bit entry between
 the pair, so only the 90-bit requests (valid, flow[8:0], length, arrival,
 inverse rate and bound) run down to the crossbar band, and each queue feeds the
-input pins straight below it. The strip holds far more room than the top's
-16,000 cells need (about 2,500 um^2), because its height is set by the SRAMs.
+input pins straight below it.
+
+The top's own logic is 28,089 standard cells after synthesis (25,014 logic
+cells, 3,066 buffers and 9 tie cells), against a first estimate of about 16,000
+cells and 2,500 um^2. Of these, 5,156 are flops and 9,948 are AND-OR and OR-AND
+gates. With the flops at scan-flop size the cells need 4,015 um^2. At the
+strip's 50% utilization setting the cells and SRAMs take
+4,015 / 0.5 + 11,236 = 19,266 um^2, which is 33 um of strip over the core width.
+The strip therefore holds far more room than the top logic needs, because its
+height is set by the SRAMs and the aspect.
 
 .. list-table::
    :header-rows: 1
@@ -581,7 +629,7 @@ input pins straight below it. The strip holds far more room than the top's
      - 4 x 25 = 100
    * - West
      - AXI4-Lite, ``aclk``, ``aresetn``, ``tbase``, scan
-     - 114 + 2 + 20 + 61 = 197
+     - 114 + 2 + 20 + 63 = 199
 
 Partitions route signals on M1 to M6 and the top on M1 to M7. M8 and M9 carry
 power only.
@@ -650,24 +698,30 @@ Size budgets
      - Plan
      - Measured
    * - Partition cells
-     - about 28,000
-     - 35,159 logic cells at synthesis (run place-part-5), with
+     - about 28,000 (first estimate)
+     - 37,339 logic cells at synthesis (run signoff-part-4), with
        ``ENTRIES_PER_BANK`` at 8
    * - Top cells of its own
-     - about 16,000
-     - 25,026 logic cells at synthesis (run place-top-5)
+     - about 16,000 (first estimate)
+     - 25,014 logic cells at synthesis (run signoff-top-2)
    * - Cells in all
-     - about 128,000
-     - about 165,700 logic cells
+     - about 128,000 (first estimate)
+     - 174,370 logic cells (run signoff-top-2)
    * - Flops per partition
      - about 5,000
-     - 5,301
+     - 5,319
    * - Longest scan chain
      - at most 1,000 flops
-     - 884 in the partition, 844 at the top
+     - 887 in the partition, 844 at the top
    * - SRAMs
      - 8 at the top and 4 per partition, 24 in all
      -
+
+Logic cells leave out buffers and tie cells. At the planned 10 entries per bank
+the partition had 39,413 logic cells (run synth-epb10), so ``ENTRIES_PER_BANK``
+is set to 8, the smallest value accepted. The counts stay above the first
+estimates at 8, and the floorplan is sized from the synthesized counts (see
+Floorplan).
 
 Throughput and latency figures
 ==============================

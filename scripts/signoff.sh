@@ -23,6 +23,7 @@ step scan-part make THREADS="$threads" check-scan-tsched_part
 step scan-top make THREADS="$threads" check-scan-tsched_top
 step scan-damaged make THREADS="$threads" check-scan-damaged
 step xprop make THREADS="$threads" check-xprop
+step review make THREADS="$threads" check-review
 step flat-timing make THREADS="$threads" check-flat-timing
 step flat-timing-faults make THREADS="$threads" check-flat-timing-faults
 step layout-figures make THREADS="$threads" check-layout-figures

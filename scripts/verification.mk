@@ -20,3 +20,8 @@ check-xprop:
 	    echo "the check did not find $$fault unknown on the damaged copy"; exit 1; fi; \
 	  echo "the check failed the damaged copy, as it must"; \
 	done
+
+# Directed benches of the design review; those of open cases fail until they are fixed
+.PHONY: check-review
+check-review:
+	tests/review/run.sh --out $(BUILD)/checks/review
