@@ -50,7 +50,10 @@ class Packet:
 class Scheduler:
     """Eligibility arithmetic, flow validity and counters of all four ports."""
 
-    def __init__(self):
+    def __init__(self, revision="base"):
+        if revision not in ("base", "eco"):
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.table = [0] * 2048
         self.bounds = [0] * 16
         self.next_eligible = [0] * 2048
@@ -87,16 +90,21 @@ class Scheduler:
         entry = self.table[packet.flow]
         rate = entry & ((1 << 28) - 1)
         delay_class = entry >> 28
-        arrival_fixed = packet.arrival << FRACTION_BITS
 
-        # Take the later of arrival and a valid NE
+        # Start from the arrival, or a quarter of the bound before it in the ECO revision
+        start = packet.arrival
+        if self.revision == "eco":
+            start = (packet.arrival - (self.bounds[delay_class] >> 2)) & TIME_MASK
+        start_fixed = start << FRACTION_BITS
+
+        # Take the later of the start and a valid NE
         stored = self.next_eligible[packet.flow]
-        eligible = arrival_fixed
-        if self.valid_count[packet.flow] and earlier(arrival_fixed, stored, 38):
+        eligible = start_fixed
+        if self.valid_count[packet.flow] and earlier(start_fixed, stored, 38):
             eligible = stored
-            distance = ((stored >> FRACTION_BITS) - packet.arrival) & TIME_MASK
+            distance = ((stored >> FRACTION_BITS) - start) & TIME_MASK
             if distance >= WINDOW:
-                eligible = ((packet.arrival + WINDOW - 1) & TIME_MASK) << FRACTION_BITS
+                eligible = ((start + WINDOW - 1) & TIME_MASK) << FRACTION_BITS
                 packet.window = True
 
         # Saturate the increment
