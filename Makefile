@@ -75,15 +75,23 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
 	$(call run_step,$*,2_3_pdn,$(OPENROAD) flow/pdn.tcl)
 
 # Placement: scan swap, global placement, chain stitching, repair and legalization
+# REGIONS=1 places the top's port queues and channels in regions of their own
+# first, the alternative that the top's placement record compares
 $(BUILD)/%/stamps/place: $(BUILD)/%/2_floorplan.odb flow/common.tcl flow/%.cfg.tcl \
-    flow/place.tcl $(CONSTRAINTS_DIR)/%.func.sdc $(SCAN) FORCE
-	$(call stamp,scan chains $(SCAN_CHAINS_$*) from $(SCAN_FIRST_$*))
+    flow/place.tcl flow/regions.py $(CONSTRAINTS_DIR)/%.func.sdc $(SCAN) FORCE
+	$(call stamp,scan chains $(SCAN_CHAINS_$*) from $(SCAN_FIRST_$*) regions $(REGIONS))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 ifneq ($(SCAN),)
 	$(call run_step,$*,3_0_scan,$(OPENROAD_PYTHON) flow/scan.py replace \
 	  $(BUILD)/$*/2_floorplan.odb $(BUILD)/$*/3_0_scan.odb)
+ifeq ($(REGIONS),1)
+	$(call run_step,$*,3_0_regions,$(OPENROAD_PYTHON) flow/regions.py \
+	  $(BUILD)/$*/3_0_scan.odb $(BUILD)/$*/3_0_regions.odb)
+	$(call run_step,$*,3_1_global,INPUT_DB=$(BUILD)/$*/3_0_regions.odb STEP=global $(OPENROAD) flow/place.tcl)
+else
 	$(call run_step,$*,3_1_global,INPUT_DB=$(BUILD)/$*/3_0_scan.odb STEP=global $(OPENROAD) flow/place.tcl)
+endif
 	$(call run_step,$*,3_2_stitch,$(OPENROAD_PYTHON) flow/scan.py stitch \
 	  $(BUILD)/$*/3_1_global.odb $(BUILD)/$*/3_2_stitch.odb \
 	  --chains $(SCAN_CHAINS_$*) --first $(SCAN_FIRST_$*) --report $(BUILD)/$*/scan_chains.json)
@@ -95,7 +103,7 @@ endif
 
 # Clock tree
 $(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/cts.tcl \
-    $(CONSTRAINTS_DIR)/%.func.sdc FORCE
+    flow/clock_trunk.tcl $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
@@ -110,15 +118,21 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 	$(call run_step,$*,5_route,$(OPENROAD) flow/route.tcl)
 
 # Repair on the routed database, on extracted parasitics, and route what changed
+# in two rounds, the second on the first one's extracted wires
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \
-    flow/extract.tcl flow/eco.tcl $(CONSTRAINTS_DIR)/%.func.sdc FORCE
+    flow/extract.tcl flow/eco.tcl flow/fanout_tree.tcl $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
 	$(call run_step,$*,5_1_extract,SOURCE_DB=$(BUILD)/$*/5_route.odb SPEF=$(BUILD)/$*/5_route.spef \
 	  $(OPENROAD) flow/extract.tcl)
-	$(call run_step,$*,5_2_eco,$(OPENROAD) flow/eco.tcl)
-	$(call run_step,$*,5_3_extract,SOURCE_DB=$(BUILD)/$*/5_eco.odb SPEF=$(BUILD)/$*/5_eco.spef \
+	$(call run_step,$*,5_2_eco,ECO_ROUND=1 SOURCE_DB=$(BUILD)/$*/5_route.odb SPEF=$(BUILD)/$*/5_route.spef \
+	  OUTPUT=5_eco_1 $(OPENROAD) flow/eco.tcl)
+	$(call run_step,$*,5_3_extract,SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call run_step,$*,5_4_eco,ECO_ROUND=2 SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
+	  OUTPUT=5_eco $(OPENROAD) flow/eco.tcl)
+	$(call run_step,$*,5_5_extract,SOURCE_DB=$(BUILD)/$*/5_eco.odb SPEF=$(BUILD)/$*/5_eco.spef \
 	  $(OPENROAD) flow/extract.tcl)
 
 # Fill, GDS and DEF
@@ -134,7 +148,8 @@ $(BUILD)/tsched_part/stamps/views: $(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb f
     flow/tsched_part.cfg.tcl flow/tsched_part.closure.tcl flow/views.tcl $(CONSTRAINTS_DIR)/tsched_part.func.sdc FORCE
 	$(call stamp)
 
-PART_VIEWS := $(addprefix $(BUILD)/tsched_part/views/tsched_part,.lef _slow.lib _typical.lib _fast.lib)
+PART_VIEWS := $(addprefix $(BUILD)/tsched_part/views/tsched_part,.lef _slow.lib _typical.lib _fast.lib \
+  _slow.latency _typical.latency _fast.latency)
 
 $(PART_VIEWS) &: $(BUILD)/tsched_part/stamps/views
 	$(call run_step,tsched_part,views_slow,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=slow $(OPENROAD) flow/views.tcl)

@@ -2,8 +2,8 @@
 Torrent-SCHED integration notes
 ===============================
 
-Torrent-SCHED is delivered as the hardened block ``tsched_top`` of about
-490 x 195 um. It contains the partition ``tsched_part``, hardened once and
+Torrent-SCHED is delivered as the hardened block ``tsched_top`` of
+579.96 x 234.36 um. It contains the partition ``tsched_part``, hardened once and
 placed four times as ``u_port0`` to ``u_port3`` in the same orientation, so one
 abstract and one timing model describe all four. The router uses eight blocks.
 These notes tell you what the block needs from the chip. The ports, their
@@ -115,14 +115,19 @@ The block's supply pins (``VDD`` and ``VSS``) are on M9, and M8 and M9 carry
 power only. The block uses every layer from M1 to M9, so chip signals must
 route around it.
 
-The block expects 16 um bumps over its M9 straps. Each rail has one bump on
-every one of its M9 straps in rows 43.2 um apart, and the ``VSS`` rows lie
-21.6 um above the ``VDD`` rows, so bumps of the two rails alternate along each
-row of straps. The first ``VDD`` row is 21.6 um above the south edge. The
-static IR drop of the top level, at most 2%, is measured with ideal supplies at
-points along each strap under these bumps. Each partition's drop, at most 1%,
-is measured from its own M6 supply pins, and the chip's grid and package add
-their drop on top.
+The block expects 16 um bumps on a 43.2 um lattice. The ``VDD`` columns are
+43.2 um apart, the first 32.68 um from the west edge, and the ``VSS`` columns
+lie halfway between them. Along each column the bumps are 43.2 um apart, the
+first ``VDD`` row 21.6 um above the south edge and the ``VSS`` rows 21.6 um above
+the ``VDD`` rows, so the bumps of the two rails alternate. Every third M9 strap
+of a rail runs under a column of its bumps. The static IR drop of the top level,
+at most 2%, is measured with ideal supplies at points along each strap under
+these bumps. Each partition's drop, at most 1%, is measured from its own M6
+supply pins, and the chip's grid and package add their drop on top.
+
+Over each partition the top's grid has M7 straps of its own, joined to the
+partition's M6 supply pins below and to the M8 straps above, since the top's
+core grid places no vias over a partition.
 
 .. list-table::
    :header-rows: 1
@@ -132,9 +137,13 @@ their drop on top.
      - Value
    * - Pad size
      - 16 um
-   * - Bump pitch along a strap
+   * - Bump pitch along a column, and between columns of a rail
      - 43.2 um
-   * - Strap pitch on M9, per rail
-     - 43.2 um, the two rails 21.6 um apart
+   * - Straps on M9, per rail
+     - 2.0 um wide, 14.4 um apart, the two rails 7.2 um apart
+   * - Straps on M8, per rail
+     - 2.0 um wide, 10.8 um apart
+   * - Straps on M7, per rail
+     - 0.544 um wide, 10.8 um apart
    * - Bumps of each rail
-     - 70, on the die of run route-top-2
+     - 65 for ``VDD`` and 70 for ``VSS``

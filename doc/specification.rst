@@ -491,12 +491,22 @@ rising edges, and the two arrive balanced. Each clock has its own tree inside,
 and the trees are balanced to each other, so that the one-cycle paths between
 them meet hold with ordinary repair.
 
-The ``clk`` trunk runs south to the crossbar band and then east and west to the
-partitions' clock pins, about 280 um to the farthest one. Port budgets are
-counted from the mean clock arrival at the top level's registers. The partition
-flops on port paths (departure, port-ready and credit) are clocked within 30 ps
-of that mean, so the top tree drives each partition clock pin early by the
-partition's own insertion delay.
+The ``clk`` trunk drops from the port to the middle of the crossbar band and
+splits there in halves, and each half in halves again, down to one branch a
+partition, so that every partition clock pin sees the same wire length (about
+330 um) and the same buffers. The tree builder clocks the top's own registers
+from the same port. Port budgets are counted from the mean clock arrival at the
+top level's registers. The partition flops on port paths (departure, port-ready
+and credit) are clocked within 30 ps of that mean, so the trunk drives each
+partition clock pin early by the partition's own insertion delay to those flops,
+which the partition's timing views give (190 ps at the slow corner). Where the
+trunk is slower than that, the registers' tree is delayed at its root instead.
+
+Each pair of flow-table SRAMs is clocked from its partition's branch point,
+through a branch up the channel between the two SRAMs. The SRAMs are clocked
+100 ps ahead of the registers' mean, to within 20 ps, so that the long read path
+out of the SRAM starts early. ``aclk``'s tree is delayed at its root until its
+mean arrival is within 15 ps of ``clk``'s at both corners.
 
 The setup uncertainty is 33 ps and the hold uncertainty 8 ps. Every path is
 checked with 5% on-chip variation.

@@ -77,6 +77,26 @@ proc repair_hold {margin} {
   set_dont_use $delay_cells
 }
 
+# Mean clock arrival at a clock's flops in ps, late at the slow corner and early
+# at the fast one; SRAM and partition clock pins are left out
+proc mean_clock_arrival {clock corner} {
+  set property [expr {$corner == "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin $property]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 8 "No flops on clock $clock"
+  }
+  return [expr {$total / $count}]
+}
+
 # Set wire parasitics for estimation
 proc set_wire_parasitics {} {
   global platform

@@ -26,6 +26,21 @@ foreach inst [$block getInsts] {
 }
 puts "Took the clock pins of [dict size $sram_clocks] SRAMs off the tree"
 
+# Take partition clock pins off the net too, where a trunk of the level's own
+# drives them
+set partition_clocks {}
+if {[info exists cts(trunk)]} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $kit(blocks)} {
+      continue
+    }
+    set iterm [$inst findITerm $cts(trunk)]
+    dict lappend partition_clocks [$inst getName] [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+  puts "Took the clock pins of [dict size $partition_clocks] partitions off the tree"
+}
+
 # Build the tree
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
@@ -60,27 +75,35 @@ proc pin_arrival {pin_name} {
 set_propagated_clock [all_clocks]
 read_constraints 1
 estimate_parasitics -placement
+set units [$block getDbUnitsPerMicron]
+
+# Build the level's own trunk to partitions and SRAMs where it has one
+if {[info exists cts(trunk)]} {
+  source [file dirname [info script]]/clock_trunk.tcl
+  set sram_clocks {}
+}
 
 # Clock each SRAM from a buffer of its own, fed from a nearby tree net whose
 # arrival puts the SRAM cts(sram_lead) ps ahead of the registers' mean, so the
 # long read path out of the SRAM starts early and the pin gets a sharp edge
-set units [$block getDbUnitsPerMicron]
 set branches {}
-foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL"} {
-    continue
-  }
-  set driver [[$net getFirstOutput] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} {
-    continue
-  }
-  # Skip the tree's dummy loads, whose outputs reach nothing
-  set arrival [pin_arrival [$driver getName]/Y]
-  if {$arrival != ""} {
-    lappend branches [list $net [root_net $net] $arrival [$driver getLocation]]
+if {[dict size $sram_clocks] > 0} {
+  set buffer_master [[ord::get_db] findMaster $cts(sram_buffer)]
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK" || [$net getFirstOutput] == "NULL"} {
+      continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    # Skip the tree's dummy loads, whose outputs reach nothing
+    set arrival [pin_arrival [$driver getName]/Y]
+    if {$arrival != ""} {
+      lappend branches [list $net [root_net $net] $arrival [$driver getLocation]]
+    }
   }
 }
-set buffer_master [[ord::get_db] findMaster $cts(sram_buffer)]
 dict for {name pins} $sram_clocks {
   lassign [lindex $pins 0] iterm net
   set clock_name [$net getName]
@@ -139,8 +162,11 @@ if {[info exists cts(balance_clock)]} {
   set added 0
   while {1} {
     set shortfall [expr {[mean_clock_arrival $reference slow] - [mean_clock_arrival $clock slow]}]
-    puts [format "Mean arrival of %s trails %s by %.1f ps" $clock $reference $shortfall]
-    if {$shortfall < $cts(balance_step) || $added >= $cts(balance_limit)} {
+    set fast_shortfall [expr {[mean_clock_arrival $reference fast] - [mean_clock_arrival $clock fast]}]
+    puts [format "Mean arrival of %s trails %s by %.1f ps slow, %.1f ps fast" $clock $reference \
+      $shortfall $fast_shortfall]
+    if {$shortfall < $cts(balance_step) || $fast_shortfall < $cts(balance_step) / 2.0 ||
+        $added >= $cts(balance_limit)} {
       break
     }
     insert_buffer -buffer_cell $cts(balance_buffer) -net [[$port getNet] getName] -location $location \

@@ -1,9 +1,13 @@
 # Repair on the routed database
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$level.eco.tcl
+source [file dirname [info script]]/fanout_tree.tcl
 
+# Each round repairs one database on its own extracted wires; the first also
+# rebuilds the planned trees and splits slow clock leaves
+set round $::env(ECO_ROUND)
 read_timing_views {slow fast}
-read_db $stage_dir/5_route.odb
+read_db $::env(SOURCE_DB)
 read_constraints 1
 set_propagated_clock [all_clocks]
 set_wire_parasitics
@@ -12,7 +16,7 @@ set block [ord::get_db_block]
 
 # Time on the wires extracted from the routed database
 foreach corner {slow fast} {
-  read_spef -corner $corner $stage_dir/5_route.spef
+  read_spef -corner $corner $::env(SPEF)
 }
 
 # Track every net changed from here on, so that global routing gives it guides
@@ -25,11 +29,18 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Rebuild the fan-out of late inputs as planned trees
+if {$round == 1 && [info exists eco(planned_trees)]} {
+  foreach port $eco(planned_trees) {
+    plan_fanout_tree $port
+  }
+}
+
 # Give the register and macro clock pins that see slow edges a buffer amid
 # them. Only the slow pins in the far half of the net move, so that a leaf
 # whose sinks lie in two groups is cut between them rather than deepened.
 set units [$block getDbUnitsPerMicron]
-foreach net [$block getNets] {
+foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
   set output [$net getFirstOutput]
   if {[$net getSigType] != "CLOCK" || $output == "NULL"} {
     continue
@@ -122,7 +133,7 @@ foreach inst [$block getInsts] {
 }
 puts "Took the wires off $rerouted nets"
 global_route -end_incremental
-detailed_route -output_drc $stage_dir/5_eco_drc.rpt -drc_report_iter_step 2 -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $stage_dir/$::env(OUTPUT)_drc.rpt -drc_report_iter_step 2 -droute_end_iter 64 -verbose 1
 
 check_antennas
 if {![design_is_routed -verbose]} {
@@ -131,4 +142,4 @@ if {![design_is_routed -verbose]} {
 
 report_design_area
 
-write_stage 5_eco
+write_stage $::env(OUTPUT)

@@ -43,10 +43,15 @@ if {[llength $kit(macros)] > 0} {
   add_pdn_connect -grid sram -layers {M4 M5}
 }
 
-# Join partition supply pins on M6 to the M7 straps over them
+# Join partition supply pins on M6 to M7 straps over them, and those straps to
+# M8 and M9, since the core grid places no vias over a partition
 if {[llength $kit(blocks)] > 0} {
   define_pdn_grid -name partition -macro -cells $kit(blocks) -voltage_domains CORE
+  lassign $pdn(partition_m7) width pitch offset
+  add_pdn_stripe -grid partition -layer M7 -width $width -pitch $pitch -offset $offset
   add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid partition -layers {M7 M8}
+  add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
 }
 
 pdngen

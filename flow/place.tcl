@@ -24,6 +24,16 @@ if {$::env(STEP) == "global"} {
   exit
 }
 
+# Drop the placement regions, which guide global placement only, so that repair
+# and clock buffers can sit among the cells they serve
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -52,7 +62,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Report utilization over the core and the densest 10 um bin
 report_design_area
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set bin [expr {10 * $dbu}]

@@ -51,15 +51,19 @@ set floorplan(pins_west) {
 set floorplan(pins_east) {}
 
 # Power grid: the partition's layers plus M7 straps over everything and M8 and
-# M9 straps, pins on M9
+# M9 straps, pins on M9. M9 runs three straps a rail to each 43.2 um bump pitch,
+# offset so that every bump column of the bump map keeps a strap of its rail.
 set pdn(pin_layers) {M9}
 set pdn(m5_pitch) 5.4
 set pdn(m6_pitch) 5.4
 set pdn(top_layers) {
   M7 0.544 10.8 2.0
-  M8 1.6 43.2 10.0
-  M9 1.6 43.2 10.0
+  M8 2.0 10.8 2.0
+  M9 2.0 14.4 10.0
 }
+
+# M7 straps of the partitions' own grid, which carry the vias to M8
+set pdn(partition_m7) {0.544 10.8 7.4}
 
 # Taps every 25 um, inside the 30 um rule
 set place(tap_distance) 25

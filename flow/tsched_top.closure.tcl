@@ -8,11 +8,19 @@ set cts(cluster_diameter) 40
 set cts(hold_margin) 10
 set cts(setup_margin) 0
 
-# Clock each SRAM from its own buffer, a little ahead of the registers
-set cts(sram_buffer) BUFx12_ASAP7_75t_L
-set cts(sram_buffer_delay) 55
+# Drive the partitions and SRAMs from a trunk of the top's own: BUFx24 stages at
+# most 150 um apart, since each stage costs about 40 ps at the slow corner, padded
+# with BUFx4 stages of about 20 ps each
+set cts(trunk) clk
+set cts(trunk_buffer) BUFx24_ASAP7_75t_L
+set cts(trunk_span) 150
+set cts(trunk_pad_buffer) BUFx4_ASAP7_75t_L
+set cts(trunk_pad_delay) 20
+set cts(trunk_pad_limit) 12
+set cts(trunk_sram_gap) 3.0
+
+# Clock the SRAMs ahead of the registers' mean
 set cts(sram_lead) 100
-set cts(sram_reach) 80
 
 # Balance aclk to clk with buffers ahead of its tree, a step a buffer
 set cts(balance_clock) {clk aclk}

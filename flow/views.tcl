@@ -32,6 +32,33 @@ if {[grt::have_routes] || [design_is_routed]} {
   estimate_parasitics -placement
 }
 
+# Note the mean clock latency of the port registers, those behind the dep* pins,
+# which the top's clock trunk allows for when it drives the clock pin
+set port_clock_pins {}
+foreach path [find_timing_paths -from [get_ports dep_ready] -group_path_count 10000 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  foreach pin [get_pins -of_objects $cell -filter "is_clock==1"] {
+    lappend port_clock_pins [get_full_name $pin]
+  }
+}
+foreach path [find_timing_paths -to [get_ports {dep_valid dep_flow* dep_len*}] -group_path_count 10000 \
+    -endpoint_path_count 100 -unique_paths_to_endpoint] {
+  set pin [get_property $path startpoint]
+  if {[get_property $pin is_clock]} {
+    lappend port_clock_pins [get_full_name $pin]
+  }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+set total 0.0
+foreach pin $port_clock_pins {
+  set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+}
+set latency [expr {$total / [llength $port_clock_pins]}]
+set file [open $stage_dir/views/${level}_$corner.latency w]
+puts $file [format %.1f $latency]
+close $file
+puts [format "Port registers: %d, mean clock latency %.1f ps" [llength $port_clock_pins] $latency]
+
 # Write the corner's timing model
 write_timing_model -library_name ${level}_$corner $stage_dir/views/${level}_$corner.lib
 puts "Wrote $stage_dir/views/${level}_$corner.lib"

@@ -9,6 +9,7 @@ import sys
 import odb
 
 BUMP_PITCH_UM = 43.2
+FIRST_COLUMN_UM = 32.68
 PAD_UM = 16.0
 POINTS_PER_PAD = 3
 LAYER = "M9"
@@ -42,13 +43,19 @@ def strap_centres(net_name):
     return sorted(centres)
 
 
-# Place bumps a pitch apart along each row on the rail's straps, the second
-# rail's rows and columns half a pitch from the first's
+# Place the bumps on the package's lattice, the second rail's columns and rows
+# half a pitch from the first's, each over the nearest strap of its rail
 rows = {}
 for index, rail in enumerate(RAILS):
     centres = strap_centres(rail)
-    every = max(1, round(BUMP_PITCH_UM / (centres[1] - centres[0]))) if len(centres) > 1 else 1
-    columns = centres[index * (every // 2)::every]
+    column = (FIRST_COLUMN_UM + index * BUMP_PITCH_UM / 2) % BUMP_PITCH_UM
+    columns = []
+    while column <= die.xMax() / units:
+        nearest = min(centres, key=lambda centre: abs(centre - column))
+        if abs(nearest - column) > PAD_UM / 2:
+            sys.exit(f"no {rail} strap under the bump column at {column:.3f} um")
+        columns.append(nearest)
+        column += BUMP_PITCH_UM
     first_row = BUMP_PITCH_UM / 2 + index * BUMP_PITCH_UM / 2
     bumps = []
     y = first_row
