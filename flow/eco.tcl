@@ -79,6 +79,25 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
   puts "Moved $count of [llength $sinks] clock pins over $eco(clock_slew) ps from [$net getName] to $name"
 }
 
+# Time the flops behind the SRAMs' read data with more setup uncertainty, so
+# that the repair keeps room on those paths for a later change there
+if {[info exists eco(sram_read_uncertainty)]} {
+  set read_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $kit(macros)} {
+      lappend read_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+    }
+  }
+  set clock_pins {}
+  foreach path [find_timing_paths -through $read_pins -path_delay max -group_path_count 100000 \
+      -endpoint_path_count 1] {
+    set cell [get_cells -of_objects [get_property $path endpoint]]
+    lappend clock_pins {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
+  }
+  set_clock_uncertainty -setup $eco(sram_read_uncertainty) $clock_pins
+  puts "Timed [llength $clock_pins] flops behind the SRAMs' read data with $eco(sram_read_uncertainty) ps of setup uncertainty"
+}
+
 # Repair within the routed design; new nets take the placement estimate
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100

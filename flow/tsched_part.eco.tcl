@@ -19,3 +19,7 @@ set eco(tree_root_buffer) BUFx24_ASAP7_75t_SL
 set eco(tree_root_inverter) INVx13_ASAP7_75t_SL
 set eco(tree_branch_buffer) BUFx12f_ASAP7_75t_SL
 set eco(tree_leaf_buffer) BUFx6f_ASAP7_75t_SL
+
+# Keep 80 ps of setup slack on the paths out of the flow-state SRAMs for the
+# burst-allowance ECO: the clock's 33 ps of uncertainty and 80 ps more
+set eco(sram_read_uncertainty) 113

@@ -80,3 +80,16 @@ check-layout-figures:
 	    echo "the check passed a widened channel"; exit 1; fi; \
 	  echo "the check failed the damaged $$level, as it must"; \
 	done
+
+# Room for the ECO in the routed partition: slack out of the flow-state SRAMs and free rows beside them
+ROOM_ODB ?= $(BUILD)/tsched_part/6_final.odb
+ROOM_SPEF ?= $(BUILD)/tsched_part/6_final.spef
+
+.PHONY: check-eco-room
+check-eco-room:
+	@mkdir -p $(CHECKS)
+	LEVEL=tsched_part BUILD_DIR=$(BUILD)/tsched_part CONSTRAINTS=constraints/tsched_part.func.sdc \
+	  BLOCK_VIEWS=$(BUILD)/tsched_part/views ROOM_ODB=$(ROOM_ODB) ROOM_SPEF=$(ROOM_SPEF) \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) scripts/eco_room.tcl 2>&1 | \
+	  grep -v '^\[WARNING' | tee $(CHECKS)/eco_room.txt; \
+	grep -q '^ECO ROOM PASS' $(CHECKS)/eco_room.txt

@@ -27,5 +27,6 @@ step review make THREADS="$threads" check-review
 step flat-timing make THREADS="$threads" check-flat-timing
 step flat-timing-faults make THREADS="$threads" check-flat-timing-faults
 step layout-figures make THREADS="$threads" check-layout-figures
+step eco-room make THREADS="$threads" check-eco-room
 
 finish signoff
