@@ -605,14 +605,18 @@ The north strip is set by the flow-table SRAMs, ``fakeram_256x128`` of
 facing pair centred over each partition with the channel's lookup logic in a
 12 um channel between them. A pair spans 45.5 um. The SRAMs end 2 um below the
 north edge of the core. Below them, a band of 30.5 um down to the partitions
-holds the crossbar and the four port queues, each queue planned above its
-partition's north pins. In the placed top the four queues still form one
-cluster in the middle of the strip (run record "Top-level placement").
+holds the crossbar and the four port queues. The queues form one cluster in
+the middle of the band rather than each sitting over its own partition's north
+pins, because the reservation handshake is answered in the cycle it is asked:
+a channel's request reaches all four queues and the grant steers the channel's
+SRAM access in the same cycle. With the queues spread over their partitions
+that path misses setup by 373 ps at placement and the band does not route
+globally (run record "Top-level placement along the data flow").
 
 Each SRAM's 128-bit output is registered and reduced to the 32-bit entry between
 the pair, so only the 90-bit requests (valid, flow[8:0], length, arrival,
-inverse rate and bound) run down to the crossbar band, and each queue feeds the
-input pins straight below it.
+inverse rate and bound) run down to the crossbar band, and each queue's output
+runs along the band to its partition's input pins.
 
 The top's own logic is 28,089 standard cells after synthesis (25,014 logic
 cells, 3,066 buffers and 9 tie cells), against a first estimate of about 16,000
