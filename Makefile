@@ -120,7 +120,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 # Repair on the routed database, on extracted parasitics, and route what changed
 # in two rounds, the second on the first one's extracted wires
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \
-    flow/extract.tcl flow/eco.tcl flow/fanout_tree.tcl $(CONSTRAINTS_DIR)/%.func.sdc FORCE
+    flow/extract.tcl flow/eco.tcl $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco

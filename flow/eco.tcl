@@ -1,10 +1,9 @@
 # Repair on the routed database
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$level.eco.tcl
-source [file dirname [info script]]/fanout_tree.tcl
 
 # Each round repairs one database on its own extracted wires; the first also
-# rebuilds the planned trees and splits slow clock leaves
+# splits slow clock leaves
 set round $::env(ECO_ROUND)
 read_timing_views {slow fast}
 read_db $::env(SOURCE_DB)
@@ -27,13 +26,6 @@ set eco_nets {}
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-
-# Rebuild the fan-out of late inputs as planned trees
-if {$round == 1 && [info exists eco(planned_trees)]} {
-  foreach port $eco(planned_trees) {
-    plan_fanout_tree $port
-  }
 }
 
 # Give the register and macro clock pins that see slow edges a buffer amid
