@@ -116,7 +116,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks that CI runs: `signoff run --only lock,design,bench` at both levels with mutants at the top, the four-state check, the partition through placement with its checks, `signoff run --early` on both levels, and the floorplan and scan target check (also on a damaged copy, which must fail) |
+| `make ci` | the landing checks that CI runs, in three groups side by side: `signoff run --only lock,design,bench,coverage,mutants` at each level, and the four-state check, the partition through placement with its checks, `signoff run --early` on both levels and the floorplan and scan target check (also on a damaged copy, which must fail) |
 | `make signoff` | every level from a clean checkout to GDS and views, the bump map check, a full `signoff run` of each level, and the project's checks below |
 | `make tsched_part`, `make tsched_top` | one level to GDS; the partition's LEF and slow, typical and fast Liberty are written each in its own session (`build/tsched_part/views/`) |
 | `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs changes; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database and routes what changed |
@@ -125,7 +125,9 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make check-flat-timing`, `check-flat-timing-faults` | flat timing of both levels' final netlists with each instance's SPEF at the slow and fast corners, with the departure and port-ready paths; then on a missing SPEF and a shortened period, which must fail |
 | `make check-layout-figures` | SLVT share, utilization and channel widths of each level, then a damaged copy, which must fail |
 | `make check-floorplan` | the floorplan and scan target check of the placed levels, then a damaged copy, which must fail |
+| `make check-eco-room` | the setup slack out of the partition's flow-state SRAMs and the free rows beside them, which must be at least 80 ps and 60 um^2 for the ECO |
+| `make check-review` | the directed benches of the design review; those of open cases fail until their fix is made |
 
-The test command is `make ci`; it takes about 20 minutes at eight threads. Set `THREADS` to pin the thread count
+The test command is `make ci`; CI runs it at 14 threads. Set `THREADS` to pin the thread count
 of every tool (default 4). `make signoff` takes about seven hours at eight threads. `build/` may be a link to a
 cache folder; every result rebuilds from the committed files.
