@@ -62,6 +62,7 @@ define stamp
 	  { { sha256sum $(filter-out FORCE,$^); echo "$(1)"; } > $@; echo "== inputs of $(@F) changed"; }
 endef
 
+.PHONY: FORCE
 FORCE:
 
 # Floorplan: die and tracks, macros and pins, taps and grid

@@ -189,8 +189,12 @@ The directed bench of an open case fails until its fix is made.
        earlier and the packet is eligible at A, 1.05 ms before the clamped
        time.
      - high
-     - The ECO revision's rule.
-     - planned: the ECO revision's directed tests
+     - The ECO revision decides whether NE is later against the arrival, with
+       the base revision's clamp from the arrival, and compares A with NE only
+       when NE is not later than the arrival, where that compare is exact
+       (ECO revision: burst allowance, Eligible time).
+     - ``window`` in the ECO revision (``+revision=eco``), its raised-bound and
+       saturated-stream cases
    * - V3
      - The time base steps 2^12 ticks a cycle. Two packets of a flow whose
        increment saturates leave NE = a0 + 524,286. While channels 0, 2 and 3

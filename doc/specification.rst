@@ -766,17 +766,21 @@ Functional ECO
 
 The burst allowance is delivered as an ECO, and both revisions ship. With it,
 the eligible time starts from A = arrival - floor(bound / 4), mod 2^20, in place
-of the arrival time: E is A when the flow state is not valid, and otherwise the
-later of A and NE, with the window clamp taken against A. Everything else is
-unchanged. A flow that has kept to its rate may then send packets up to a
+of the arrival time. When the flow state is valid and NE is later than the
+arrival, E is NE, with the window clamp taken against the arrival as in the base
+revision. Otherwise E is the later of A and NE, and a flow with no valid state
+starts at A. Deciding the first case against the arrival keeps every compare
+inside the window that the base revision proves (design review, case V2).
+Everything else is unchanged. A flow that has kept to its rate may then send packets up to a
 quarter of its delay bound ahead of its rate, as a burst, and the deadlines of
 those packets move earlier with E.
 
 The change sits beside the flow-state SRAMs. The bound already travels with the
 request into the state-read stage, so A is formed from that stage's registers in
 parallel with the SRAM read, and only the E compare input changes on the path
-from the SRAM. It needs about 100 gates and at most four flops, which join
-existing clock leaves and scan chains. With the step rule for the time base, A
+from the SRAM. It was planned at about 100 gates and at most four flops. The
+corrected rule needs no new flop and about 240 cells before placement (the
+subtractor and three compares), within the limit below. With the step rule for the time base, A
 stays less than 2^17 + 12 x 2^12 ticks behind now at the write-back, which is still
 inside the validity-count argument above.
 

@@ -15,8 +15,9 @@ kept here until it is merged.
      - Content
    * - ``burst_allowance.patch``
      - RTL change to ``rtl/tsched_elig.sv``. The start A = arrival -
-       bound[17:2] is formed from the stage 0 registers and stored in the
-       stage 1 arrival register, whose flops keep their names. No flop is added.
+       bound[17:2] is formed in the state-read stage from the registered
+       arrival and bound and compared with NE from each source. No flop is
+       added or renamed.
    * - ``burst_allowance_tb.patch``
      - Testbench change to ``tb/tsched_tb.sv``. The plusarg ``+revision=eco``
        selects the ECO rule in the bench's model and the case files named
@@ -27,27 +28,31 @@ kept here until it is merged.
    * - ``specification.rst``
      - The specification section of the ECO revision
 
-Build a copy
-------------
+Build the ECO copy
+------------------
 
-Both patches are unified diffs against the repository root. Copy ``rtl/`` and
-``tb/`` into a folder of the build tree and apply them there with ``patch -p1``.
-Never apply them to the checkout itself.
+Both patches are unified diffs against the repository root, and you never
+apply them to the checkout itself. The following target copies ``rtl/`` and
+``tb/`` into ``build/eco`` and applies every ``eco/*.patch`` there with
+``patch -p1``:
 
 .. code-block:: sh
 
-   mkdir -p build/eco
-   cp -r rtl tb build/eco/
-   patch -d build/eco -p1 --forward < eco/burst_allowance.patch
-   patch -d build/eco -p1 --forward < eco/burst_allowance_tb.patch
+   make eco-rtl
+
+The copy is made again only when a file under ``rtl/`` or ``tb/``, a patch or
+the list of patches changes. A patch that no longer applies without fuzz stops
+the build. The design descriptions of the ECO revision,
+``designs/tsched_part_eco.json`` and ``design_eco.json``, name the patched
+copies under ``build/eco`` and give every testbench run ``+revision=eco``.
 
 The bench runs from the repository root, as the sign-off command runs it, and
-reads its case files from ``tests/cases``. Give every run of the ECO revision
-``+revision=eco`` after its ``+test=`` plusarg.
+reads its case files from ``tests/cases``. To run one test of the ECO revision
+by hand, give ``+revision=eco`` after its ``+test=`` plusarg.
 
 Regenerate the case files after a change of the reference model or of the base
-case generator, whose case builders are reused for the rate, credit and config
-runs:
+case generator, whose case builders are reused for the rate, credit, config and
+stall runs:
 
 .. code-block:: sh
 
@@ -56,12 +61,75 @@ runs:
 Runs of the ECO revision
 ------------------------
 
-The window run of the ECO revision plays the burst allowance cases in place of
-the base window case. The rate, credit and config runs play the base cases
-rebuilt with the ECO rule, and the random runs (workload, hotspot, reset_core,
-reset_axi and reset_axi_pending) use the bench's own model with the ECO rule.
+Every run of the base testbench has a counterpart in the ECO revision.
 
-The idle, order and stall runs have no ECO case file yet, so they fail in the
-ECO revision. The plans of these cases, and of the base window case, check keys
-and deadlines that are computed from the arrival time, and they do not hold
-when E starts from A.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Run
+     - In the ECO revision
+   * - ``window``
+     - The burst allowance cases of the specification section, including case
+       V2 of the design review, then the base window plans with a bound below
+       4 ticks, so that A is the arrival
+   * - ``idle``
+     - The base plan, with flows whose state expired starting at A
+   * - ``order``, ``stall``
+     - The base plans, with the sorter occupancy and the release times taken
+       from the ECO's keys and deadlines
+   * - ``rate``, ``credit``, ``config``
+     - The base cases rebuilt with the ECO rule
+   * - ``workload``, ``hotspot``, ``reset_core``, ``reset_axi``,
+       ``reset_axi_pending``
+     - Random traffic checked by the bench's own model with the ECO rule
+
+Check that both benches see the change
+--------------------------------------
+
+.. code-block:: sh
+
+   make check-eco-revisions
+
+This runs the window run of each revision's testbench on each revision's RTL in
+Icarus, three at a time. The check passes only when the base bench passes on
+the base RTL, the ECO bench passes on the ECO RTL, and each bench fails with a
+``BENCH FAIL`` on the other revision's RTL. Set ``ECO_CHECK_TEST`` to use
+another run. When you leave the RTL patch out
+(``ECO_PATCHES=eco/burst_allowance_tb.patch``), the check fails, because the
+base bench then passes on the copy.
+
+Results
+-------
+
+Both revisions pass all 12 testbench runs in RTL simulation at both levels
+(``signoff run ... --only design,bench``). The workload run prints the same
+figures in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Target
+     - Base
+     - ECO
+   * - ``FIGURE departures_per_kcycle``
+     - 1,000
+     - 1,000
+     - 1,000
+   * - ``FIGURE insert_cycles``
+     - at most 11
+     - 9
+     - 9
+
+At the partition, the ECO revision's runs reach 100% of the lines and branches
+of the patched RTL, and they catch 25 of 30 mutants and 19 of 20 in control
+logic (``signoff run ... --only coverage,mutants``). The five survivors of the
+first draw are those of the base revision. The one in control logic drops the
+equality of the top block in the arrival's compare with the stored word, which
+in the ECO revision changes only the clamp decision for an NE less than 2^15
+ticks after the arrival, where no clamp applies, or for one almost 2^19 ticks
+before it, whose validity count has already expired.
+
+Gate-level runs and the ECO's layout stage were not part of these runs.

@@ -34,26 +34,30 @@
    int saturations [4];
    logic [2:0] error_bits [4];
  
-@@ -168,32 +181,56 @@
+@@ -168,32 +181,60 @@
      return difference[19];
    endfunction
  
-+  // Take the later of a start time and a valid stored NE, with the window clamp
++  // Take a valid NE later than the arrival, with the window clamp, else the later of the start and NE
 +  // A task, since Icarus takes no output ports on a function
-+  task automatic later_start(input bit valid, input logic [37:0] stored, input logic [19:0] start,
-+                             output logic [37:0] eligible, output bit clamped);
++  task automatic later_start(input bit valid, input logic [37:0] stored, input logic [19:0] arrival,
++                             input logic [19:0] start, output logic [37:0] eligible, output bit clamped);
 +    logic [37:0] difference;
++    logic [37:0] start_difference;
 +    logic [19:0] distance;
 +    eligible = {start, 18'd0};
-+    difference = eligible - stored;
-+    distance = stored[37:18] - start;
++    difference = {arrival, 18'd0} - stored;
++    start_difference = {start, 18'd0} - stored;
++    distance = stored[37:18] - arrival;
 +    clamped = 1'b0;
 +    if (valid && difference[37]) begin
 +      eligible = stored;
 +      if (distance >= 20'd262144) begin
-+        eligible = {start + 20'd262143, 18'd0};
++        eligible = {arrival + 20'd262143, 18'd0};
 +        clamped = 1'b1;
 +      end
++    end else if (valid && start_difference[37]) begin
++      eligible = stored;
 +    end
 +  endtask
 +
@@ -99,14 +103,14 @@
 +      start = arrival - 20'(bound_high[delay_class] >> 2);
 +      start_high = arrival - 20'(bound_low[delay_class] >> 2);
 +    end
-+    later_start(state_valid[flow], state_next[flow], start, eligible, clamped);
-+    later_start(state_valid[flow], state_high[flow], start_high, eligible_high, clamped_high);
++    later_start(state_valid[flow], state_next[flow], arrival, start, eligible, clamped);
++    later_start(state_valid[flow], state_high[flow], arrival, start_high, eligible_high, clamped_high);
 +    exact = eligible == eligible_high && clamped == clamped_high;
 +    if (clamped) error_bits[port][2] = 1'b1;
      product = 42'(length) * 42'(rate);
      if (product[41:18] >= 24'd262144) begin
        increment = {20'd262143, 18'd0};
-@@ -205,6 +242,7 @@
+@@ -205,6 +246,7 @@
      key = eligible[37:18] + ((eligible[17:0] != 0) ? 20'd1 : 20'd0);
      deadline = key + 20'(bound_copy[delay_class]);
      state_next[flow] = eligible + increment;
@@ -114,7 +118,7 @@
      state_valid[flow] = 1'b1;
    endtask
  
-@@ -217,6 +255,7 @@
+@@ -217,6 +259,7 @@
    logic [19:0] packet_deadline [MAX_PACKETS];
    longint packet_key_absolute [MAX_PACKETS];
    bit packet_key_known [MAX_PACKETS];
@@ -122,7 +126,7 @@
    bit packet_deadline_known [MAX_PACKETS];
    longint packet_edge [MAX_PACKETS];
    int packet_state [MAX_PACKETS];
-@@ -295,8 +334,13 @@
+@@ -295,8 +338,13 @@
        table_copy[index] = '0;
        state_valid[index] = 1'b0;
        state_next[index] = '0;
@@ -137,7 +141,7 @@
    end
  
    function automatic logic [19:0] history_at(input int back);
-@@ -322,7 +366,11 @@
+@@ -322,7 +370,11 @@
        probe_edge[port] = -1;
      end
      for (int index = 0; index < 2048; index++) state_valid[index] = 1'b0;
@@ -150,7 +154,7 @@
    endtask
  
    // Check one departure against the waiting packets of its port
-@@ -382,6 +430,7 @@
+@@ -382,6 +434,7 @@
      int flow;
      logic [19:0] key;
      logic [19:0] deadline;
@@ -158,7 +162,7 @@
      packet = packet_count;
      packet_count++;
      flow = int'(enq_flow[channel]);
-@@ -395,16 +444,27 @@
+@@ -395,16 +448,27 @@
        packet_key[packet] = request_key[channel];
        packet_deadline[packet] = request_deadline[channel];
        packet_key_known[packet] = request_case[channel] >= 0 && !request_drop[channel];
@@ -189,7 +193,7 @@
      if (!request_drop[channel]) begin
        waiting[port][waiting_count[port]] = packet;
        waiting_count[port]++;
-@@ -413,7 +473,7 @@
+@@ -413,7 +477,7 @@
      end
  
      // Start a latency probe on an empty port
@@ -198,7 +202,7 @@
          && packet_key_absolute[packet] <= absolute_at(1)) begin
        probe_edge[port] = cycle;
      end else begin
-@@ -643,6 +703,15 @@
+@@ -643,6 +707,15 @@
    task automatic axi_write(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                             output logic [1:0] resp);
      int waited;
@@ -214,7 +218,7 @@
      @(posedge aclk);
      @(negedge clk);
      s_axil_awvalid = 1'b1;
-@@ -734,10 +803,14 @@
+@@ -734,10 +807,14 @@
      if (resp != expected) fail($sformatf("write %h -> %h: response %0d, expected %0d", address, data, resp, expected));
  
      // Keep the bench copies in step
@@ -230,7 +234,7 @@
      end
      if (resp == 0 && address >= 16'h8000 && address < 16'hA000) begin
        for (int index = 0; index < 4; index++) begin
-@@ -868,7 +941,7 @@
+@@ -868,7 +945,7 @@
      logic [8*200-1:0] rest;
      string path;
      int steps;
@@ -239,7 +243,7 @@
      file = $fopen(path, "r");
      if (file == 0) fail({"cannot open ", path});
      steps = 0;
-@@ -1387,7 +1460,8 @@
+@@ -1387,7 +1464,8 @@
    initial begin
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));

@@ -3,11 +3,11 @@ ECO revision: burst allowance
 
 The ECO revision lets a flow that has kept to its rate send a burst of up to a
 quarter of its delay bound ahead of that rate. Both revisions ship, and they
-differ only in the start of the eligible time. The deadline is still the key
-plus the bound, and NE is still E plus length times inverse rate, so the
-deadlines of a burst move earlier together with E. The ports, the registers and
-the top level are the same in both revisions, and the ``ID`` register reads the
-same value, so software cannot tell the revisions apart.
+differ only in the eligible time E. The deadline is still the key plus the
+bound, and NE is still E plus length times inverse rate, so the deadlines of a
+burst move earlier together with E. The ports, the registers and the top level
+are the same in both revisions, and the ``ID`` register reads the same value,
+so software cannot tell the revisions apart.
 
 Eligible time
 -------------
@@ -19,27 +19,30 @@ steps are as in the base revision.
    zero fraction. The bound is the one that the request carries from its delay
    class, the same that D adds, so floor(bound / 4) is bound[17:2] and at most
    65,535 ticks.
-#. E is A when the flow state is not valid. Otherwise E is the stored NE when A
-   is earlier than NE in the 38-bit modulo compare, and A when it is not.
-#. When E would be NE and the integer part of NE minus A (mod 2^20) is at least
-   2^18, E becomes A + 2^18 - 1 with a zero fraction, and the port's ``WINDOW``
-   error bit is set. The clamp is measured from A, not from the arrival.
+#. When the flow state is valid and the arrival is earlier than NE in the
+   38-bit modulo compare, E is NE, with the window clamp of the base revision.
+   When the integer part of NE minus the arrival (mod 2^20) is at least 2^18, E
+   becomes the arrival plus 2^18 - 1 with a zero fraction, and the port's
+   ``WINDOW`` error bit is set.
+#. Otherwise E is NE when the flow state is valid and A is earlier than NE in
+   the 38-bit modulo compare, and A when it is not.
 
-A flow with no valid state therefore starts at A. Its first packet after a core
-reset, or after its state has expired, is eligible at once with the key A and
-the deadline A + bound, which is floor(bound / 4) earlier than in the base
-revision. A bound below 4 ticks gives A equal to the arrival.
+E is therefore the later of A and NE, and the clamp is measured from the
+arrival exactly as in the base revision. A flow that has kept to its rate, with
+NE not later than its arrival, may start up to floor(bound / 4) before the
+arrival. A flow with a backlog, whose NE is later than its arrival, gets no
+allowance.
 
-The subtraction wraps like every other time. When the arrival lies less than
-floor(bound / 4) after the wrap of the time base, A lies just before it (an
-arrival of 300 with a bound of 4,000 gives A = 1,048,276). Since every compare is
-modulo 2^20, A and NE still compare correctly on either side of the wrap.
+The arrival decides first because only that compare is exact for every valid
+NE. NE can lie up to 2^19 - 2 ticks after the arrival (a saturated increment on
+top of a clamped E), and A lies up to 65,535 ticks before the arrival, so NE
+can be more than 2^19 after A. A compare of A against NE would then read NE as
+the earlier time and release the packet at A instead of clamping it. This is
+case V2 of the Torrent-SCHED design review.
 
-Because A is a whole tick, the compare against NE rounded up stays exact, just
-as it is for the arrival time in the base revision.
-
-The table shows a flow with a bound of 4,000 ticks and an increment of 2,000
-ticks per packet, starting at an arrival of T.
+The table shows a flow with a bound of 4,000 ticks, so a quarter of 1,000, and
+an increment of 2,000 ticks per packet, starting at an arrival of T. Each row
+is the next packet.
 
 .. list-table::
    :header-rows: 1
@@ -64,41 +67,121 @@ ticks per packet, starting at an arrival of T.
      - T + 1,500
      - T + 3,500
      - T + 3,500
-     - NE is later than A
+     - NE is later than the arrival
+   * - T + 6,000
+     - T + 5,000
+     - T + 5,500
+     - T + 5,500
+     - NE lies between A and the arrival
+
+The next table shows the case of the design review. A flow with a saturated
+increment of 262,143 ticks sends two packets at tick a, with a bound below 4,
+and its class bound is then raised to 262,143.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Arrival
+     - A
+     - Stored NE
+     - E
+     - Reason
+   * - a + 1,000
+     - a - 64,535
+     - a + 524,286
+     - a + 263,143
+     - NE is 523,286 ticks after the arrival, so it is later and clamped.
+       Measured from A it is 588,821 ticks away and would read as earlier.
+
+Rounding and wrap
+-----------------
+
+The quarter is rounded down: a bound of 1,003 ticks gives 250, and a bound
+below 4 ticks gives A equal to the arrival.
+
+The subtraction is made in 20 bits and wraps like every other time. When the
+arrival lies less than floor(bound / 4) after the wrap of the time base, A lies
+just before it (an arrival of 300 with a bound of 4,000 gives A = 1,048,276).
+Every compare is modulo 2^20, so A and NE compare correctly on either side of
+the wrap.
+
+Because A is a whole tick, A is earlier than NE exactly when it is earlier than
+NE rounded up, just as for the arrival in the base revision. When E is A, the
+key is A and D is A + bound.
+
+A flow with no valid state
+--------------------------
+
+A flow whose state is not valid starts at A. This is its first packet after a
+core reset, or a packet after its state has expired. The packet is eligible at
+once with the key A and the deadline A + bound, which is floor(bound / 4)
+earlier than in the base revision and never earlier than the arrival. NE =
+A + increment and the validity count are written as for any packet, and
+``WINDOW`` is never set for such a packet.
+
+Why the compares are exact
+--------------------------
+
+In both revisions E lies less than 2^18 after the arrival, because of the
+clamp. In the ECO revision E is also at most 65,535 ticks before the arrival,
+because it is never earlier than A. With the increment below 2^18, NE lies less
+than 2^19 after the arrival of the packet that wrote it.
+
+Take a request with arrival t whose flow state is valid at the state read. NE
+was written by an earlier request of the flow, whose arrival was not later than
+t, so NE < t + 2^19. The count is still valid, so now has not entered the
+quarter after next of NE, and NE > now - 2^19 >= t - 2^19. NE therefore lies
+within 2^19 of the arrival on either side, and step 2 decides exactly, as in
+the base revision. Case V3 of the design review, which is open, breaks the
+order of arrivals that this takes, in both revisions alike.
+
+Step 3 is reached only when NE is not later than t, so 0 <= t - NE < 2^19. Then
+A - NE = (t - NE) - floor(bound / 4) lies in [-65,535, 2^19), which is inside
+the compare window, and the compare of A against NE is exact as well.
+
+When step 2 takes NE without a clamp, NE lies less than 2^18 after t and so
+less than 2^18 + 2^16 after A, where the compare of A says that NE is later.
+The unit therefore selects the clamped time by the arrival's compare and,
+failing that, NE or A by the compare of A alone, which gives the same E.
 
 Limits
 ------
 
-The clamp keeps E - A below 2^18. Since A is never later than the arrival, the
-spans given under Window clamp still hold. Waiting keys lie in (now, now + 2^18]
-and NE less than 2^19 ahead of now. A packet that is eligible at once can have a
-key up to floor(bound / 4) further behind now than in the base revision, but its
-deadline is A + bound, which is never earlier than its arrival. The deadline
-sorter therefore sees the same span of deadlines as in the base revision.
+The window clamp is the same as in the base revision, so E - arrival < 2^18,
+NE - now < 2^19 and waiting keys in the eligibility sorter lie in
+(now, now + 2^18]. A packet that is eligible at once can have a key up to
+65,535 ticks further behind now than in the base revision. Its deadline is its
+key plus its bound in both revisions, so the deadline sorter sees the same span
+of deadlines, and the late flags work as before.
 
-The validity counts work as before. With the step rule for the time base, A is
-less than 2^16 + 12 x 2^12 ticks (114,688) behind now at the write-back, so NE
-lies less than 2^18 behind now and a written count is 1 to 4. A count reaches 0
-at least 2^18 ticks after NE, when the next A, less than 2^17 behind now, is
-already later than NE. Dropping the state still changes no result.
+The validity counts work as before. A request's arrival lies less than
+12 x 2^12 ticks behind now at its write-back, so NE, which is not earlier than
+A, lies less than 12 x 2^12 + 65,535 = 114,687 ticks behind now. That is less
+than 2^18, so a written count is 1 to 4. A count reaches 0 when now enters the
+quarter after next of NE, at least 2^18 ticks after NE. Any later request has
+an A less than 114,687 ticks behind now, which is then later than NE, so E
+would be A with or without the state. Dropping the state changes no result.
+Both arguments hold as long as the arrival lies less than 2^18 - 2^16 = 196,608
+ticks behind now at the write-back.
 
-Successive packets of a flow have A that never goes back while the flow's bound
-stays the same, so NE stays less than 2^19 ahead of the next A. Note that a
-bound raised while a flow is held at both the clamp and the saturation floor can
-move its next A back by up to a quarter of the raise. NE then reads as earlier
-than A and that packet is released at A. To avoid this, raise a class's bound
-only while its flows have no backlog.
+A bound written while a request is in flight applies from the request that
+selects it. Raising a bound moves A back, which never affects a NE that is
+later than the arrival, since the arrival decides that case. So you may change
+a class's bound while its flows have a backlog.
 
 Implementation
 --------------
 
-The start is formed in the state-read stage, between E6 and E7, from the stage 0
-registers of the arrival and the bound. It runs in parallel with the
-flow-state SRAM read and the first multiplier stage, and its result is
-registered at E7 in the 20 flops that hold the arrival in the base revision.
-Those flops keep their names, so the two netlists match register for register,
-and every compare of the eligibility unit reads A from the same register as
-before. The path from the SRAM outputs to E is unchanged.
+The change sits in the state-read stage of the eligibility unit, between E7 and
+E8, beside the flow-state SRAMs. The stage 1 registers already hold the arrival
+and the bound, so A is formed there by a 20-bit subtractor while the SRAM is
+read. The unit compares A with NE rounded up from the SRAM word in the same
+5-bit blocks as the arrival, and with the NE of each of the two bypass sources
+in 21 bits, whose last bit marks a fraction. In each source the multiplexer of
+E then picks the clamped time, NE or A. The clamp and the ``WINDOW`` bit keep
+the logic of the base revision, and no register is added, removed or renamed,
+so the two netlists match register for register.
 
 .. list-table::
    :header-rows: 1
@@ -109,23 +192,34 @@ before. The path from the SRAM outputs to E is unchanged.
      - ECO revision
    * - Flops added
      - at most 4
-     - none. A replaces the arrival in the existing stage 1 register, so no
-       clock leaf or scan chain changes
+     - none, so no clock leaf or scan chain changes
    * - Gates added
      - about 100
-     - one 20-bit by 16-bit subtractor (estimate below)
+     - about 240 cells (estimate below)
    * - Cells added or moved per partition
      - at most 400
-     - the subtractor's cells and the buffers that its nets need
+     - reported by the ECO stage
    * - Place
      - beside the flow-state SRAMs
-     - in the spare-cell area beside the flow-state SRAMs, between the stage 0
-       and stage 1 registers of the eligibility datapath
+     - in the room kept beside the flow-state SRAMs
 
-Synthesized alone with the project's synthesis script, the subtractor maps to
-96 cells with a ripple borrow and to 148 cells with the script's parallel-prefix
-carry map. These are estimates from a netlist without placement. The path has a
-whole cycle from the stage 0 registers, so the ECO should build the ripple form.
+Synthesized alone with the project's synthesis script, the fan-in of the
+eligible-time register grows from 1,229 cells (133.5 um^2) in the base revision
+to 1,469 cells (166.1 um^2) in the ECO revision. About 175 of the added cells
+are the subtractor, in the script's parallel-prefix form, with A's inputs to the
+multiplexers, and about 65 are the three compares. These figures come from a
+netlist without placement, and a new synthesis also maps some unchanged logic
+differently, so the cells that the ECO adds and moves are those that the ECO
+stage reports. The estimate is more than twice the 100 gates that were planned
+for the subtraction alone, because the exact rule needs the compares of A
+beside those of the arrival.
+
+The path from the SRAM outputs to E keeps its depth, since the compare of A
+runs beside that of the arrival and only changes the multiplexer's select. The
+subtractor starts from registers, but its result must reach the compare no
+later than the SRAM's read data, which the macro's Liberty model gives 218 ps
+after its clock. The prefix form keeps the subtractor to a few levels, and the
+ECO's timing run must confirm this path.
 
 Verification
 ------------
@@ -133,10 +227,13 @@ Verification
 The reference model and the testbench select the ECO revision (``+revision=eco``
 for the testbench), and every run then checks the ECO's eligible-time rule. The
 testbench keeps E as a range while a bound write is open, because in the ECO
-revision the bound moves E and with it the stored NE. A key from such a range
-is checked as the earliest possible one, and its deadline is not checked.
+revision the bound moves A and with it E and the stored NE. A key from such a
+range is checked as the earliest possible one, and its deadline is not
+checked.
 
-The window run of the ECO revision checks the burst allowance itself.
+The window run of the ECO revision checks the burst allowance itself. Each
+case ends with a packet whose key lies in the future, so that a wrong choice
+before it shows as an early or a late departure.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +246,7 @@ The window run of the ECO revision checks the burst allowance itself.
        its NE.
    * - NE between A and the arrival
      - E is NE. A bound of 1,003 ticks checks that the quarter is rounded down
-       to 250.
+       to 250, and a bound of 3 that A is the arrival.
    * - No valid state
      - E is A for the first packet of a flow, with the largest bound (A is
        65,535 ticks before the arrival), and for a flow that returns three
@@ -157,14 +254,40 @@ The window run of the ECO revision checks the burst allowance itself.
    * - Across the wrap
      - A before the wrap with and without state, NE after the wrap against an A
        before it, and the largest quarter from an arrival of 1,000.
-   * - Clamp from A
-     - A distance of 2^18 from A is clamped and one of 2^18 - 1 is not, with
-       the arrival 1,000 ticks after A.
+   * - NE between A and the arrival through the bypass
+     - With the largest quarter and an increment of 20,000 ticks, E is NE for
+       the requests one, two and three cycles behind the one that wrote it.
+   * - Clamp from the arrival
+     - A distance of 2^18 from the arrival is clamped and one of 2^18 - 1 is
+       not, with A 1,000 ticks before the arrival.
+   * - Saturated stream
+     - A flow with a saturated increment and the largest quarter stays at the
+       clamp from its third packet, with NE more than 2^19 after A, read one,
+       two and three cycles behind and from the SRAM.
+   * - Raised bound (case V2)
+     - The sequence of the design review, through the SRAM and the bypass. The
+       packets are clamped from the arrival and set ``WINDOW``.
    * - Fractions
-     - A half a tick before and half a tick after an NE with a fraction.
+     - A half a tick before and half a tick after an NE with a fraction, from
+       the SRAM, and an NE half a tick after A through both bypass sources.
    * - Deadline from A
      - A packet departs ahead of a later one with a smaller bound, which would
        depart first with deadlines from the arrival.
+
+The window run then plays the base window plans with a bound below 4 ticks,
+so that A is the arrival and the keys are those of the base revision. They
+check the validity counts, the compare blocks and the clamp edges, which the
+ECO RTL keeps from the base revision.
+
+The other directed runs play the base plans with the ECO rule. The idle run
+checks that a flow whose state expired starts at A. The order and stall runs
+take the sorter occupancy and the release times from the ECO's keys and
+deadlines, and the rate, credit and config runs are the base cases rebuilt. The
+random runs use the bench's own model with the ECO rule.
+
+``make check-eco-revisions`` runs the window run of each revision's testbench
+on each revision's RTL. It passes only when both matching pairs pass and both
+crossed pairs fail, which shows that each testbench sees the change.
 
 The ECO revision is signed off against the same limits as the base revision.
 The partition pins, the macro placement, the clock tree, the power grid and the

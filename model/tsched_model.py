@@ -91,21 +91,25 @@ class Scheduler:
         rate = entry & ((1 << 28) - 1)
         delay_class = entry >> 28
 
-        # Start from the arrival, or a quarter of the bound before it in the ECO revision
-        start = packet.arrival
-        if self.revision == "eco":
-            start = (packet.arrival - (self.bounds[delay_class] >> 2)) & TIME_MASK
-        start_fixed = start << FRACTION_BITS
-
-        # Take the later of the start and a valid NE
+        # Take a valid NE that is later than the arrival, clamped to the window
+        arrival_fixed = packet.arrival << FRACTION_BITS
         stored = self.next_eligible[packet.flow]
-        eligible = start_fixed
-        if self.valid_count[packet.flow] and earlier(start_fixed, stored, 38):
+        valid = self.valid_count[packet.flow] != 0
+        eligible = arrival_fixed
+        if valid and earlier(arrival_fixed, stored, 38):
             eligible = stored
-            distance = ((stored >> FRACTION_BITS) - start) & TIME_MASK
+            distance = ((stored >> FRACTION_BITS) - packet.arrival) & TIME_MASK
             if distance >= WINDOW:
-                eligible = ((start + WINDOW - 1) & TIME_MASK) << FRACTION_BITS
+                eligible = ((packet.arrival + WINDOW - 1) & TIME_MASK) << FRACTION_BITS
                 packet.window = True
+
+        # Otherwise start a quarter of the bound early in the ECO revision, unless NE is later
+        # NE lies less than 2^19 before the arrival here, so the compare with the start is exact.
+        elif self.revision == "eco":
+            start = (packet.arrival - (self.bounds[delay_class] >> 2)) & TIME_MASK
+            eligible = start << FRACTION_BITS
+            if valid and earlier(eligible, stored, 38):
+                eligible = stored
 
         # Saturate the increment
         increment = packet.length * rate
@@ -293,6 +297,24 @@ def self_check():
     below = scheduler.compute(Packet(0, 8, 4095, 700000))
     print(f"saturation case: {packet.saturated} at 4096 bytes, {below.saturated} at 4095 bytes")
     assert packet.saturated and not below.saturated
+
+    # Start a quarter of the bound early in the ECO revision
+    revised = Scheduler(revision="eco")
+    revised.table[9] = (12 << 28) | (2000 << 8)
+    revised.bounds[12] = 4000
+    keys = [revised.compute(Packet(0, 9, 1024, 300000 + offset)).key for offset in (0, 2500, 2500, 6000)]
+    print(f"burst case: E_key {keys}")
+    assert keys == [299000, 301500, 303500, 305500]
+
+    # Clamp from the arrival after a bound is raised (design review case V2)
+    revised.table[10] = (13 << 28) | (1 << 24)
+    revised.bounds[13] = 3
+    for _ in range(2):
+        revised.compute(Packet(0, 10, 4096, 400000))
+    revised.bounds[13] = (1 << 18) - 1
+    packet = revised.compute(Packet(0, 10, 4096, 401000))
+    print(f"raised bound case: E_key {packet.key}, WINDOW {packet.window}")
+    assert packet.key == 401000 + WINDOW - 1 and packet.window
     print("model self-check passed")
 
 

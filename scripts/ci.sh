@@ -43,6 +43,7 @@ physical() {
     step top-early verdict "PASS|PARTIAL|OPEN" build/ci/top-early.log run signoff/tsched_top.toml -j "$share" \
         --early build/tsched_top/1_synth.v --out build/signoff/ci-top-early
     step floorplan-targets make THREADS="$share" check-floorplan
+    step eco-revisions make THREADS="$share" check-eco-revisions
     finish physical
 }
 

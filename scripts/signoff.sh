@@ -24,6 +24,7 @@ step scan-top make THREADS="$threads" check-scan-tsched_top
 step scan-damaged make THREADS="$threads" check-scan-damaged
 step xprop make THREADS="$threads" check-xprop
 step review make THREADS="$threads" check-review
+step eco-revisions make THREADS="$threads" check-eco-revisions
 step flat-timing make THREADS="$threads" check-flat-timing
 step flat-timing-faults make THREADS="$threads" check-flat-timing-faults
 step layout-figures make THREADS="$threads" check-layout-figures
