@@ -92,7 +92,16 @@ if {[info exists eco(sram_read_uncertainty)]} {
 
 # Repair within the routed design; new nets take the placement estimate
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
-repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+
+# Keep the second round to sizing and swaps. Its database holds global routes
+# only for the nets that the first round changed, and rebuffering another net
+# stops with RSZ-0074 (a route to 1 of 3 pins).
+if {$round == 1} {
+  repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+} else {
+  repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering -skip_buffer_removal \
+    -skip_gate_cloning
+}
 repair_hold $eco(hold_margin)
 
 # Legalize only what changed: lock the rest in place around the placer
@@ -144,7 +153,39 @@ foreach inst [$block getInsts] {
 }
 puts "Took the wires off $rerouted nets"
 global_route -end_incremental
-detailed_route -output_drc $stage_dir/$::env(OUTPUT)_drc.rpt -drc_report_iter_step 2 -droute_end_iter 64 -verbose 1
+
+# Route what changed. The router can stop with DRT-1231 on the pin of a net
+# that kept its wires; take that net's wires off too and route again.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $stage_dir/$::env(OUTPUT)_drc.rpt -drc_report_iter_step 2 -droute_end_iter 64 \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error $message
+  }
+  foreach {match pin} $pins {
+    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $name]
+    if {$inst == "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst == "NULL"} {
+      error "DRT-1231 names $pin, whose instance is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    if {[$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "Took the wires off [$net getName] at $pin"
+    }
+  }
+}
 
 check_antennas
 if {![design_is_routed -verbose]} {
