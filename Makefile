@@ -118,13 +118,14 @@ $(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb flow/common.tcl flow/%.cfg.tcl flo
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 	$(call run_step,$*,5_route,$(OPENROAD) flow/route.tcl)
 
-# Repair on the routed database, on extracted parasitics, and route what changed.
+# Repair on the routed database, on extracted parasitics, and route what changed,
+# then swap the worst paths' cells to SLVT, which keeps the wires as routed.
 # ECO_ROUNDS=2 adds a second round on the first one's extracted wires, whose
 # detailed routing has not yet converged (run record "Partition repair in two rounds").
 ECO_ROUNDS ?= 1
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \
-    flow/extract.tcl flow/eco.tcl $(CONSTRAINTS_DIR)/%.func.sdc FORCE
+    flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp,rounds $(ECO_ROUNDS))
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
@@ -136,12 +137,16 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
 	  $(OPENROAD) flow/extract.tcl)
 ifeq ($(ECO_ROUNDS),2)
 	$(call run_step,$*,5_4_eco,ECO_ROUND=2 SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
-	  OUTPUT=5_eco $(OPENROAD) flow/eco.tcl)
-	$(call run_step,$*,5_5_extract,SOURCE_DB=$(BUILD)/$*/5_eco.odb SPEF=$(BUILD)/$*/5_eco.spef \
+	  OUTPUT=5_eco_2 $(OPENROAD) flow/eco.tcl)
+	$(call run_step,$*,5_5_extract,SOURCE_DB=$(BUILD)/$*/5_eco_2.odb SPEF=$(BUILD)/$*/5_eco_2.spef \
 	  $(OPENROAD) flow/extract.tcl)
+	$(call run_step,$*,5_6_vt_swap,SOURCE_DB=$(BUILD)/$*/5_eco_2.odb SPEF=$(BUILD)/$*/5_eco_2.spef \
+	  OUTPUT=5_eco $(OPENROAD) flow/vt_swap.tcl)
+	cp $(BUILD)/$*/5_eco_2.spef $(BUILD)/$*/5_eco.spef
 else
+	$(call run_step,$*,5_6_vt_swap,SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
+	  OUTPUT=5_eco $(OPENROAD) flow/vt_swap.tcl)
 	cp $(BUILD)/$*/5_eco_1.spef $(BUILD)/$*/5_eco.spef
-	cp $(BUILD)/$*/5_eco_1.odb $(BUILD)/$*/5_eco.odb
 endif
 
 # Fill, GDS and DEF

@@ -6,6 +6,10 @@ set eco(cap_margin) 10
 set eco(setup_margin) 5
 set eco(hold_margin) 10
 
+# Setup margin of the threshold swap that follows the repair, which leaves the
+# wires as routed; sign-off read 2 ps less than the flow's extraction
+set eco(vt_margin) 10
+
 # Clock sinks over this slew at the slow corner get a buffer of their own
 set eco(clock_slew) 60
 set eco(clock_split_buffer) BUFx8_ASAP7_75t_L

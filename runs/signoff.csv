@@ -1,18 +1,18 @@
 name,figure,value
 tsched_part,bench_departures_per_kcycle,1000
 tsched_part,bench_insert_cycles,9
-tsched_part,cell_area_um2,5718.61
+tsched_part,cell_area_um2,5718.73
 tsched_part,core_area_um2,14490.2
 tsched_part,die_area_um2,15017.4
 tsched_part,excepted_endpoints,0
 tsched_part,exceptions,1
-tsched_part,hold_slack_ns,0.009936
+tsched_part,hold_slack_ns,0.00857
 tsched_part,period_ns,1.111
-tsched_part,power_mw,38.751
-tsched_part,setup_slack_ns,-0.007596
+tsched_part,power_mw,38.7522
+tsched_part,setup_slack_ns,0.002621
 tsched_part,synth_cells,41807
 tsched_part,timed_endpoints,27344
-tsched_part,wire_length_um,217729
+tsched_part,wire_length_um,217763
 tsched_top,bench_departures_per_kcycle,1000
 tsched_top,bench_insert_cycles,9
 tsched_top,cell_area_um2,4576.92
