@@ -318,3 +318,91 @@ record of each run is named in the last column.
      - 0
      - 76,292 (57%)
      - Top-level repair on the routed database
+   * - route-part-6
+     - tsched_part
+     - 4ed1a9a
+     - routed, from a clean build folder
+     - -6.8 (extracted)
+     - -17.1
+     - +7.6 (extracted)
+     - 0
+     - 0
+     - 6,915 (48%)
+     - Partition repair in two rounds
+   * - eco-part-2
+     - tsched_part
+     - 02e23d1
+     - repair in two rounds; the second round's routing left 120 violations
+     - -1.7 (first round, extracted)
+     - -3.1
+     - +9.9
+     - 0
+     - 120 (second round, not used)
+     - 6,918 (48%)
+     - Partition repair in two rounds
+   * - signoff-part-5
+     - tsched_part
+     - 02e23d1
+     - signoff of the first repair round, complete (OPEN)
+     - -3.7
+     - -7.1
+     - +9.9
+     - 0
+     - 0
+     -
+     - Partition repair in two rounds
+   * - eco-part-3
+     - tsched_part
+     - 9480a3f
+     - first repair round and threshold swap of 8 cells, GDS, views
+     - +4.6 (extracted)
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 6,918 (48%)
+     - Partition repair in two rounds
+   * - signoff-part-6
+     - tsched_part
+     - 9480a3f
+     - signoff, complete (OPEN on mutants only)
+     - +2.6
+     - 0
+     - +8.6
+     - 0
+     - 0
+     -
+     - Partition repair in two rounds
+   * - place-top-8
+     - tsched_top
+     - 0bce53f
+     - placement on the partition's clock-tree views
+     - -27.6 (``scan_out``)
+     - -27.6
+     - -4.6
+     - not run
+     - not run
+     - 75,748 (56%)
+     - Top-level clock trunk and the denser upper grid
+   * - cts-top-2
+     - tsched_top
+     - 0bce53f
+     - clock trunk and tree, on the partition's routed views
+     - +9.3
+     - 0
+     - -4.3
+     - not run
+     - not run
+     - 76,216 (57%)
+     - Top-level clock trunk and the denser upper grid
+   * - route-top-3
+     - tsched_top
+     - 0bce53f
+     - global route, then stopped in detailed routing (out of memory)
+     - -15.1 (global route)
+     - -15.1
+     - -6.7
+     - 0
+     - 17,179 after the first iteration
+     -
+     - Top-level clock trunk and the denser upper grid
