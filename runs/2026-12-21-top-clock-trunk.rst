@@ -101,3 +101,15 @@ extraction, sign-off or IR figure of the new grid comes from this run, and the
 next top run needs the memory to itself.
 
 .. image:: pictures/tsched_top_cts_trunk.png
+
+The new grid was checked as far as an unrouted database allows. The clock
+tree database, filled and streamed by ``flow/finish.tcl``, passed ``signoff
+run signoff/tsched_top.toml --only grid,power,ir`` on its grid (7 of 7 items:
+every supply pin on a supply net, each net in one piece and fed from outside),
+while power and IR drop could not run, since extraction found no routed net::
+
+   PASS  grid         7 of 7 items passed, 207 s
+   error run: extraction found no routed net
+
+The IR drop of the denser straps therefore rests on the project's grid
+estimate of commit 9321dfd until a routed top is signed off.
