@@ -128,7 +128,8 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 ECO_ROUNDS ?= 1
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \
-    flow/extract.tcl flow/eco.tcl flow/vt_swap.tcl $(CONSTRAINTS_DIR)/%.func.sdc FORCE
+    flow/extract.tcl flow/eco.tcl flow/trunk_trim.tcl flow/hold_mend.tcl flow/vt_swap.tcl \
+    $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp,rounds $(ECO_ROUNDS))
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
@@ -162,7 +163,8 @@ $(BUILD)/%/6_final.odb $(BUILD)/%/final.gds &: $(BUILD)/%/stamps/final
 
 # Partition views: abstract LEF and one Liberty per corner, each in its own session
 $(BUILD)/tsched_part/stamps/views: $(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb flow/common.tcl \
-    flow/tsched_part.cfg.tcl flow/tsched_part.closure.tcl flow/views.tcl $(CONSTRAINTS_DIR)/tsched_part.func.sdc FORCE
+    flow/tsched_part.cfg.tcl flow/tsched_part.closure.tcl flow/views.tcl flow/annotation.tcl \
+    $(CONSTRAINTS_DIR)/tsched_part.func.sdc FORCE
 	$(call stamp)
 
 PART_VIEWS := $(addprefix $(BUILD)/tsched_part/views/tsched_part,.lef _slow.lib _typical.lib _fast.lib \

@@ -31,7 +31,59 @@ foreach inst [$block getInsts] {
 # Give the register and macro clock pins that see slow edges a buffer amid
 # them. Only the slow pins in the far half of the net move, so that a leaf
 # whose sinks lie in two groups is cut between them rather than deepened.
+# Where the level asks for clones, a leaf buffer is cloned instead: its sinks
+# part in two groups by place, and the far group takes a copy of the buffer fed
+# from the same net, so that the tree keeps its depth and its sinks' arrival.
 set units [$block getDbUnitsPerMicron]
+
+# Part sinks {iterm x y} in two groups by place, seeded with two far-apart sinks
+proc two_groups {sinks} {
+  set count [llength $sinks]
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / double($count)}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / double($count)}]
+  set seeds {}
+  foreach reference [list [list {} $mean_x $mean_y]] {
+    set best ""
+    foreach sink $sinks {
+      set distance [expr {abs([lindex $sink 1] - [lindex $reference 1]) + abs([lindex $sink 2] - [lindex $reference 2])}]
+      if {$best == "" || $distance > $best_distance} {
+        set best $sink
+        set best_distance $distance
+      }
+    }
+    lappend seeds $best
+  }
+  set best ""
+  foreach sink $sinks {
+    set distance [expr {abs([lindex $sink 1] - [lindex $seeds 0 1]) + abs([lindex $sink 2] - [lindex $seeds 0 2])}]
+    if {$best == "" || $distance > $best_distance} {
+      set best $sink
+      set best_distance $distance
+    }
+  }
+  set centres [list [lrange [lindex $seeds 0] 1 2] [lrange $best 1 2]]
+  for {set round 0} {$round < 10} {incr round} {
+    set groups [list {} {}]
+    foreach sink $sinks {
+      set near 0
+      set distances {}
+      foreach centre $centres {
+        lappend distances [expr {abs([lindex $sink 1] - [lindex $centre 0]) + abs([lindex $sink 2] - [lindex $centre 1])}]
+      }
+      set near [expr {[lindex $distances 1] < [lindex $distances 0] ? 1 : 0}]
+      lset groups $near [concat [lindex $groups $near] [list $sink]]
+    }
+    if {[llength [lindex $groups 0]] == 0 || [llength [lindex $groups 1]] == 0} {
+      break
+    }
+    set centres [lmap group $groups {
+      list [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}] \
+        [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
+    }]
+  }
+  return [list $groups $centres]
+}
+
 foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
   set output [$net getFirstOutput]
   if {[$net getSigType] != "CLOCK" || $output == "NULL"} {
@@ -39,6 +91,7 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
   }
   lassign [$output getAvgXY] found driver_x driver_y
   set sinks {}
+  set loads {}
   set reach 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -46,12 +99,50 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
     }
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
     lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm $x $y]
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
     set reach [expr {max($reach, $distance)}]
     if {[get_property $pin is_clock] && [get_property $pin slew_max] > $eco(clock_slew)} {
       lappend sinks [list [get_full_name $pin] $x $y $distance]
     }
   }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+
+  # Clone a leaf buffer and give the copy the group of sinks farther from it
+  set driver [$output getInst]
+  if {[info exists eco(clock_clone)] && $eco(clock_clone) && [string match BUF* [[$driver getMaster] getName]]
+      && [llength $loads] > 1} {
+    lassign [two_groups $loads] groups centres
+    set distances [lmap centre $centres {
+      expr {abs([lindex $centre 0] - $driver_x) + abs([lindex $centre 1] - $driver_y)}
+    }]
+    set far_group [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+    set group [lindex $groups $far_group]
+    if {[llength $group] == 0 || [llength $group] == [llength $loads]} {
+      continue
+    }
+    lassign [lindex $centres $far_group] x y
+    set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_clone]
+    set clone_net [odb::dbNet_create $block [$net getName]_clone]
+    $clone_net setSigType CLOCK
+    set input [[$driver findITerm A] getNet]
+    [$clone findITerm A] connect $input
+    [$clone findITerm Y] connect $clone_net
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $clone_net
+    }
+    $clone setLocation [expr {round($x)}] [expr {round($y)}]
+    $clone setPlacementStatus PLACED
+    lappend eco_nets $net $input
+    puts [format "Cloned %s for %d of %d sinks of %s at (%.1f, %.1f); %d were over %s ps" [$driver getName] \
+      [llength $group] [llength $loads] [$net getName] [expr {$x / $units}] [expr {$y / $units}] \
+      [llength $sinks] $eco(clock_slew)]
+    continue
+  }
+
   set far {}
   foreach sink $sinks {
     if {[lindex $sink 3] >= $reach / 2} {
@@ -69,6 +160,14 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
     -location [list $x $y] -buffer_name ${name}_buffer -net_name $name
   lappend eco_nets $net
   puts "Moved $count of [llength $sinks] clock pins over $eco(clock_slew) ps from [$net getName] to $name"
+}
+
+# Even out the routed trunk where the level has one: the router can take other
+# layers for the halves of a span, so pad the branches whose partitions' port
+# registers are clocked early, one buffer at a time ahead of the leaf, while that
+# brings their arrival closer to the latest partition's at both corners
+if {$round == 1 && [info exists cts(trunk)] && [info exists eco(trunk_trim_buffer)]} {
+  source [file dirname [info script]]/trunk_trim.tcl
 }
 
 # Time the flops behind the SRAMs' read data with more setup uncertainty, so
@@ -90,6 +189,13 @@ if {[info exists eco(sram_read_uncertainty)]} {
   puts "Timed [llength $clock_pins] flops behind the SRAMs' read data with $eco(sram_read_uncertainty) ps of setup uncertainty"
 }
 
+# Hold every pin to the level's slew limit where the level sets one, so that the
+# repair also sees slow edges at the inputs of hardened blocks, whose timing
+# models carry no limit of their own
+if {[info exists eco(max_transition)]} {
+  set_max_transition $eco(max_transition) [current_design]
+}
+
 # Repair within the routed design; new nets take the placement estimate
 repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
 
@@ -103,6 +209,12 @@ if {$round == 1} {
     -skip_gate_cloning
 }
 repair_hold $eco(hold_margin)
+
+# Mend the endpoints that the hold repair leaves (RSZ-0064) with a buffer of
+# their own ahead of the endpoint pin, where the level asks for it
+if {[info exists eco(hold_buffer)]} {
+  source [file dirname [info script]]/hold_mend.tcl
+}
 
 # Legalize only what changed: lock the rest in place around the placer
 set changed 0

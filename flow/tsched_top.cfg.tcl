@@ -62,8 +62,12 @@ set pdn(top_layers) {
   M9 2.0 14.4 10.0
 }
 
-# M7 straps of the partitions' own grid, which carry the vias to M8
-set pdn(partition_m7) {0.544 10.8 7.4}
+# M7 straps of the partitions' own grid, which carry the vias to M8. Each
+# partition's current reaches the top through its M6 pin stripes, so a strap of
+# each net every 5.4 um keeps every point of a stripe within 2.7 um of a via of
+# its own net; the offset puts one strap of each net 1.35 um either side of the
+# partition's centre line, where sign-off joins the current to the stripes.
+set pdn(partition_m7) {0.544 5.4 1.35}
 
 # Taps every 25 um, inside the 30 um rule
 set place(tap_distance) 25

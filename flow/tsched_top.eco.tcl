@@ -14,7 +14,26 @@ set eco(vt_margin) 10
 set eco(clock_slew) 60
 set eco(clock_split_buffer) BUFx8_ASAP7_75t_L
 
+# Clone a slow leaf's buffer for the far half of its sinks rather than put a
+# buffer in series, which clocked the moved registers 47.5 ps late against the
+# port skew limit (signoff-top-3)
+set eco(clock_clone) 1
+
 # Route the repaired clock nets to the LEF's spacing, without the tree's
 # double-spacing rule, which the router could not keep beside the rails after the
 # repair; sign-off judges the LEF's spacing
 set eco(clock_ndr_off) 1
+
+# Hold every pin, the partitions' inputs too, to Liberty's 320 ps slew limit
+set eco(max_transition) 320
+
+# Even out the routed trunk's branches with pad buffers ahead of the partitions'
+# clock pins, at most this many in all
+set eco(trunk_trim_buffer) BUFx4_ASAP7_75t_L
+set eco(trunk_trim_limit) 6
+
+# Buffer the endpoints that the hold repair leaves under 2 ps, where setup keeps
+# 30 ps of room for the buffer
+set eco(hold_buffer) BUFx2_ASAP7_75t_L
+set eco(hold_mend_slack) 2
+set eco(hold_mend_setup_room) 30

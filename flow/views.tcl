@@ -1,5 +1,6 @@
 # Partition abstract and timing model
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/annotation.tcl
 
 # Load one corner only: with several, the fast model takes the slow clock-to-output
 set corner $::env(CORNER)
@@ -24,9 +25,14 @@ if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Use extracted parasitics once routed, estimates before
+# Use extracted parasitics once routed, estimates before. Extraction only
+# annotates the database: the timer sees the wires once their SPEF is read back.
 if {[grt::have_routes] || [design_is_routed]} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $stage_dir/views/${level}_$corner.spef
+  read_spef $stage_dir/views/${level}_$corner.spef
+  file delete $stage_dir/views/${level}_$corner.spef
+  check_wires_annotated
 } else {
   set_wire_parasitics
   estimate_parasitics -placement

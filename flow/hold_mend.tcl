@@ -1,0 +1,45 @@
+# Hold mending of the repair's leftovers
+
+# Give each endpoint still under the set hold slack a buffer of its own ahead of
+# its pin, where its setup slack at the slow corner leaves room for the buffer
+set mended 0
+set skipped 0
+
+# Note the endpoints first, since an edit drops the paths found before it
+set ends {}
+foreach path [find_timing_paths -path_delay min -slack_max $eco(hold_mend_slack) -group_path_count 1000 \
+    -endpoint_path_count 1] {
+  lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach end $ends {
+  lassign $end name hold
+  if {[llength [get_ports -quiet $name]] > 0} {
+    incr skipped
+    puts "Hold mend: left $name, a port"
+    continue
+  }
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  if {$setup < $eco(hold_mend_setup_room)} {
+    incr skipped
+    puts [format "Hold mend: left %s, hold slack %.1f ps, setup slack %.1f ps" $name $hold $setup]
+    continue
+  }
+  set inst_name [get_full_name [get_cells -of_objects $pin]]
+  set inst [$block findInst $inst_name]
+  if {$inst == "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst == "NULL"} {
+    utl::error FLW 25 "Hold mend found no instance $inst_name"
+  }
+  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+  lassign [$iterm getAvgXY] found x y
+  insert_buffer -buffer_cell $eco(hold_buffer) -load_pins [list $name] \
+    -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name hold_mend_$mended \
+    -net_name hold_mend_net_$mended
+  lappend eco_nets [$iterm getNet]
+  puts [format "Hold mend: buffered %s, hold slack %.1f ps, setup slack %.1f ps" $name $hold $setup]
+  incr mended
+}
+puts "Hold mend: buffered $mended endpoints, left $skipped"
