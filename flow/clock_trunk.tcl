@@ -157,6 +157,33 @@ set spine_net [trunk_run trunk_down $trunk_root $port_x [expr {$port_y - 4.0}] $
 set trunk_leaves [dict create]
 trunk_tree trunk $spine_net $centre $spine_y $sinks
 
+# The registers' tree hangs from the clock port, or from the spine where the
+# level asks for it: the partitions and the registers then share the trunk's
+# first stages, whose derating the timer takes back on paths between them
+set trunk_root_pin [[$block findInst trunk_root] findITerm A]
+set register_loads [lmap iterm [net_loads $root_net] {expr {$iterm == $trunk_root_pin ? [continue] : $iterm}}]
+set register_net $root_net
+set register_pad_x [expr {$port_x + 2.0}]
+set register_pad_y [expr {$port_y - 6.0}]
+set partition_net $trunk_root
+set partition_loads [net_loads $trunk_root]
+set partition_pad_x $port_x
+set partition_pad_y [expr {$port_y - 6.0}]
+if {[info exists cts(register_tap)] && $cts(register_tap) == "spine"} {
+  set partition_net $spine_net
+  set partition_loads [net_loads $spine_net]
+  foreach iterm $register_loads {
+    $iterm disconnect
+    $iterm connect $spine_net
+  }
+  set register_net $spine_net
+  set register_pad_x [expr {$centre + 2.0}]
+  set register_pad_y [expr {$spine_y + 2.0}]
+  set partition_pad_x [expr {$centre - 2.0}]
+  set partition_pad_y [expr {$spine_y + 2.0}]
+  puts "Hung the registers' tree ([llength $register_loads] pins) from the trunk's spine"
+}
+
 # Drive each partition clock pin from its leaf, and each SRAM pair from the
 # same leaf's input through a branch up the channel between the pair
 set sram_branches [dict create]
@@ -200,25 +227,23 @@ read_constraints 1
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival $cts(trunk) slow]
 
-# Delay the whole trunk at its root until the partitions' port registers reach
-# the registers' mean, or the registers' tree where the trunk arrives late;
-# then delay each SRAM branch until its SRAMs lead by the set time
+# Delay the partitions' side of the trunk, from its root or from the spine,
+# until the partitions' port registers reach the registers' mean, or the
+# registers' tree where the trunk arrives late; then delay each SRAM branch
+# until its SRAMs lead by the set time
 set step [expr {$cts(trunk_pad_delay) / 2.0}]
 set root_pads 0
 while {[mean [partition_port_arrival slow]] < $register_mean - $step && $root_pads < $cts(trunk_pad_limit)} {
-  set trunk_root [trunk_pad trunk_root_pad_$root_pads $trunk_root $port_x [expr {$port_y - 6.0}] \
-    [net_loads $trunk_root]]
+  set partition_net [trunk_pad trunk_root_pad_$root_pads $partition_net $partition_pad_x $partition_pad_y \
+    $partition_loads]
   incr root_pads
   estimate_parasitics -placement
 }
-puts "Padded the trunk root with $root_pads buffers"
+puts "Padded the trunk's partition side with $root_pads buffers"
 set tree_pads 0
-set tree_net $root_net
-set trunk_root_pin [[$block findInst trunk_root] findITerm A]
 while {[mean [partition_port_arrival slow]] > $register_mean + $step && $tree_pads < $cts(trunk_pad_limit)} {
-  set loads [lmap iterm [net_loads $tree_net] {expr {$iterm == $trunk_root_pin ? [continue] : $iterm}}]
-  set tree_net [trunk_pad register_tree_pad_$tree_pads $tree_net [expr {$port_x + 2.0}] \
-    [expr {$port_y - 6.0}] $loads]
+  set register_net [trunk_pad register_tree_pad_$tree_pads $register_net $register_pad_x $register_pad_y \
+    $register_loads]
   incr tree_pads
   estimate_parasitics -placement
   set register_mean [mean_clock_arrival $cts(trunk) slow]

@@ -23,6 +23,12 @@ set cts(trunk_pad_delay) 20
 set cts(trunk_pad_limit) 12
 set cts(trunk_sram_gap) 3.0
 
+# Hang the registers' tree from the trunk's spine, so that the partitions and the
+# registers share the trunk's first stages: with the tree at the clock port, the
+# trunk's 5% derating on both sides cost the port-ready paths about 40 ps, and the
+# registers' tree took seven pads to wait for the partitions (cts-top-6)
+set cts(register_tap) spine
+
 # Clock the SRAMs ahead of the registers' mean
 set cts(sram_lead) 100
 
