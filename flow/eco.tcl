@@ -163,10 +163,10 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
 }
 
 # Even out the routed trunk where the level has one: the router can take other
-# layers for the halves of a span, so pad the branches whose partitions' port
-# registers are clocked early, one buffer at a time ahead of the leaf, while that
-# brings their arrival closer to the latest partition's at both corners
-if {$round == 1 && [info exists cts(trunk)] && [info exists eco(trunk_trim_buffer)]} {
+# layers for the halves of a span, and the placement estimate of the tree stage
+# is not the routed wire, so pad the partitions' clock pins or the registers'
+# tree until the partitions' port registers sit at the registers' mean
+if {$round == 1 && [info exists cts(trunk)] && [info exists eco(trunk_trim_buffers)]} {
   source [file dirname [info script]]/trunk_trim.tcl
 }
 

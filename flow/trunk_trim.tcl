@@ -7,7 +7,8 @@ foreach corner {slow fast} {
   close $file
 }
 
-# Find each partition's clock pin
+# Find each partition's clock pin, and the pin that the registers' tree hangs
+# from behind the trunk's first register pad, whose input net is a short one
 set trim_pins [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $kit(blocks)} {
@@ -17,39 +18,36 @@ foreach inst [$block getInsts] {
 if {[dict size $trim_pins] < 2} {
   utl::error FLW 24 "The trunk trim found [dict size $trim_pins] partition clock pins"
 }
+set trim_register_pin ""
+if {[$block findInst register_tree_pad_1] != "NULL"} {
+  set trim_register_pin register_tree_pad_1/A
+}
 
-# Port-register arrival of each partition, late at the slow corner and early at the fast one
+# Port-register arrival of each partition and the registers' mean, late at the
+# slow corner and early at the fast one
 proc trim_arrivals {corner} {
-  global trim_pins trim_latency
+  global trim_pins trim_latency cts
   set property [expr {$corner == "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
-  set arrivals [dict create]
+  set arrivals [dict create registers [mean_clock_arrival $cts(trunk) $corner]]
   dict for {name pin} $trim_pins {
     dict set arrivals $name [expr {[get_property [get_pins $pin] $property] + $trim_latency($corner)}]
   }
   return $arrivals
 }
 
-# Total shortfall of the partitions behind the latest one, over both corners
-proc trim_shortfall {} {
+# Distance of the partitions' port registers from the registers' mean, summed
+# over both corners
+proc trim_error {} {
   set total 0
   foreach corner {slow fast} {
-    set values [dict values [trim_arrivals $corner]]
-    set latest [tcl::mathfunc::max {*}$values]
-    foreach value $values {
-      set total [expr {$total + $latest - $value}]
+    set arrivals [trim_arrivals $corner]
+    dict for {name value} $arrivals {
+      if {$name != "registers"} {
+        set total [expr {$total + abs($value - [dict get $arrivals registers])}]
+      }
     }
   }
   return $total
-}
-
-# Largest spread of the arrivals over both corners
-proc trim_spread {} {
-  set spread 0
-  foreach corner {slow fast} {
-    set values [dict values [trim_arrivals $corner]]
-    set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
-  }
-  return $spread
 }
 
 proc trim_report {label} {
@@ -58,17 +56,16 @@ proc trim_report {label} {
   }
 }
 
-# Put a pad buffer between a partition's clock pin and the leaf that drives it,
-# so that only the short leaf net changes; return the pad
-proc trim_pad {name index} {
-  global block units eco cts
-  set pin [[$block findInst $name] findITerm $cts(trunk)]
+# Put a pad buffer ahead of a load pin, beside it; return the pad's name, since
+# the command may number the names it is given
+proc trim_pad {pin_name master index} {
+  global block units
+  lassign [split $pin_name /] inst_name term_name
+  set pin [[$block findInst $inst_name] findITerm $term_name]
   lassign [$pin getAvgXY] found x y
-  set pad_name ${name}_trunk_trim_$index
-  insert_buffer -buffer_cell $eco(trunk_trim_buffer) -load_pins [list $name/$cts(trunk)] \
-    -location [list [expr {$x / $units}] [expr {$y / $units + 2.0}]] -buffer_name $pad_name \
-    -net_name ${pad_name}_net
-  # The command may number the names it is given, so take the pin's new driver
+  insert_buffer -buffer_cell $master -load_pins [list $pin_name] \
+    -location [list [expr {$x / $units}] [expr {$y / $units + 2.0}]] -buffer_name ${inst_name}_trunk_trim_$index \
+    -net_name ${inst_name}_trunk_trim_${index}_net
   return [[[[$pin getNet] getFirstOutput] getInst] getName]
 }
 
@@ -88,35 +85,42 @@ proc trim_unpad {pad_name} {
   odb::dbNet_destroy $output
 }
 
-# Pad the partition furthest behind while the total shortfall shrinks by more
-# than a picosecond
+# Try each pad on each early partition's clock pin, and on the registers' tree
+# where a partition is late; keep the best while it brings the partitions more
+# than a picosecond closer to the registers' mean
 trim_report before
-set shortfall [trim_shortfall]
+set error [trim_error]
 set pads 0
 while {$pads < $eco(trunk_trim_limit)} {
   set slow [trim_arrivals slow]
-  set fast [trim_arrivals fast]
-  set latest_slow [tcl::mathfunc::max {*}[dict values $slow]]
-  set latest_fast [tcl::mathfunc::max {*}[dict values $fast]]
-  set earliest ""
-  dict for {name value} $slow {
-    set short [expr {$latest_slow - $value + $latest_fast - [dict get $fast $name]}]
-    if {$earliest == "" || $short > $earliest_short} {
-      set earliest $name
-      set earliest_short $short
+  set candidates {}
+  dict for {name pin} $trim_pins {
+    if {[dict get $slow $name] < [dict get $slow registers]} {
+      lappend candidates $pin
+    } elseif {$trim_register_pin != ""} {
+      lappend candidates $trim_register_pin
     }
   }
-  set pad [trim_pad $earliest $pads]
-  set padded [trim_shortfall]
-  if {$padded > $shortfall - 1.0} {
-    trim_unpad $pad
-    puts [format "Trunk trim: a pad at %s would leave a shortfall of %.1f ps, against %.1f; stopped" $earliest \
-      $padded $shortfall]
+  set best ""
+  foreach pin [lsort -unique $candidates] {
+    foreach master $eco(trunk_trim_buffers) {
+      set pad [trim_pad $pin $master $pads]
+      set trial [trim_error]
+      trim_unpad $pad
+      if {$best == "" || $trial < [lindex $best 2]} {
+        set best [list $pin $master $trial]
+      }
+    }
+  }
+  if {$best == "" || [lindex $best 2] > $error - 1.0} {
+    puts [format "Trunk trim: no pad brings the partitions closer than %.1f ps in all; stopped" $error]
     break
   }
-  puts [format "Trunk trim: padded %s with %s, shortfall %.1f ps from %.1f" $earliest $pad $padded $shortfall]
-  set shortfall $padded
+  lassign $best pin master trial
+  set pad [trim_pad $pin $master $pads]
+  set error [trim_error]
+  puts [format "Trunk trim: %s ahead of %s (%s), %.1f ps from the registers' mean in all" $master $pin $pad $error]
   incr pads
 }
 trim_report after
-puts [format "Trunk trim: %d pads, spread %.1f ps over both corners" $pads [trim_spread]]
+puts [format "Trunk trim: %d pads, %.1f ps from the registers' mean in all" $pads $error]

@@ -27,9 +27,10 @@ set eco(clock_ndr_off) 1
 # Hold every pin, the partitions' inputs too, to Liberty's 320 ps slew limit
 set eco(max_transition) 320
 
-# Even out the routed trunk's branches with pad buffers ahead of the partitions'
-# clock pins, at most this many in all
-set eco(trunk_trim_buffer) BUFx4_ASAP7_75t_L
+# Bring the partitions' port registers to the registers' mean on the routed
+# trunk with pad buffers ahead of the partitions' clock pins or the registers'
+# tree, at most this many in all, each of the size that serves best
+set eco(trunk_trim_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco(trunk_trim_limit) 6
 
 # Buffer the endpoints that the hold repair leaves under 2 ps, where setup keeps
