@@ -495,12 +495,18 @@ The ``clk`` trunk drops from the port to the middle of the crossbar band and
 splits there in halves, and each half in halves again, down to one branch a
 partition, so that every partition clock pin sees the same wire length (about
 330 um) and the same buffers. The tree builder clocks the top's own registers
-from the same port. Port budgets are counted from the mean clock arrival at the
-top level's registers. The partition flops on port paths (departure, port-ready
-and credit) are clocked within 30 ps of that mean, so the trunk drives each
-partition clock pin early by the partition's own insertion delay to those flops,
-which the partition's timing views give (190 ps at the slow corner). Where the
-trunk is slower than that, the registers' tree is delayed at its root instead.
+from the middle of the spine, so that the registers and the partitions share the
+trunk's first stages, on which the 5% variation then cancels. Port budgets are
+counted from the mean clock arrival at the top level's registers. The partition
+flops on port paths (departure, port-ready and credit) are clocked within 30 ps
+of that mean, so the trunk drives each partition clock pin early by the
+partition's own insertion delay to those flops, which the partition's timing
+views give (254 ps at the slow corner and 155 ps at the fast corner, timed on
+its extracted wires). Where the trunk is slower than that, the registers' tree
+is delayed at its root instead. On the routed top, where the router's choice of
+layers moves each branch by up to about 20 ps, pad buffers ahead of the
+partitions' clock pins or the registers' tree bring the partitions back to the
+registers' mean.
 
 Each pair of flow-table SRAMs is clocked from its partition's branch point,
 through a branch up the channel between the two SRAMs. The SRAMs are clocked
