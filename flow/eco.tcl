@@ -191,9 +191,13 @@ if {[info exists eco(sram_read_uncertainty)]} {
 
 # Hold every pin to the level's slew limit where the level sets one, so that the
 # repair also sees slow edges at the inputs of hardened blocks, whose timing
-# models carry no limit of their own
+# models carry no limit of their own. The repair aims its margin below this
+# limit too, so the limit is raised by the margin: the blocks' inputs are held to
+# the limit itself, while cells keep their Liberty limit less the margin. With
+# the margin below the blocks' inputs, the repair buffered 149 nets in the band
+# over the partitions, and their routing stopped at 1,319 shorts (eco-top-3).
 if {[info exists eco(max_transition)]} {
-  set_max_transition $eco(max_transition) [current_design]
+  set_max_transition [expr {$eco(max_transition) * (1.0 + $eco(slew_margin) / 100.0)}] [current_design]
 }
 
 # Repair within the routed design; new nets take the placement estimate
@@ -311,6 +315,19 @@ for {set attempt 1} {1} {incr attempt} {
       puts "Took the wires off [$net getName] at $pin"
     }
   }
+}
+
+# Count what the router left, and stop where the level allows fewer
+set report $stage_dir/$::env(OUTPUT)_drc.rpt
+set left 0
+if {[file exists $report]} {
+  set file [open $report]
+  set left [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+}
+puts "Detailed routing left $left violations"
+if {[info exists eco(route_violations_limit)] && $left > $eco(route_violations_limit)} {
+  utl::error FLW 26 "Detailed routing left $left violations, above $eco(route_violations_limit) ($report)"
 }
 
 check_antennas

@@ -38,3 +38,6 @@ set eco(trunk_trim_limit) 6
 set eco(hold_buffer) BUFx2_ASAP7_75t_L
 set eco(hold_mend_slack) 2
 set eco(hold_mend_setup_room) 30
+
+# Stop when detailed routing leaves any violation
+set eco(route_violations_limit) 0
