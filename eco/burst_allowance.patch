@@ -1,6 +1,6 @@
 --- a/rtl/tsched_elig.sv
 +++ b/rtl/tsched_elig.sv
-@@ -354,6 +354,87 @@
+@@ -354,6 +354,95 @@
      end
    end
  
@@ -15,27 +15,32 @@
 +  // The stored word gives NE rounded up. For a bypassed NE a nonzero fraction
 +  // enters the compare as the first borrow, which gives the 38-bit compare for a
 +  // start with a zero fraction.
++  (* keep *) logic        source_far;
++  (* keep *) logic        source_ram;
++  (* keep *) logic [37:0] early_state;
 +  logic        early_valid;
-+  logic [37:0] early_state;
 +  logic [19:0] early_ceiling;
 +  logic        early_fraction;
++
++  assign source_far = !stage1_bypass_near && stage1_bypass_far;
++  assign source_ram = !stage1_bypass_near && !stage1_bypass_far;
++  assign early_state = ({38{stage1_bypass_near}} & next_state)
++                     | ({38{source_far}} & stage1_bypass_state)
++                     | ({38{source_ram}} & ram_state);
 +
 +  always_comb begin
 +    if (stage1_bypass_near) begin
 +      early_valid = 1'b1;
-+      early_state = next_state;
 +      early_ceiling = next_state[37:18];
 +      early_fraction = next_state[17:0] != 18'd0;
 +    end
 +    else if (stage1_bypass_far) begin
 +      early_valid = 1'b1;
-+      early_state = stage1_bypass_state;
 +      early_ceiling = stage1_bypass_state[37:18];
 +      early_fraction = stage1_bypass_state[17:0] != 18'd0;
 +    end
 +    else begin
 +      early_valid = stage1_state_valid;
-+      early_state = ram_state;
 +      early_ceiling = ram_ceiling;
 +      early_fraction = 1'b0;
 +    end
@@ -66,29 +71,32 @@
 +
 +  assign early = early_valid && (burst_start[19] ^ early_ceiling[19] ^ start_borrow);
 +
-+  // Keep the base's eligible time where it clamps, and start at NE or the start otherwise
-+  // The base's eligible time and clamp are kept as nets, which the ECO stage
-+  // takes from the frozen netlist.
-+  (* keep *) logic [37:0] kept_eligible;
-+  (* keep *) logic        kept_clamp;
-+  logic [37:0]            burst_eligible;
++  // Take the clamped time where the base clamps, and NE or the start otherwise
++  // Where the base clamps, its E is the clamped time, so that time is taken
++  // from the arrival here and the base's E is not read. The clamp is kept as a
++  // net, which the ECO stage takes from the frozen netlist.
++  (* keep *) logic kept_clamp;
++  (* keep *) logic take_clamped;
++  (* keep *) logic take_early;
++  (* keep *) logic take_start;
++  logic [37:0]     burst_eligible;
 +
-+  assign kept_eligible = eligible;
 +  assign kept_clamp = clamp;
++  assign take_clamped = kept_clamp;
++  assign take_early = !kept_clamp && early;
++  assign take_start = !kept_clamp && !early;
 +
-+  always_comb begin
-+    if (kept_clamp)
-+      burst_eligible = kept_eligible;
-+    else if (early)
-+      burst_eligible = early_state;
-+    else
-+      burst_eligible = start_state;
-+  end
++  // Join the three times in one AND-OR gate for each bit
++  // The clamp and the compare of the start arrive last, so they select only
++  // there, and NE is selected ahead of them by the registered bypass flags.
++  assign burst_eligible = ({38{take_clamped}} & limited_state)
++                        | ({38{take_early}} & early_state)
++                        | ({38{take_start}} & start_state);
 +
    // Sum the partial products and saturate
    logic [41:0] product;
    logic        product_saturated;
-@@ -380,7 +461,7 @@
+@@ -380,7 +469,7 @@
      stage2_flow <= stage1_flow;
      stage2_len <= stage1_len;
      stage2_bound <= stage1_bound;

@@ -176,20 +176,29 @@ Implementation
 The change sits in the state-read stage of the eligibility unit, between E7 and
 E8, beside the flow-state SRAMs. The stage 1 registers already hold the arrival
 and the bound, so A is formed there by a 20-bit subtractor while the SRAM is
-read. The logic of the base revision stays as it is, with its E, its clamp and
-the ``WINDOW`` bit. The change adds only a multiplexer behind the base's E::
+read. The base revision's compare of the arrival, its clamp and the ``WINDOW``
+bit stay as they are. The register E8 takes one of three times::
 
-    E = clamp ? E_base : (A earlier than NE ? NE : A)
+    E = clamp ? L : (A earlier than NE ? NE : A)
 
-NE is the word of the source that the base selects by its bypass flags, and A
-is compared with it in the same 5-bit blocks as the arrival. For the SRAM word
-the unit takes NE rounded up from the word. For a bypassed NE a nonzero
+L is the clamped time, the arrival plus 2^18 - 1 with a zero fraction. Where
+the base clamps, the base's E is L for every source, so the ECO revision reads
+the clamp from the base and L from the arrival, and no longer reads the base's
+E. NE is the word of the source that the base selects by its bypass flags, and
+A is compared with it in the same 5-bit blocks as the arrival. For the SRAM
+word the unit takes NE rounded up from the word. For a bypassed NE a nonzero
 fraction enters the blocks as the first borrow, which gives the result of the
-38-bit compare for a start with a zero fraction. Where the base clamps, E_base
-is the clamped time, and where it does not, the compare of A decides as in
-step 3, so this is the E of the steps above. No register is added, removed or
-renamed, so the two netlists match register for register, and the ECO stage
-keeps every gate of the base.
+38-bit compare for a start with a zero fraction. Where the base does not clamp,
+the compare of A decides as in step 3, so this is the E of the steps above. No
+register is added, removed or renamed, so the two netlists match register for
+register.
+
+Each bit of E is one AND-OR gate of the three times, and its three selects
+(clamp, A earlier than NE without a clamp, and neither) are decoded once. The
+clamp and the compare of A arrive last, so they select only in that gate,
+while NE is chosen among the three sources ahead of it by the registered bypass
+flags. The base's multiplexers that formed its E then drive nothing, and the
+ECO stage removes them.
 
 .. list-table::
    :header-rows: 1
@@ -203,30 +212,41 @@ keeps every gate of the base.
      - none, so no clock leaf or scan chain changes
    * - Gates added
      - about 100
-     - about 360 gates (see below)
+     - about 320 gates (see below)
    * - Cells added or moved per partition
      - at most 400
      - reported by the ECO stage
+   * - Cells removed
+     - not limited
+     - the base's multiplexers of E, reported by the ECO stage
    * - Place
      - beside the flow-state SRAMs
-     - in the room kept beside the flow-state SRAMs
+     - among the pins that each new gate joins, with every base cell locked
 
 The ECO's synthesis maps the added logic apart from the base logic, so that
-the ECO stage takes every base gate from the frozen database and builds only
-the added ones. It comes to about 360 gates: the subtractor in the tool's
-Brent-Kung form, the selection of NE among the three sources, its compare and
-the 38-bit multiplexer. The ECO stage adds them with a buffer before each base
-net that feeds many of them, and it reports the cells that it adds and moves
-against the limit. The count is more than three times the 100 gates that were
-planned for the subtraction alone, because the exact rule needs the compare of
-A beside that of the arrival and a multiplexer behind the base's E.
+the ECO stage takes every base gate that it keeps from the frozen database and
+builds only the added ones. They come to about 320 gates: the subtractor in
+the tool's Brent-Kung form, the selection of NE among the three sources, its
+compare, and the 38 AND-OR gates of E. The count is more than three times the
+100 gates that were planned for the subtraction alone, because the exact rule
+needs the compare of A beside that of the arrival and a new selection of E.
 
-The path from the SRAM outputs to E gains that multiplexer. The compare of A
-runs beside that of the arrival, one selection later, since it takes NE among
-the three sources, and the compare of a bypassed NE follows the stage 2 adder.
-The subtractor starts from registers, and its result must reach the compare no
-later than the selected NE, which for the SRAM word the macro's Liberty model
-gives 218 ps after its clock. The ECO's timing run must confirm these paths.
+The ECO stage places each gate that drives a bit of E beside that register,
+in the room that the removed multiplexers leave, and every other new gate
+among the pins that it joins. It then buffers the wide nets of the change on
+critical paths, one buffer for each group of nearby loads, and taps each base
+net that feeds a critical new path through a buffer beside its frozen driver,
+so that the frozen gate drives one pin. The cells on paths with less than
+100 ps of setup slack take the SLVT flavour. The stage reports the cells that
+it adds, moves and removes against the limit.
+
+The path from the SRAM outputs to E now ends in the clamp or in NE, and no
+longer passes through the base's multiplexers of E. The longest new path runs
+from the stage 2 adder, whose sum is the bypassed NE, through the compare of A
+to the selects of E. The subtractor starts from registers, and its result must
+reach the compare no later than the selected NE, which for the SRAM word the
+macro's Liberty model gives 218 ps after its clock. The ECO's timing run
+confirms these paths.
 
 Verification
 ------------

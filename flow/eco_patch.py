@@ -83,6 +83,7 @@ class Patch:
         self.nets = {}
         self.inverters = {}
         self.anchors = {}
+        self.pinned = {}
         self.touched = set()
         self.registers = {}
         for inst in block.getInsts():
@@ -166,6 +167,8 @@ class Patch:
             name = f"{prefix}{clean(source.getName())}_inverse"
             inst = self.new_inst("INVx1_ASAP7_75t_L", name)
             inst.findITerm("A").connect(source)
+            if self.anchors.get(source.getName()):
+                self.pinned[name] = self.anchors[source.getName()][0]
             inverse = self.new_net(f"{name}_net")
             inst.findITerm("Y").connect(inverse)
             self.inverters[source.getName()] = inverse
@@ -238,6 +241,92 @@ class Patch:
             fail("the patch has no pin in the frozen design to place it by")
         return (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
 
+    def slack(self, iterms):
+        """Worst setup slack in ps through the given pins of new cells, on placement estimates."""
+        names = " ".join(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in iterms)
+        values = tcl(f"lmap pin [get_pins {{{names}}}] {{get_property $pin slack_max}}").split()
+        numbers = [float(value) for value in values if value not in ("INF", "-INF", "inf")]
+        return min(numbers) if numbers else float("inf")
+
+    def buffer(self, name, master, location, iterms, targets):
+        """Put a new buffer at a place and move the given load pins onto it."""
+        source = iterms[0].getNet()
+        buffer = self.new_inst(master, name)
+        output = self.new_net(f"{name}_net")
+        buffer.findITerm("A").connect(source)
+        buffer.findITerm("Y").connect(output)
+        for iterm in iterms:
+            iterm.disconnect()
+            iterm.connect(output)
+        self.touched.add(source.getName())
+        x = int(location[0] - buffer.getMaster().getWidth() / 2)
+        y = int(location[1] - buffer.getMaster().getHeight() / 2)
+        buffer.setLocation(x, y)
+        buffer.setPlacementStatus("PLACED")
+        targets[name] = location
+        return buffer
+
+    def isolate(self, targets, slack_limit, reach, budget):
+        """Buffer the new loads of each critical base net beside its frozen driver,
+        the most critical first, while the cell budget lasts."""
+        tcl("estimate_parasitics -placement")
+        added = {inst.getName() for inst in self.added}
+        units = self.block.getDbUnitsPerMicron()
+        candidates = []
+        for name in sorted(self.anchors):
+            net = self.block.findNet(name)
+            source = driver(net) if net is not None else None
+            if source is None or source.getInst().getName() in added:
+                continue
+            new_loads = [iterm for iterm in loads(net) if iterm.getInst().getName() in added]
+            if not new_loads or all(iterm.getInst().getName() in self.pinned for iterm in new_loads):
+                continue
+            x, y = position(source)
+            far = max(abs(position(iterm)[0] - x) + abs(position(iterm)[1] - y) for iterm in new_loads) / units
+            slack = self.slack(new_loads)
+            if far >= reach and slack <= slack_limit:
+                candidates.append((slack, name, (x, y), new_loads))
+        count = 0
+        for slack, name, location, new_loads in sorted(candidates, key=lambda item: item[:2]):
+            if len(self.added) >= budget:
+                break
+            self.buffer(f"{prefix}{clean(name)}_tap", os.environ.get("ECO_TAP_CELL", "BUFx4f_ASAP7_75t_SL"),
+                        location, new_loads, targets)
+            count += 1
+        say(f"{len(candidates)} base nets feed new paths under {slack_limit} ps from {reach} um or more away")
+        return count
+
+    def split(self, targets, slack_limit, group, budget):
+        """Give each group of nearby loads of a wide critical net of the patch its own
+        buffer, the most critical net first, while the cell budget lasts."""
+        tcl("estimate_parasitics -placement")
+        candidates = []
+        for inst in list(self.added):
+            for output in inst.getITerms():
+                net = output.getNet()
+                if not output.isOutputSignal() or net is None or net.getSigType() in SUPPLY:
+                    continue
+                if len(loads(net)) > group:
+                    slack = self.slack([output])
+                    if slack <= slack_limit:
+                        candidates.append((slack, net.getName()))
+        count = 0
+        for slack, name in sorted(candidates):
+            net = self.block.findNet(name)
+            members = loads(net)
+            groups = cluster([position(iterm) for iterm in members], -(-len(members) // group))
+            if len(self.added) + len(groups) > budget:
+                break
+            base_name = clean(name[len(prefix):] if name.startswith(prefix) else name)
+            for index, chosen in enumerate(groups):
+                points = [position(members[i]) for i in chosen]
+                middle = (sum(x for x, y in points) / len(points), sum(y for x, y in points) / len(points))
+                self.buffer(f"{prefix}{base_name}_split{index}",
+                            os.environ.get("ECO_SPLIT_CELL", "BUFx4f_ASAP7_75t_SL"), middle,
+                            [members[i] for i in chosen], targets)
+            count += 1
+        return count
+
     def sweep(self, nets):
         """Remove the gates that the old cones leave without loads."""
         work = [net.getName() for net in nets]
@@ -274,11 +363,14 @@ class Patch:
             work.extend(other.getName() for other in inputs)
 
     def place(self, rounds=50):
-        """Set each new cell at the mean of the pins it connects to, then legalize."""
+        """Set each new cell at the mean of the pins it connects to, and each cell
+        that drives a changed register pin at that pin, then legalize."""
         start = self.centroid()
-        cells = {inst.getName(): start for inst in self.added}
+        cells = {inst.getName(): self.pinned.get(inst.getName(), start) for inst in self.added}
         for _ in range(rounds):
             for inst in self.added:
+                if inst.getName() in self.pinned:
+                    continue
                 points = []
                 for iterm in inst.getITerms():
                     net = iterm.getNet()
@@ -301,6 +393,21 @@ class Patch:
             inst.setLocation(x, y)
             inst.setPlacementStatus("PLACED")
         return cells
+
+
+def cluster(points, count, rounds=20):
+    """Group points into the given number of nearby groups (k-means on Manhattan centres)."""
+    order = sorted(range(len(points)), key=lambda i: points[i])
+    centres = [points[order[(2 * k + 1) * len(points) // (2 * count)]] for k in range(count)]
+    groups = []
+    for _ in range(rounds):
+        groups = [[] for _ in centres]
+        for i, (x, y) in enumerate(points):
+            nearest = min(range(len(centres)), key=lambda k: abs(centres[k][0] - x) + abs(centres[k][1] - y))
+            groups[nearest].append(i)
+        centres = [(sum(points[i][0] for i in group) / len(group), sum(points[i][1] for i in group) / len(group))
+                   if group else centres[k] for k, group in enumerate(groups)]
+    return [group for group in groups if group]
 
 
 def legalize(block, frozen):
@@ -355,6 +462,10 @@ def main():
     chains = json.load(open(os.environ["SCAN_REPORT"]))
     place_only = os.environ.get("ECO_PLACE_ONLY", "0") == "1"
 
+    # ECO_STOP=placement writes the placed patch without routing it, to judge a
+    # change on placement estimates first
+    stop_placed = os.environ.get("ECO_STOP", "") == "placement"
+
     # Read the frozen database with its constraints. The tool's -threads option
     # does not reach its Python mode, where the detailed router ran on one thread.
     tree_built = int(os.path.basename(os.environ["SOURCE_DB"])[0] >= "4")
@@ -378,7 +489,7 @@ def main():
     # Track every net changed from here on, so that the global router gives
     # guides to exactly those. It must start before the first edit, since it
     # sees only the nets made or changed after it starts.
-    if routed:
+    if routed and not stop_placed:
         tcl("set_routing_layers -signal [join $place(signal_layers) -] -clock [join $place(clock_layers) -]")
         tcl("set_global_routing_layer_adjustment [join $place(signal_layers) -] $route(layer_adjustment)")
         tcl("global_route -start_incremental")
@@ -431,6 +542,8 @@ def main():
     # read the net's inner nodes as that instance's pins.
     # The frozen driver then sees one more load instead of dozens, and the repair
     # below, which may not reconnect frozen cells, can size and buffer the patch's net.
+    # The patch's inverters of base nets stay on the base net beside its driver,
+    # since a late select such as the clamp would otherwise pass two more cells.
     fanout_limit = int(os.environ.get("ECO_FANOUT_LIMIT", "8"))
     added_names = {inst.getName() for inst in eco.added}
     fanout_buffers = 0
@@ -438,7 +551,8 @@ def main():
         source = block.findNet(net)
         if driver(source) is not None and driver(source).getInst().getName() in added_names:
             continue
-        new_loads = [iterm for iterm in loads(source) if iterm.getInst().getName() in added_names]
+        new_loads = [iterm for iterm in loads(source) if iterm.getInst().getName() in added_names
+                     and iterm.getInst().getName() not in eco.pinned]
         if len(new_loads) <= fanout_limit:
             continue
         name = f"{prefix}{clean(net)}_fanout"
@@ -449,6 +563,8 @@ def main():
         for iterm in new_loads:
             iterm.disconnect()
             iterm.connect(output)
+        if eco.anchors.get(net):
+            eco.pinned[name] = eco.anchors[net][0]
         fanout_buffers += 1
     say(f"put a buffer before the new loads of {fanout_buffers} base nets with more than {fanout_limit} of them")
 
@@ -464,6 +580,9 @@ def main():
         pin.disconnect()
         pin.connect(eco.nets[change["net"]])
         eco.anchor(eco.nets[change["net"]], pin)
+        source = driver(eco.nets[change["net"]])
+        if source is not None and source.getInst().getName() in {inst.getName() for inst in eco.added}:
+            eco.pinned[source.getInst().getName()] = position(pin)
         if old is not None:
             dropped.append(old)
             eco.touched.add(old.getName())
@@ -485,6 +604,20 @@ def main():
         tcl(f"set_placement_padding -instances [get_cells {{{prefix}*}}] -left {padding} -right {padding}")
     legalize(block, frozen)
 
+    # Give every wide net of the patch on a critical path a buffer for each group
+    # of nearby loads. Then tap each base net that feeds a critical new path
+    # through a buffer beside its frozen driver, so that the driver sees one pin
+    # and the buffer drives the new wire. Both stop short of the cell limit, which
+    # must leave room for the delay cells below.
+    budget = int(os.environ.get("ECO_CELL_LIMIT", "400")) - int(os.environ.get("ECO_CELL_RESERVE", "15"))
+    tap_slack = float(os.environ.get("ECO_TAP_SLACK", "60"))
+    splits = eco.split(targets, tap_slack, int(os.environ.get("ECO_SPLIT_LOADS", "10")), budget)
+    taps = eco.isolate(targets, tap_slack, float(os.environ.get("ECO_TAP_REACH", "4")), budget)
+    say(f"tapped {taps} base nets beside their drivers and split {splits} wide nets of the patch")
+    if padding:
+        tcl(f"set_placement_padding -instances [get_cells {{{prefix}*}}] -left {padding} -right {padding}")
+    legalize(block, frozen)
+
     # Repair slew and setup with every frozen cell held by dont_touch, so that
     # only the patch's own cells are resized. Pin swaps, cloning and buffering
     # would reconnect frozen cells, which dont_touch refuses with ODB-0370.
@@ -495,10 +628,28 @@ def main():
             inst.setDoNotTouch(True)
         tcl("estimate_parasitics -placement")
         tcl("repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)")
-        tcl("repair_timing -setup -setup_margin $eco(setup_margin) -skip_pin_swap -skip_gate_cloning "
+        # Aim past the flow's margin, since the routed wires of a patch read slower
+        # than their placement estimate
+        margin = os.environ.get("ECO_SETUP_MARGIN", "40")
+        tcl(f"repair_timing -setup -setup_margin {margin} -skip_pin_swap -skip_gate_cloning "
             "-skip_buffer_removal -skip_buffering")
         for inst in held:
             inst.setDoNotTouch(False)
+
+        # Give every new cell on a path under the threshold the SLVT flavour of its
+        # size, which has the same footprint, so the placement stands
+        tcl("estimate_parasitics -placement")
+        vt_slack = float(os.environ.get("ECO_SLVT_SLACK", "100"))
+        swapped = 0
+        for inst in block.getInsts():
+            name = inst.getMaster().getName()
+            if inst.getName() in frozen or not re.search(r"_ASAP7_75t_[LR]$", name):
+                continue
+            outputs = [iterm for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+            if outputs and eco.slack(outputs) < vt_slack:
+                inst.swapMaster(eco.master(re.sub(r"_[LR]$", "_SL", name)))
+                swapped += 1
+        say(f"swapped {swapped} new cells on paths under {vt_slack:.0f} ps of setup slack to SLVT")
         legalize(block, frozen)
 
     # Time the new paths on placement estimates, and delay each new path that
@@ -576,7 +727,7 @@ def main():
             odb.dbWire.destroy(wire)
             rerouted += 1
     say(f"took the wires off {rerouted} of {len(nets)} changed nets")
-    if routed:
+    if routed and not stop_placed:
         tcl("global_route -end_incremental")
         route(block)
 
@@ -592,7 +743,7 @@ def main():
         json.dump(chains, handle, indent=1)
     report = {
         "source": os.environ["SOURCE_DB"],
-        "routed": routed,
+        "routed": routed and not stop_placed,
         "cells_added": len(eco.added),
         "cells_moved": len(moved_cells),
         "cells_removed": len(eco.removed),

@@ -5,8 +5,16 @@ read_timing_views {slow fast}
 read_db $::env(SOURCE_DB)
 read_constraints 1
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
+
+# Read the extracted wires, or estimate them from placement when judging a
+# patch that is placed but not yet routed
+if {[info exists ::env(SPEF)] && $::env(SPEF) != ""} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+} else {
+  set_wire_parasitics
+  estimate_parasitics -placement
 }
 
 # Find the patch's cells by their prefix

@@ -46,8 +46,9 @@ ECO_CUT_KEPT ?= u_elig.kept_*
 ECO_CUT_ABC ?= +strash;amap
 
 # The start's subtractor and compare lie on the longest new paths into the
-# eligible time, so they are mapped first, with the mapper's area recovery under
-# its delay target.
+# eligible time, so they are mapped first and apart from the selection of E.
+# Both are mapped for area: mapped for delay (+strash;dch;map), the cone came to
+# 497 gates instead of 323, which leaves no room under the cell limit.
 ECO_CUT_CRITICAL ?= w:u_elig.early w:u_elig.burst_start* %u
 ECO_CUT_CRITICAL_ABC ?= +strash;dch;map,-a
 
