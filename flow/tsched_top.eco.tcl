@@ -24,8 +24,10 @@ set eco(clock_clone) 1
 # repair; sign-off judges the LEF's spacing
 set eco(clock_ndr_off) 1
 
-# Hold every pin, the partitions' inputs too, to Liberty's 320 ps slew limit
-set eco(max_transition) 320
+# The design-wide slew limit (eco(max_transition)) is left unset: held to
+# Liberty's 320 ps at the partitions' inputs, the repair buffered 131 to 149 nets
+# into them in the band over the partitions, and detailed routing stopped at
+# 1,174 to 1,319 violations on M2 to M4 (eco-top-3, eco-top-4)
 
 # Bring the partitions' port registers to the registers' mean on the routed
 # trunk with pad buffers ahead of the partitions' clock pins or the registers'
