@@ -10,13 +10,14 @@ set eco(hold_margin) 10
 # wires as routed; sign-off read 2 ps less than the flow's extraction
 set eco(vt_margin) 10
 
-# Clock sinks over this slew at the slow corner get a buffer of their own
-set eco(clock_slew) 60
+# Clock sinks over this slew at the slow corner would get a buffer of their
+# own. The top's repair leaves its clock leaves alone for now: a series buffer
+# clocked its registers 47.5 ps late against the port skew limit
+# (signoff-top-3), and with clones of the leaf buffers (eco(clock_clone) 1)
+# detailed routing stopped at 367 violations (eco-top-5), as it did with the
+# trunk trim's pads in the band over the partitions
+set eco(clock_slew) 1000
 set eco(clock_split_buffer) BUFx8_ASAP7_75t_L
-
-# Clone a slow leaf's buffer for the far half of its sinks rather than put a
-# buffer in series, which clocked the moved registers 47.5 ps late against the
-# port skew limit (signoff-top-3)
 set eco(clock_clone) 1
 
 # Route the repaired clock nets to the LEF's spacing, without the tree's
@@ -32,7 +33,9 @@ set eco(clock_ndr_off) 1
 # Bring the partitions' port registers to the registers' mean on the routed
 # trunk with pad buffers ahead of the partitions' clock pins or the registers'
 # tree, at most this many in all, each of the size that serves best
-set eco(trunk_trim_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# The trim is off for now (eco(trunk_trim_buffers) unset): its pads, with the
+# clones above, left detailed routing at 367 violations in the band (eco-top-5)
+# set eco(trunk_trim_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco(trunk_trim_limit) 6
 
 # Buffer the endpoints that the hold repair leaves under 2 ps, where setup keeps
