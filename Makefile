@@ -153,6 +153,14 @@ else
 	cp $(BUILD)/$*/5_eco_1.spef $(BUILD)/$*/5_eco.spef
 endif
 
+# Take a level's routed database as its repaired one, without the repair, for a
+# level whose repair does not yet route clean; then finish it with make LEVEL
+.PHONY: %-unrepaired
+%-unrepaired: $(BUILD)/%/5_route.odb
+	cp $(BUILD)/$*/5_route.odb $(BUILD)/$*/5_eco.odb
+	$(call run_step,$*,5_1_extract,SOURCE_DB=$(BUILD)/$*/5_eco.odb SPEF=$(BUILD)/$*/5_eco.spef \
+	  $(OPENROAD) flow/extract.tcl)
+
 # Fill, GDS and DEF
 $(BUILD)/%/stamps/final: $(BUILD)/%/5_eco.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/finish.tcl \
     $(CONSTRAINTS_DIR)/%.func.sdc FORCE
