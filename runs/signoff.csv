@@ -13,17 +13,32 @@ tsched_part,setup_slack_ns,0.002621
 tsched_part,synth_cells,41807
 tsched_part,timed_endpoints,27344
 tsched_part,wire_length_um,217763
+tsched_part_eco,bench_departures_per_kcycle,1000
+tsched_part_eco,bench_insert_cycles,9
+tsched_part_eco,cell_area_um2,5732.04
+tsched_part_eco,core_area_um2,14490.2
+tsched_part_eco,die_area_um2,15017.4
+tsched_part_eco,eco_cells,372
+tsched_part_eco,excepted_endpoints,0
+tsched_part_eco,exceptions,1
+tsched_part_eco,hold_slack_ns,0.001559
+tsched_part_eco,period_ns,1.111
+tsched_part_eco,power_mw,38.4114
+tsched_part_eco,setup_slack_ns,0.002293
+tsched_part_eco,synth_cells,40482
+tsched_part_eco,timed_endpoints,27344
+tsched_part_eco,wire_length_um,223502
 tsched_top,bench_departures_per_kcycle,1000
 tsched_top,bench_insert_cycles,9
-tsched_top,cell_area_um2,4559.02
+tsched_top,cell_area_um2,4532.43
 tsched_top,core_area_um2,134165
 tsched_top,die_area_um2,135919
 tsched_top,excepted_endpoints,0
 tsched_top,exceptions,1
-tsched_top,hold_slack_ns,-0.009054
+tsched_top,hold_slack_ns,-0.01799
 tsched_top,period_ns,1.111
-tsched_top,power_mw,224.467
-tsched_top,setup_slack_ns,0.02853
+tsched_top,power_mw,224.461
+tsched_top,setup_slack_ns,0.010219
 tsched_top,synth_cells,28089
 tsched_top,timed_endpoints,29428
-tsched_top,wire_length_um,410460
+tsched_top,wire_length_um,410888
