@@ -527,3 +527,102 @@ record of each run is named in the last column.
      - pass
      -
      - Burst-allowance ECO on the routed partition
+   * - views-part-7
+     - tsched_part
+     - 3f2175c
+     - views of eco-part-3 timed on the extracted wires: port registers 254.3 ps slow, 154.8 fast
+     -
+     -
+     -
+     -
+     -
+     -
+     - Top-level clock on wired partition views
+   * - cts-top-6
+     - tsched_top
+     - 3f2175c
+     - clock tree on the wired views: seven register-tree pads (route-top-7 on it stopped)
+     - -9.3
+     - -36.0
+     - +3.0
+     -
+     -
+     - 76,210 (57%)
+     - Top-level clock on wired partition views
+   * - cts-top-7
+     - tsched_top
+     - 93944a0
+     - clock tree with the registers' tree from the trunk's spine: two pads
+     - +1.5
+     - 0.0
+     - +7.9
+     -
+     -
+     -
+     - Top-level clock on wired partition views
+   * - route-top-8
+     - tsched_top
+     - 93944a0
+     - routed, 3,918 s at 8 threads
+     - +4.9 (global route)
+     - 0.0
+     - -3.5 (global route)
+     - 0
+     - 0 after 6 iterations
+     -
+     - Top-level clock on wired partition views
+   * - eco-top-3 to eco-top-6
+     - tsched_top
+     - 1a7200a to eafc322
+     - repair on route-top-8: detailed routing stopped at 1,319, 1,174, 367 and 297 violations
+     -
+     -
+     -
+     -
+     - not clean
+     -
+     - Top-level clock on wired partition views
+   * - signoff-top-4
+     - tsched_top
+     - 2f5d57d
+     - signoff run on route-top-8 without the repair: OPEN (ir, slack, clocks, electrical, levels)
+     - +10.2
+     -
+     - -18.0 (12 endpoints)
+     - 0
+     - pass
+     -
+     - Top-level clock on wired partition views
+   * - flat-top-4
+     - both
+     - 2f5d57d
+     - make check-flat-timing on route-top-8 without the repair: FAIL
+     - -5.9
+     - -178.4
+     - -18.0
+     -
+     -
+     -
+     - Top-level clock on wired partition views
+   * - eco-part-eco-5
+     - tsched_part_eco
+     - 67b686a
+     - ECO layout stage: 372 cells added, 0 moved, 294 removed
+     - +19.2 (new paths)
+     -
+     - +54.4 (new paths)
+     - 0
+     - 0 after 3 iterations
+     -
+     - Burst-allowance ECO closed on setup, and its top
+   * - signoff-part-eco-2
+     - tsched_part_eco
+     - 67b686a
+     - signoff run: OPEN on mutants
+     - +2.3
+     -
+     - +1.6
+     - 0
+     - pass
+     -
+     - Burst-allowance ECO closed on setup, and its top

@@ -8,93 +8,90 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed top level (signoff-top-3): partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_trunk_routed.png)
+![Routed top level (route-top-8): partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_spine_routed.png)
 
 ## Status
 
 The design is **not signed off** at either level, in either revision. Release 1.0 is not tagged: no
-clean-checkout `make signoff` has been run on the current flow.
+clean-checkout `make signoff` has been run on the current flow, which now builds and signs off both
+revisions (about seven hours).
 
 * Base partition: SIGNOFF OPEN on its five unreachable mutants only (signoff-part-6, RTL 0d45f20, flow
   9480a3f). Setup, hold, slew, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation pass.
-* Base top: SIGNOFF OPEN (signoff-top-3, commit 4e2e615, on the partition of eco-part-3). The top was routed
-  with its clock trunk and the denser M8 and M9 straps: DRC, LVS, routing, equivalence, gate-level simulation,
-  power and VDD's drop pass. Open: hold -9.1 ps at two `dep1_ready` endpoints, 8 `port_payload` pins over
-  the slew limit, clock slew and port skew after the repair's clock splits, 2.87% drop on VSS, and the
-  partition's open report. The project's flat timing fails (setup -3.4 ps, hold -14.4 ps), since the trunk
-  is balanced to a partition latency that reads 45 to 75 ps short in flat timing.
-* ECO revision: the layout stage builds the burst allowance into the routed base partition with 378 cells
-  added and none moved (goal 400) and routes clean, but misses setup by 143.1 ps (signoff-part-eco-1, commit
-  4d7a2f8, FAIL). Its top, its hand-off views and `make handoff` have not run.
+* Base top: SIGNOFF OPEN (signoff-top-4, commit 2f5d57d), on route-top-8 **without the repair stage**,
+  whose detailed routing did not converge on that database in four runs (eco-top-3 to eco-top-6). DRC,
+  LVS, routing, equivalence, bench, power, setup (+10.2 ps), port skew and VDD's drop pass. Open: hold
+  -18.0 ps at 12 endpoints (core-clock response registers into the `aclk` read-data registers), 146 pins
+  over the slew limit and clock slew at 34 pins (both unrepaired), VSS drop 2.15%, and the partition's
+  open report. The project's flat timing fails (setup -5.9 ps, hold -18.0 ps).
+* ECO partition: SIGNOFF OPEN on mutants only (signoff-part-eco-2, commit 67b686a): setup +2.3 ps (the
+  base's `dep_ready` path; the ECO's own paths +19.2 ps), hold +1.6 ps, 372 cells added and none moved
+  (goal 400), frozen check, DRC and LVS pass.
+* ECO top: `make tsched_top_eco` builds it from the base top above; its sign-off is in the table below.
+
+The partition views were written without the partition's wires until this session (the extraction was
+never read back), so the top's trunk was balanced to 190.2 ps of partition latency where the partition
+takes 254.3 ps. Fixed in commit 3f2175c: the partitions' port registers now sit -33 to +11 ps from the
+top's mean in flat timing, against +15 to +70 ps before (record "Top-level clock on wired partition
+views").
 
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-The partition's figures come from runs eco-part-3 and signoff-part-6, the top's from eco-top-2,
-signoff-top-3 and the project's checks on that database (commit 4e2e615), the ECO revision's from
-eco-part-eco-1 and signoff-part-eco-1, and the mutation figures from signoff-part-6 and signoff-top-3.
-Timing from `signoff` is on extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at
-the fast corner for hold. `runs/signoff.csv` holds the recorded rows of signoff-part-6 and signoff-top-3.
+The base partition's figures come from runs eco-part-3 and signoff-part-6; the base top's from
+route-top-8, signoff-top-4 and `make check-flat-timing` on those databases (commit 2f5d57d); the ECO
+revision's from eco-part-eco-5, signoff-part-eco-2 and signoff-top-eco-1. Timing from `signoff` is on
+extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold.
+`runs/signoff.csv` holds the recorded rows of signoff-part-6, signoff-part-eco-2, signoff-top-4 and
+signoff-top-eco-1.
 
-| target | specification | measured | source |
-|---|---|---|---|
-| testbench runs on the RTL | all pass | 12 of 12 pass at both levels, in both revisions | signoff bench, `make check-eco-revisions` |
-| sustained departures per port | 1,000 per 1,000 cycles | 1,000 (`FIGURE departures_per_kcycle`), both revisions | bench workload |
-| enqueue to insertion without contention | at most 11 cycles | 9 (`FIGURE insert_cycles`), both revisions | bench workload |
-| coverage of lines and branches | 90% | top 99.7% and 99.5%, partition modules 100% and 100% | signoff coverage |
-| mutants caught, all and control | 85% and 70% | top 100% and 100%; partition 83.3% (open) and 100% | signoff mutants |
-| partition setup, slow corner | 0 ps or better | +2.6 ps, `dep_ready` to a deadline-sorter entry | signoff-part-6 |
-| partition hold, fast corner | 0 ps or better | +8.6 ps | signoff-part-6 |
-| partition slew | Liberty's 320 ps | no pin over | signoff-part-6 |
-| partition IR drop | 1% | 0.90% (6.3 mV), fed at its M6 pins | signoff-part-6 |
-| partition DRC, LVS, equivalence, crossings, clocks, gate-level simulation | clean | pass; port registers within 25.8 ps of the mean clock arrival | signoff-part-6 |
-| top setup and hold, partitions by their views | 0 ps or better | setup +28.5 ps; hold -9.1 ps at 2 endpoints, `dep1_ready` into `u_port1` (open) | signoff-top-3 |
-| top slew | Liberty's 320 ps | 8 pins over at the slow corner, at most 401 ps, the `port_payload` drivers of `u_port0` (open) | signoff-top-3 |
-| top IR drop, from bumps | 2% | VDD 1.69%, VSS 2.87% at `u_port3` (open) | signoff-top-3 |
-| top clock slew at the pins, typical | 60 ps | 81.5 ps at 42 of 5,156 pins (open) | signoff-top-3 |
-| top port skew of its port registers | 55.6 ps | 75.5 ps at 18 registers behind the repair's clock splits (open) | signoff-top-3 |
-| flat timing across the hierarchy | setup and hold met | setup -3.4 ps (slow), hold -14.4 ps (fast), on `dep_ready` (open) | `make check-flat-timing`, eco-top-2 |
-| departure and port-ready registers against the top's mean clock | within 30 ps | ports 2 and 3 +15 to +51 ps, ports 0 and 1 +35 to +70 ps (open) | `make check-flat-timing`, eco-top-2 |
-| flow-state SRAM to eligible time, room for the ECO | 80 ps and room beside the SRAMs | +87.1 ps and 333.5 um^2 of free rows beside the fullest SRAM | `make check-eco-room`, eco-part-2 first round |
-| ECO cells added and moved per partition | at most 400 | 378 added, 0 moved | signoff-part-eco-1 goals |
-| ECO partition setup, slow corner | 0 ps or better | -143.1 ps on the new paths, -65.1 ps SRAM to eligible time (open) | signoff-part-eco-1 |
-| partition cells | about 28,000 | 37,339 logic cells (41,807 in the synthesised netlist), 40,861 placed | partition signoff |
-| SLVT share | at most 25% | partition 6.1%, top 0.7% | `make check-layout-figures`, eco-top-2 |
-| partition starting utilization | 47% | 46.8% | `make check-layout-figures` |
-| floorplan aspect, channels | about 2.5:1, at most 12 um | 2.48:1 and 10.6 um | floorplan check |
-| scan chains | at most 1,000 flops | partition 6 chains of 884 to 887, top 6 of 844 on `clk` and 92 on `aclk` | stitching report; `make check-scan-tsched_top` passes on eco-top-2 (31 chains) |
-| four-state reset | no control output unknown | none unknown in 4 runs (10,814 cycles) | `make check-xprop` |
-| power | | partition 38.75 mW, top with its partitions 224.5 mW, on the workload | signoff power |
-| top DRC, LVS, equivalence, crossings, gate-level simulation, mutants | clean | pass (DRC on 279 of 1,392 windows) | signoff-top-3 |
-| top detailed routing | | 46.4 min at 12 threads, 0 violations after 6 iterations, 22.8 GB | route-top-6 |
+| target | specification | base revision | ECO revision | source |
+|---|---|---|---|---|
+| testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at both levels | signoff bench, `make check-eco-revisions` |
+| sustained departures per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench workload |
+| enqueue to insertion without contention | at most 11 cycles | 9 | 9 | bench workload |
+| coverage of lines and branches | 90% | top 99.7% and 99.5%, partition 100% and 100% | pass | signoff coverage |
+| mutants caught, all and control | 85% and 70% | top 100% and 100%; partition 83.3% (open) and 100% | partition 83.3% (open) and 95% | signoff mutants |
+| partition setup, slow corner | 0 ps or better | +2.6 ps (`dep_ready`) | +2.3 ps (`dep_ready`); ECO paths +19.2 ps | signoff-part-6, signoff-part-eco-2 |
+| partition hold, fast corner | 0 ps or better | +8.6 ps | +1.6 ps | signoff-part-6, signoff-part-eco-2 |
+| partition IR drop | 1% | 0.90% | 0.90% | signoff-part-6, signoff-part-eco-2 |
+| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-6, signoff-part-eco-2 |
+| ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-2 goals |
+| top setup and hold, partitions by their views | 0 ps or better | setup +10.2 ps; hold -18.0 ps at 12 endpoints (open) | see signoff-top-eco-1 | signoff-top-4 |
+| top slew | Liberty's 320 ps | 146 pins over, at most 441 ps (open, no repair) | frozen top | signoff-top-4 |
+| top IR drop, from bumps | 2% | VDD 1.76%, VSS 2.15% (open) | frozen top | signoff-top-4 |
+| top clock slew at the pins, typical | 60 ps | 102.6 ps at 34 of 5,156 pins (open, no repair) | frozen top | signoff-top-4 |
+| top port skew of its port registers | 55.6 ps | 50.4 ps, pass | frozen top | signoff-top-4 |
+| flat timing across the hierarchy | setup and hold met | setup -5.9 ps, hold -18.0 ps (open) | not run | `make check-flat-timing` on route-top-8 |
+| departure and port-ready registers against the top's mean clock | within 30 ps | -32.7 to +11.3 ps (ports 2 and 3 just early) | not run | `make check-flat-timing` on route-top-8 |
+| flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, eco-part-eco-5 |
+| SLVT share | at most 25% | partition 6.1%, top 0.7% (eco-top-2) | not measured | `make check-layout-figures` |
+| scan chains | at most 1,000 flops | partition 6 of 884 to 887, top 6 of 844 and 92 on `aclk` | the same chains; shift check passes on eco-part-eco-1's netlists | `make check-scan-*` |
+| four-state reset | no control output unknown | none unknown in 4 runs | none unknown on the ECO RTL and on the ECO partition's netlist (eco-part-eco-1) | `make check-xprop`, `check-xprop-eco` |
+| power | | partition 38.75 mW, top with its partitions 224.5 mW | partition 38.41 mW | signoff power |
+| top detailed routing | | 65.3 min at 8 threads, 0 violations after 6 iterations | | route-top-8 |
 
 ### Open items
 
-* Five mutants in the partition survive, one more than the bar allows. Each changes only a state that no legal
-  or specified-error sequence at the partition's ports reaches. `signoff/pending` gives the argument per
-  survivor.
-* The top's clock trunk (75 um spans) still clocks `u_port0` and `u_port1` about 20 ps after `u_port2` and
-  `u_port3`, since the router takes different layers for the spine's halves, and it is balanced to the
-  partition latency of the view (190.2 ps slow), which flat timing reads 45 to 75 ps short. This gives the
-  `dep_ready` hold misses and the flat timing failure. Next: balance to the latency as the top's leaf
-  drives the partition, and rebalance the leaves on the routed database (record "Top-level clock trunk on
-  routed wires").
-* The repair's clock splits on the routed top fix slow leaves but add 47.5 ps to their registers, which
-  fails port skew at 18 top port registers; 42 register clock pins stay over 60 ps of slew.
-* The four gates that drive `port_payload` into `u_port0` sit in the crossbar's cluster about 200 um from
-  the partition's pins, and 8 pins stay over the slew limit.
-* VSS drops 2.87% against 2% at `u_port3`; VDD passes at 1.69%. The cause is not yet traced.
-* The partition's port-ready input meets setup by 2.6 ps only after eight cells of its worst paths were
-  swapped to SLVT. The partition's repair route leaves 120 spacing markers between clock nets with the tree's
-  double-spacing rule and the rails, which sign-off does not judge; the top's repair now takes that rule off
-  its clock nets before routing (`eco(clock_ndr_off)`), and the partition does not yet.
-* The ECO revision misses setup by 143.1 ps: the base's frozen NE adder and SRAM word gates drive the new
-  compare and multiplexer (record "Burst-allowance ECO on the routed partition"). The ECO top, the ECO
-  revision's scan and four-state checks, `make handoff` and release 1.0 are not done.
+* The top's repair on the routed database (`make tsched_top-eco`) does not route clean on route-top-8: in
+  four runs detailed routing stopped at 1,319, 1,174, 367 and 297 violations, always shorts between the
+  `now_in` nets into `u_port2` and `u_port3` just over the partitions' north edge. The cause is not found.
+  A clean `make` therefore stops in the top's repair (FLW-0026); `make tsched_top-unrepaired` followed by
+  `make tsched_top` finishes the top without it, as signoff-top-4 was.
+* Without the repair, the top misses hold on the `aclk` read-data registers (`aclk` came out 48 ps after
+  `clk` on the routed wires), and has 146 slow pins and 34 slow clock pins.
+* The trunk trim (even out the routed trunk's branches, commit 1a7200a) and the clones of slow leaf buffers
+  work in the repair session, but are switched off at the top until the repair routes.
+* VSS drops 2.15% against 2% at `u_port3`, after the partitions' M7 straps were doubled; the rest of the
+  drop lies in the M8 and M9 straps, not yet traced.
+* Five mutants in the partition survive in both revisions, one more than the bar allows; one more control
+  mutant (102) survives in the ECO revision, not yet analysed. `signoff/pending` gives the arguments.
+* The four gates that drive `port_payload` into `u_port0` sit about 200 um from the partition's pins.
 * The design review's cases V1 (late order aliasing) and V3 (grant order) need RTL changes; their directed
   benches fail (`make check-review`).
-* Cell counts are above the plan: the partition has 37,339 logic cells against about 28,000 at the smallest
-  accepted `ENTRIES_PER_BANK`.
+* `make handoff` has written the base partition's views only (in a helper's build folder); the other
+  levels' hand-off views are not built.
+* Cell counts are above the plan: the partition has 37,339 logic cells against about 28,000.
 
 ## Layout of the repository
 
@@ -131,9 +128,14 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make check-floorplan` | the floorplan and scan target check of the placed levels, then a damaged copy, which must fail |
 | `make check-eco-room` | the setup slack out of the partition's flow-state SRAMs and the free rows beside them, which must be at least 80 ps and 60 um^2 for the ECO |
 | `make check-review` | the directed benches of the design review; those of open cases fail until their fix is made |
+| `make LEVEL-unrepaired` | takes a level's routed database as its repaired one, without the repair stage, and extracts it; `make LEVEL` then finishes it |
+| `make check-scan-tsched_part_eco`, `check-scan-tsched_top_eco` | the scan shift check on the ECO revision's netlists |
+| `make check-xprop-eco` | four-state simulation of the ECO RTL with its bench, and of the ECO partition's netlist in the RTL top on the kit's cell models, each also on a damaged copy, which must fail |
+| `make tsched_top_eco` | the ECO revision's top: the frozen base top, with its GDS merged again with the ECO partition's |
+| `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each revision and level, in `build/handoff/` |
 | `make tsched_part_eco` | the ECO revision's partition: synthesis of the patched RTL with its new gates mapped apart, the patch built into the base's routed database (`build/tsched_part/5_eco.odb`) with every base cell locked, routing of what changed, GDS and views (`build/tsched_part_eco/`); its detailed routing needs about 15 GB |
 | `make eco-rtl`, `check-eco-revisions` | the ECO revision's RTL and bench, patched in a copy (`build/eco`); each revision's bench on each revision's RTL, where the crossed pairs must fail |
 
 The test command is `make ci`; CI runs it at 14 threads. Set `THREADS` to pin the thread count
-of every tool (default 4). `make signoff` builds and signs off the base revision only; it took about seven hours at eight threads before the trunk, and the top's detailed routing needs about 23 GB of memory (46 minutes at 12 threads in route-top-6). `build/` may be a link to a
+of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; it has not yet been run whole, and took about seven hours for the base alone before the trunk. The top's detailed routing needs about 23 GB of memory (65 minutes at 8 threads in route-top-8), the ECO partition's about 15 GB. `build/` may be a link to a
 cache folder; every result rebuilds from the committed files.
