@@ -263,8 +263,10 @@ To change the revision of a placed block, you therefore replace the top's GDS
 and timing models and every partition view except the abstract and the
 constraints.
 
-So far only the base partition's views have been written by ``make handoff``.
-The top's views and those of the ECO revision have not been built yet.
+``make handoff`` has written the views of both revisions and both levels once,
+from the base partition of run eco-part-3, the ECO partition of eco-part-eco-5
+and the base top of route-top-8 without its repair stage, so the top's views
+carry that database's open items (see the README).
 
 Estimated figures
 =================

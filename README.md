@@ -66,7 +66,7 @@ signoff-top-eco-1.
 | departure and port-ready registers against the top's mean clock | within 30 ps | -32.7 to +11.3 ps (ports 2 and 3 just early) | not run | `make check-flat-timing` on route-top-8 |
 | flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, eco-part-eco-5 |
 | SLVT share | at most 25% | partition 6.1%, top 0.7% (eco-top-2) | not measured | `make check-layout-figures` |
-| scan chains | at most 1,000 flops | partition 6 of 884 to 887, top 6 of 844 and 92 on `aclk` | the same chains; shift check passes on eco-part-eco-1's netlists | `make check-scan-*` |
+| scan chains | at most 1,000 flops | partition 6 of 884 to 887, top 6 of 844 and 92 on `aclk` | the same chains; shift check passes on eco-part-eco-5's netlists (6 and 31 chains) | `make check-scan-*` |
 | four-state reset | no control output unknown | none unknown in 4 runs | none unknown on the ECO RTL and on the ECO partition's netlist (eco-part-eco-1) | `make check-xprop`, `check-xprop-eco` |
 | power | | partition 38.75 mW, top with its partitions 224.5 mW | partition 38.41 mW | signoff power |
 | top detailed routing | | 65.3 min at 8 threads, 0 violations after 6 iterations | | route-top-8 |
@@ -89,8 +89,8 @@ signoff-top-eco-1.
 * The four gates that drive `port_payload` into `u_port0` sit about 200 um from the partition's pins.
 * The design review's cases V1 (late order aliasing) and V3 (grant order) need RTL changes; their directed
   benches fail (`make check-review`).
-* `make handoff` has written the base partition's views only (in a helper's build folder); the other
-  levels' hand-off views are not built.
+* `make handoff` wrote the views of both revisions and both levels from the databases above (the base top
+  without its repair stage); they carry the open items of those databases.
 * Cell counts are above the plan: the partition has 37,339 logic cells against about 28,000.
 
 ## Layout of the repository
