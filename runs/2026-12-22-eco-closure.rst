@@ -78,3 +78,22 @@ parasitics and merges its GDS again with the ECO partition's layout, after
 checking that the ECO partition's abstract has the base's pins and outline.
 The base top is route-top-8 without the repair stage (the record "Top-level
 clock on wired partition views"), so the ECO top carries its open items.
+
+signoff-top-eco-1
+-----------------
+
+``signoff run signoff/tsched_top_eco.toml --record``: SIGNOFF FAIL, 23 passed;
+failed: frozen, goals; open: ir, slack, clocks, electrical, levels::
+
+   ERROR frozen       0 of 1 items passed
+           error run: frozen.start is the final layout itself
+   ERROR goals        3 of 6 items passed
+   PASS  drc          3 of 3 items passed, 1708 s
+   SIGNOFF FAIL tsched_top_eco (not signed off): 23 passed; failed: frozen, goals; open: ir, slack, clocks, electrical, levels
+
+The ECO top stage copies the base top's database byte for byte (``cmp`` finds
+them identical), so the frozen check has no second layout to compare, and the
+goals find no cell counts. The stage must write the top's database with the
+ECO partition's abstract in place of the base's. DRC, LVS, routing,
+equivalence, gate-level simulation and power pass; timing, slew, clocks and
+the drop are the base top's (signoff-top-4).

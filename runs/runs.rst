@@ -626,3 +626,25 @@ record of each run is named in the last column.
      - pass
      -
      - Burst-allowance ECO closed on setup, and its top
+   * - signoff-top-eco-1
+     - tsched_top_eco
+     - 2f5d57d
+     - signoff run: FAIL on frozen and goals (the database is the base top's copy); open as the base top
+     - +10.2
+     -
+     - -18.0 (12 endpoints)
+     - 0
+     - pass
+     -
+     - Burst-allowance ECO closed on setup, and its top
+   * - handoff-1
+     - both revisions
+     - 2f5d57d
+     - make handoff: GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each revision and level
+     -
+     -
+     -
+     -
+     -
+     -
+     - Burst-allowance ECO closed on setup, and its top

@@ -42,3 +42,17 @@ tsched_top,setup_slack_ns,0.010219
 tsched_top,synth_cells,28089
 tsched_top,timed_endpoints,29428
 tsched_top,wire_length_um,410888
+tsched_top_eco,bench_departures_per_kcycle,1000
+tsched_top_eco,bench_insert_cycles,9
+tsched_top_eco,cell_area_um2,4532.43
+tsched_top_eco,core_area_um2,134165
+tsched_top_eco,die_area_um2,135919
+tsched_top_eco,excepted_endpoints,0
+tsched_top_eco,exceptions,1
+tsched_top_eco,hold_slack_ns,-0.01799
+tsched_top_eco,period_ns,1.111
+tsched_top_eco,power_mw,223.098
+tsched_top_eco,setup_slack_ns,0.010198
+tsched_top_eco,synth_cells,28089
+tsched_top_eco,timed_endpoints,29428
+tsched_top_eco,wire_length_um,410888

@@ -27,7 +27,11 @@ revisions (about seven hours).
 * ECO partition: SIGNOFF OPEN on mutants only (signoff-part-eco-2, commit 67b686a): setup +2.3 ps (the
   base's `dep_ready` path; the ECO's own paths +19.2 ps), hold +1.6 ps, 372 cells added and none moved
   (goal 400), frozen check, DRC and LVS pass.
-* ECO top: `make tsched_top_eco` builds it from the base top above; its sign-off is in the table below.
+* ECO top: SIGNOFF FAIL (signoff-top-eco-1, commit 2f5d57d). `make tsched_top_eco` copies the base top's
+  database byte for byte and merges the ECO partition's layout into its GDS, so the frozen check stops
+  ("frozen.start is the final layout itself") and the ECO goals have no cell counts; the stage must
+  write the top's database with the ECO partition's abstract. DRC, LVS, routing, equivalence, gate-level
+  simulation and power pass; the rest carries the base top's open items.
 
 The partition views were written without the partition's wires until this session (the extraction was
 never read back), so the top's trunk was balanced to 190.2 ps of partition latency where the partition
@@ -40,7 +44,7 @@ failing test, named in its commit.
 
 The base partition's figures come from runs eco-part-3 and signoff-part-6; the base top's from
 route-top-8, signoff-top-4 and `make check-flat-timing` on those databases (commit 2f5d57d); the ECO
-revision's from eco-part-eco-5, signoff-part-eco-2 and signoff-top-eco-1. Timing from `signoff` is on
+revision's from eco-part-eco-5, signoff-part-eco-2 and signoff-top-eco-1 (commit 2f5d57d). Timing from `signoff` is on
 extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold.
 `runs/signoff.csv` holds the recorded rows of signoff-part-6, signoff-part-eco-2, signoff-top-4 and
 signoff-top-eco-1.
@@ -57,7 +61,7 @@ signoff-top-eco-1.
 | partition IR drop | 1% | 0.90% | 0.90% | signoff-part-6, signoff-part-eco-2 |
 | partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-6, signoff-part-eco-2 |
 | ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-2 goals |
-| top setup and hold, partitions by their views | 0 ps or better | setup +10.2 ps; hold -18.0 ps at 12 endpoints (open) | see signoff-top-eco-1 | signoff-top-4 |
+| top setup and hold, partitions by their views | 0 ps or better | setup +10.2 ps; hold -18.0 ps at 12 endpoints (open) | the same hold misses (open) | signoff-top-4, signoff-top-eco-1 |
 | top slew | Liberty's 320 ps | 146 pins over, at most 441 ps (open, no repair) | frozen top | signoff-top-4 |
 | top IR drop, from bumps | 2% | VDD 1.76%, VSS 2.15% (open) | frozen top | signoff-top-4 |
 | top clock slew at the pins, typical | 60 ps | 102.6 ps at 34 of 5,156 pins (open, no repair) | frozen top | signoff-top-4 |
