@@ -150,18 +150,22 @@ $(ECO_PART_VIEWS) &: $(ECO_PART_DIR)/stamps/views
 	    echo "the ECO partition's pins or outline differ from the base's abstract $$base"; exit 1; fi; \
 	  echo "== the ECO partition's abstract has the base's pins and outline"
 
-# The top stays frozen: its database, netlist and parasitics are the base's, and
-# only its GDS is merged again with the ECO partition's layout
+# The top stays frozen: its netlist, parasitics, cells and wires are the base's.
+# Its database is read again from the base's DEF on the ECO partition's abstract,
+# and its GDS is merged again with the ECO partition's layout
 ECO_TOP_FILES := $(addprefix $(ECO_TOP_DIR)/,6_final.odb 6_final.def 6_final.v 6_final.spef final.gds)
 
 $(ECO_TOP_FILES) &: $(BUILD)/tsched_top/6_final.odb $(BUILD)/tsched_top/final.gds $(ECO_PART_DIR)/final.gds \
-    $(ECO_PART_VIEWS) flow/eco_patch_stream.tcl flow/common.tcl flow/tsched_top.cfg.tcl
+    $(ECO_PART_VIEWS) flow/eco_top_db.tcl flow/eco_patch_stream.tcl flow/common.tcl flow/tsched_top.cfg.tcl
 	@for file in $(addprefix $(BUILD)/tsched_top/,6_final.def 6_final.v 6_final.spef); do \
 	  test -s $$file || { echo "$$file of the frozen top is missing"; exit 1; }; \
 	done
 	mkdir -p $(ECO_TOP_DIR)/logs
-	cp $(BUILD)/tsched_top/6_final.odb $(BUILD)/tsched_top/6_final.def $(BUILD)/tsched_top/6_final.v \
-	  $(BUILD)/tsched_top/6_final.spef $(ECO_TOP_DIR)/
+	cp $(BUILD)/tsched_top/6_final.def $(BUILD)/tsched_top/6_final.v $(BUILD)/tsched_top/6_final.spef $(ECO_TOP_DIR)/
+	LEVEL=tsched_top BUILD_DIR=$(ECO_TOP_DIR) CONSTRAINTS=$(CONSTRAINTS_DIR)/tsched_top.func.sdc \
+	  BLOCK_VIEWS=$(ECO_PART_DIR)/views SOURCE_DB=$(BUILD)/tsched_top/6_final.odb \
+	  SOURCE_DEF=$(BUILD)/tsched_top/6_final.def \
+	  $(OPENROAD) flow/eco_top_db.tcl 2>&1 | tee $(ECO_TOP_DIR)/logs/6_database.log
 	LEVEL=tsched_top BUILD_DIR=$(ECO_TOP_DIR) CONSTRAINTS=$(CONSTRAINTS_DIR)/tsched_top.func.sdc \
 	  BLOCK_VIEWS=$(ECO_PART_DIR)/views BLOCK_LAYOUTS=$(ECO_PART_DIR)/final.gds \
 	  $(OPENROAD) flow/eco_patch_stream.tcl 2>&1 | tee $(ECO_TOP_DIR)/logs/6_stream.log
