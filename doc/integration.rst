@@ -102,7 +102,7 @@ The block expects 16 um bumps on a 43.2 um lattice. The ``VDD`` columns are
 43.2 um apart, the first 32.68 um from the west edge, and the ``VSS`` columns
 lie halfway between them. Along each column the bumps are 43.2 um apart, the
 first ``VDD`` row 21.6 um above the south edge and the ``VSS`` rows 21.6 um above
-the ``VDD`` rows, so the bumps of the two rails alternate. Every third M9 strap
+the ``VDD`` rows, so the bumps of the two rails alternate. Every fifth M9 strap
 of a rail runs under a column of its bumps.
 
 .. list-table::
@@ -116,9 +116,9 @@ of a rail runs under a column of its bumps.
    * - Bump pitch along a column, and between columns of a rail
      - 43.2 um
    * - Straps on M9, per rail
-     - 2.0 um wide, 14.4 um apart, the two rails 7.2 um apart
+     - 2.0 um wide, 8.64 um apart, the two rails 4.32 um apart
    * - Straps on M8, per rail
-     - 2.0 um wide, 10.8 um apart
+     - 2.0 um wide, 6.48 um apart, the two rails 3.24 um apart
    * - Straps on M7, per rail
      - 0.544 um wide, 10.8 um apart
    * - Bumps of each rail

@@ -51,15 +51,20 @@ set floorplan(pins_west) {
 set floorplan(pins_east) {}
 
 # Power grid: the partition's layers plus M7 straps over everything and M8 and
-# M9 straps, pins on M9. M9 runs three straps a rail to each 43.2 um bump pitch,
-# offset so that every bump column of the bump map keeps a strap of its rail.
+# M9 straps, pins on M9. M8 and M9 carry power only, so their straps are as wide
+# as the rules allow (2 um) and as close as the 1 um wide-metal spacing keeps
+# easy: M9 runs five straps a rail to each 43.2 um bump pitch, offset so that
+# every bump column of the bump map keeps a strap of its rail. Against M8 every
+# 10.8 um and M9 every 14.4 um, this took the drop at the partitions' centre
+# lines from 2.15% to 1.50% on VSS and from 1.76% to 1.35% on VDD (sign-off's ir
+# check on route-top-8 with the grid built again both ways).
 set pdn(pin_layers) {M9}
 set pdn(m5_pitch) 5.4
 set pdn(m6_pitch) 5.4
 set pdn(top_layers) {
   M7 0.544 10.8 2.0
-  M8 2.0 10.8 2.0
-  M9 2.0 14.4 10.0
+  M8 2.0 6.48 2.0
+  M9 2.0 8.64 10.0
 }
 
 # M7 straps of the partitions' own grid, which carry the vias to M8. Each
