@@ -243,12 +243,14 @@ check_placement -verbose
 
 # Take the wires off every net whose pins changed or moved, and route them again
 set rerouted 0
+set rerouted_nets {}
 foreach net [lsort -unique $eco_nets] {
   set wire [$net getWire]
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
     incr rerouted
   }
+  lappend rerouted_nets $net
 }
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -265,8 +267,25 @@ foreach inst [$block getInsts] {
       odb::dbWire_destroy $wire
       incr rerouted
     }
+    lappend rerouted_nets $net
   }
 }
+# Where the level asks for it, take the wires off every signal net and route the
+# whole level again on its guides, rather than only what changed
+if {[info exists eco(reroute_all)] && $eco(reroute_all)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+    lappend rerouted_nets $net
+  }
+}
+set rerouted_nets [lsort -unique $rerouted_nets]
 puts "Took the wires off $rerouted nets"
 global_route -end_incremental
 
@@ -285,7 +304,8 @@ if {[info exists eco(clock_ndr_off)] && $eco(clock_ndr_off)} {
 }
 
 # Route what changed. The router can stop with DRT-1231 on the pin of a net
-# that kept its wires; take that net's wires off too and route again.
+# that kept its wires; take that net's wires off too and route again, from the
+# same set of unrouted nets with the named nets added.
 for {set attempt 1} {1} {incr attempt} {
   utl::teeStringBegin
   set failed [catch {
@@ -310,11 +330,18 @@ for {set attempt 1} {1} {incr attempt} {
       error "DRT-1231 names $pin, whose instance is not in the database"
     }
     set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    lappend rerouted_nets $net
+    puts "Will take the wires off [$net getName] at $pin"
+  }
+  set rerouted_nets [lsort -unique $rerouted_nets]
+  set cleared 0
+  foreach net $rerouted_nets {
     if {[$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      puts "Took the wires off [$net getName] at $pin"
+      incr cleared
     }
   }
+  puts "Attempt $attempt stopped; took the wires off $cleared of [llength $rerouted_nets] nets to route again"
 }
 
 # Count what the router left, and stop where the level allows fewer

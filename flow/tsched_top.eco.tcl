@@ -10,13 +10,11 @@ set eco(hold_margin) 10
 # wires as routed; sign-off read 2 ps less than the flow's extraction
 set eco(vt_margin) 10
 
-# Clock sinks over this slew at the slow corner would get a buffer of their
-# own. The top's repair leaves its clock leaves alone for now: a series buffer
-# clocked its registers 47.5 ps late against the port skew limit
-# (signoff-top-3), and with clones of the leaf buffers (eco(clock_clone) 1)
-# detailed routing stopped at 367 violations (eco-top-5), as it did with the
-# trunk trim's pads in the band over the partitions
-set eco(clock_slew) 1000
+# Clock sinks over this slew at the slow corner get a buffer amid them. The
+# top clones the leaf buffer for the far half of its sinks rather than put a
+# buffer in series, which clocked the moved registers 47.5 ps late against the
+# port skew limit (signoff-top-3)
+set eco(clock_slew) 60
 set eco(clock_split_buffer) BUFx8_ASAP7_75t_L
 set eco(clock_clone) 1
 
@@ -25,17 +23,13 @@ set eco(clock_clone) 1
 # repair; sign-off judges the LEF's spacing
 set eco(clock_ndr_off) 1
 
-# The design-wide slew limit (eco(max_transition)) is left unset: held to
-# Liberty's 320 ps at the partitions' inputs, the repair buffered 131 to 149 nets
-# into them in the band over the partitions, and detailed routing stopped at
-# 1,174 to 1,319 violations on M2 to M4 (eco-top-3, eco-top-4)
+# Hold every pin, the partitions' inputs too, to Liberty's 320 ps slew limit
+set eco(max_transition) 320
 
 # Bring the partitions' port registers to the registers' mean on the routed
 # trunk with pad buffers ahead of the partitions' clock pins or the registers'
 # tree, at most this many in all, each of the size that serves best
-# The trim is off for now (eco(trunk_trim_buffers) unset): its pads, with the
-# clones above, left detailed routing at 367 violations in the band (eco-top-5)
-# set eco(trunk_trim_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set eco(trunk_trim_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco(trunk_trim_limit) 6
 
 # Buffer the endpoints that the hold repair leaves under 2 ps, where setup keeps
@@ -43,6 +37,13 @@ set eco(trunk_trim_limit) 6
 set eco(hold_buffer) BUFx2_ASAP7_75t_L
 set eco(hold_mend_slack) 2
 set eco(hold_mend_setup_room) 30
+
+# Route the whole top again on its guides after the repair. Routing only what
+# changed stopped at the same count from the fourth iteration to the 64th
+# (1,174 violations in eco-top-4 and again in eco-top-7, 297 to 1,319 in the
+# others), with the new nets laid on other nets' tracks in the rows just above
+# the partitions' north edge, which the router's later iterations left alone
+set eco(reroute_all) 1
 
 # Stop when detailed routing leaves any violation
 set eco(route_violations_limit) 0
