@@ -18,12 +18,15 @@ revisions (about seven hours).
 
 * Base partition: SIGNOFF OPEN on its five unreachable mutants only (signoff-part-6, RTL 0d45f20, flow
   9480a3f). Setup, hold, slew, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation pass.
-* Base top: SIGNOFF OPEN (signoff-top-4, commit 2f5d57d), on route-top-8 **without the repair stage**,
-  whose detailed routing did not converge on that database in four runs (eco-top-3 to eco-top-6). DRC,
-  LVS, routing, equivalence, bench, power, setup (+10.2 ps), port skew and VDD's drop pass. Open: hold
-  -18.0 ps at 12 endpoints (core-clock response registers into the `aclk` read-data registers), 146 pins
-  over the slew limit and clock slew at 34 pins (both unrepaired), VSS drop 2.15%, and the partition's
-  open report. The project's flat timing fails (setup -5.9 ps, hold -18.0 ps).
+* Base top: SIGNOFF FAIL (signoff-top-5, commit bd548d4, route-top-9 with the repair stage eco-top-9,
+  which now routes clean by routing the whole level again). Slew, clock slew, IR drop (denser M8 and M9
+  straps), DRC, LVS, routing, equivalence, bench, gate-level simulation, mutants and power pass; the FAIL
+  is sign-off asking to remove the pending rows of slew, clocks and IR, which the project's commit after
+  that run removed. Open: setup -9.6 ps at 3 endpoints (`dep1_ready` into `u_port1`), hold -10.3 ps at
+  15 endpoints at the fast corner (`channel_rate` into the port queues' payload), and the partition's open
+  report. The project's flat timing fails (setup -12.7 ps, hold -10.3 ps; port registers -44 to -5 ps
+  from the top's mean). The same database without the repair (run signoff-top-5u) read IR, routing and
+  DRC as passing but kept the slew and `aclk` hold misses of signoff-top-4.
 * ECO partition: SIGNOFF OPEN on mutants only (signoff-part-eco-2, commit 67b686a): setup +2.3 ps (the
   base's `dep_ready` path; the ECO's own paths +19.2 ps), hold +1.6 ps, 372 cells added and none moved
   (goal 400), frozen check, DRC and LVS pass.
@@ -42,8 +45,11 @@ views").
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-The base partition's figures come from runs eco-part-3 and signoff-part-6; the base top's from
-route-top-8, signoff-top-4 and `make check-flat-timing` on those databases (commit 2f5d57d); the ECO
+The base partition's figures come from runs eco-part-3 and signoff-part-6, which eco-part-4 and
+signoff-part-7 repeated to the last digit on a new machine from commit bd548d4; the base top's from
+route-top-9, eco-top-9, signoff-top-5 and `make check-flat-timing` on those databases (commit bd548d4,
+by `make THREADS=8 signoff` from an empty build folder, stopped before its end; record "Denser top grid,
+and the top's repair routed whole"); the ECO
 revision's from eco-part-eco-5, signoff-part-eco-2 and signoff-top-eco-1 (commit 2f5d57d). Timing from `signoff` is on
 extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold.
 `runs/signoff.csv` holds the recorded rows of signoff-part-6, signoff-part-eco-2, signoff-top-4 and
@@ -61,35 +67,31 @@ signoff-top-eco-1.
 | partition IR drop | 1% | 0.90% | 0.90% | signoff-part-6, signoff-part-eco-2 |
 | partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-6, signoff-part-eco-2 |
 | ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-2 goals |
-| top setup and hold, partitions by their views | 0 ps or better | setup +10.2 ps; hold -18.0 ps at 12 endpoints (open) | the same hold misses (open) | signoff-top-4, signoff-top-eco-1 |
-| top slew | Liberty's 320 ps | 146 pins over, at most 441 ps (open, no repair) | frozen top | signoff-top-4 |
-| top IR drop, from bumps | 2% | VDD 1.76%, VSS 2.15% (open) | frozen top | signoff-top-4 |
-| top clock slew at the pins, typical | 60 ps | 102.6 ps at 34 of 5,156 pins (open, no repair) | frozen top | signoff-top-4 |
+| top setup and hold, partitions by their views | 0 ps or better | setup -9.6 ps at 3 endpoints, hold -10.3 ps at 15 (open, signoff-top-5); before the repair +10.2 and -18.0 (signoff-top-4) | the same hold misses (open) | signoff-top-4, signoff-top-eco-1 |
+| top slew | Liberty's 320 ps | pass | frozen top | signoff-top-5 |
+| top IR drop, from bumps | 2% | pass (denser M8 and M9 straps; VDD 1.35%, VSS 1.50% in ir-top-grid-1) | frozen top | signoff-top-5 |
+| top clock slew at the pins, typical | 60 ps | pass | frozen top | signoff-top-5 |
 | top port skew of its port registers | 55.6 ps | 50.4 ps, pass | frozen top | signoff-top-4 |
-| flat timing across the hierarchy | setup and hold met | setup -5.9 ps, hold -18.0 ps (open) | not run | `make check-flat-timing` on route-top-8 |
-| departure and port-ready registers against the top's mean clock | within 30 ps | -32.7 to +11.3 ps (ports 2 and 3 just early) | not run | `make check-flat-timing` on route-top-8 |
+| flat timing across the hierarchy | setup and hold met | setup -12.7 ps, hold -10.3 ps (open) | not run | `make check-flat-timing` on eco-top-9 |
+| departure and port-ready registers against the top's mean clock | within 30 ps | -44.2 to -5.1 ps (open) | not run | `make check-flat-timing` on eco-top-9 |
 | flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, eco-part-eco-5 |
 | SLVT share | at most 25% | partition 6.1%, top 0.7% (eco-top-2) | not measured | `make check-layout-figures` |
 | scan chains | at most 1,000 flops | partition 6 of 884 to 887, top 6 of 844 and 92 on `aclk` | the same chains; shift check passes on eco-part-eco-5's netlists (6 and 31 chains) | `make check-scan-*` |
 | four-state reset | no control output unknown | none unknown in 4 runs | none unknown on the ECO RTL and on the ECO partition's netlist (eco-part-eco-1) | `make check-xprop`, `check-xprop-eco` |
 | power | | partition 38.75 mW, top with its partitions 224.5 mW | partition 38.41 mW | signoff power |
-| top detailed routing | | 65.3 min at 8 threads, 0 violations after 6 iterations | | route-top-8 |
+| top detailed routing | | 71.6 min at 8 threads, 0 violations (route-top-9); the repair's full reroute 31.4 min, 0 violations (eco-top-9) | | route-top-9, eco-top-9 |
 
 ### Open items
 
-* The top's repair on the routed database (`make tsched_top-eco`) does not route clean on route-top-8: in
-  four runs detailed routing stopped at 1,319, 1,174, 367 and 297 violations, always shorts between the
-  `now_in` nets into `u_port2` and `u_port3` just over the partitions' north edge. The cause is not found.
-  A clean `make` therefore stops in the top's repair (FLW-0026); `make tsched_top-unrepaired` followed by
-  `make tsched_top` finishes the top without it, as signoff-top-4 was.
-* Without the repair, the top misses hold on the `aclk` read-data registers (`aclk` came out 48 ps after
-  `clk` on the routed wires), and has 146 slow pins and 34 slow clock pins.
-* The trunk trim (even out the routed trunk's branches, commit 1a7200a) and the clones of slow leaf buffers
-  work in the repair session, but are switched off at the top until the repair routes.
-* VSS drops 2.15% against 2% at `u_port3`, after the partitions' M7 straps were doubled; the rest of the
-  drop lies in the M8 and M9 straps, not yet traced.
+* The top's repair (`make tsched_top-eco`) now routes clean (eco-top-9): after the repair it destroys
+  every signal wire and routes the whole level again on its guides (0 violations, 31.4 min at 8 threads),
+  where the incremental route stopped at 297 to 1,319 violations in the full rows over the partitions'
+  north edge. It leaves setup -9.6 ps on `dep1_ready` and hold -10.3 ps on `channel_rate` into the port
+  queues, and the partitions' port registers 15 to 30 ps early against the top's own registers, whose mean
+  latency rose to 534.4 ps; a second repair round on extracted wires and the cause of the shift are next.
+* mutant 102 of the ECO revision is argued unreachable in `signoff/pending`.
 * Five mutants in the partition survive in both revisions, one more than the bar allows; one more control
-  mutant (102) survives in the ECO revision, not yet analysed. `signoff/pending` gives the arguments.
+  mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments.
 * The four gates that drive `port_payload` into `u_port0` sit about 200 um from the partition's pins.
 * The design review's cases V1 (late order aliasing) and V3 (grant order) need RTL changes; their directed
   benches fail (`make check-review`).
