@@ -652,41 +652,41 @@ record of each run is named in the last column.
      - tsched_top
      - eb445fb
      - grid built again on route-top-8, ir check only: VDD 1.35%, VSS 1.50%
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - Denser top grid, and the top's repair routed whole
    * - eco-top-7
      - tsched_top
      - 2ba1986
      - repair on route-top-8, incremental route stuck at 1,174 violations
-     - 
-     - 
+     -
+     -
      - -0.44 (estimate)
-     - 
+     -
      - 1,174
-     - 
+     -
      - Denser top grid, and the top's repair routed whole
    * - signoff-part-7
      - tsched_part
      - bd548d4
      - signoff run on a new machine: OPEN on mutants, figures of signoff-part-6
      - +2.6
-     - 
+     -
      - +8.6
      - 0
      - pass
-     - 
+     -
      - Denser top grid, and the top's repair routed whole
    * - route-top-9
      - tsched_top
      - bd548d4
      - routed with the denser grid, 71.6 min
      - +4.9 (global route)
-     - 
+     -
      - -8.8 (global route)
      - 0
      - 0
@@ -696,9 +696,9 @@ record of each run is named in the last column.
      - tsched_top
      - bd548d4
      - repair with the whole level routed again, 31.4 min
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 0
      - 0
      - 76,261
@@ -708,9 +708,9 @@ record of each run is named in the last column.
      - bd548d4
      - signoff run: FAIL on three pending rows to remove; open slack and levels
      - -9.6
-     - 
+     -
      - -10.3 (15 endpoints)
      - 0
      - pass
-     - 
+     -
      - Denser top grid, and the top's repair routed whole
