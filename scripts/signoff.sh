@@ -40,8 +40,9 @@ signed_off() {
     tail -n 1 "$logs/$name.log" | grep -Eq "SIGNOFF ($accepted)" && [ "$status" -eq 0 ]
 }
 
+# Sign off one level on the given cores, and record its figures in the run table
 sign_off() {
-    logged "$1" signed_off "$1" "PASS|OPEN" run "$2" -j "$threads" --out "$3"
+    logged "$1" signed_off "$1" "PASS|OPEN" run "$2" -j "$4" --out "$3" --record
 }
 
 passed_step() {
@@ -61,7 +62,9 @@ run_make part-build tsched_part
 
 # Build the base top beside the ECO partition once the base partition is done.
 # Their detailed routing takes about 23 and 15 GB of the machine's 48 GB, so the
-# partitions' sign-off runs wait for the ECO partition's routing to end.
+# partitions' sign-off runs wait for the ECO partition's routing to end. The two
+# tops' sign-off runs then go side by side, since neither reads the other's
+# report and each takes about an hour, most of it in the layout checks.
 if passed_step part-build; then
     (
         run_make top-build tsched_top || exit 1
@@ -70,44 +73,45 @@ if passed_step part-build; then
         while [ ! -f "$logs/part-signoff.status" ]; do
             sleep 30
         done
-        sign_off top-signoff signoff/tsched_top.toml build/signoff/tsched_top
+        sign_off top-signoff signoff/tsched_top.toml build/signoff/tsched_top "$threads" &
+        top_signoff=$!
+        run_make scan-top check-scan-tsched_top
+        run_make flat-timing check-flat-timing
+        run_make flat-timing-faults check-flat-timing-faults
+        run_make layout-figures check-layout-figures
+        wait "$top_signoff"
     ) &
     base_top=$!
     (
         logged part-eco-build make THREADS="$side_threads" tsched_part_eco
-        sign_off part-signoff signoff/tsched_part.toml build/signoff/tsched_part
+        sign_off part-signoff signoff/tsched_part.toml build/signoff/tsched_part "$threads"
         run_make scan-part check-scan-tsched_part
         run_make scan-damaged check-scan-damaged
         run_make eco-room check-eco-room
         passed_step part-eco-build || exit 1
-        sign_off part-eco-signoff signoff/tsched_part_eco.toml build/signoff/tsched_part_eco
+        sign_off part-eco-signoff signoff/tsched_part_eco.toml build/signoff/tsched_part_eco "$threads"
         run_make scan-part-eco check-scan-tsched_part_eco
         run_make xprop-eco check-xprop-eco
+        # The ECO top is the frozen top merged with the ECO partition, so it waits
+        # for the base top's layout; its levels check reads the ECO partition's report
+        while [ ! -f "$logs/top-build.status" ]; do
+            sleep 30
+        done
+        passed_step top-build || exit 1
+        run_make top-eco-build tsched_top_eco || exit 1
+        sign_off top-eco-signoff signoff/tsched_top_eco.toml build/signoff/tsched_top_eco "$side_threads" &
+        eco_top_signoff=$!
+        run_make scan-top-eco check-scan-tsched_top_eco
+        wait "$eco_top_signoff"
     ) &
     eco_part=$!
     wait "$base_top" "$eco_part"
 fi
 
-# The ECO top is the frozen top merged with the ECO partition; sign it off beside the top's own checks
-if passed_step top-build; then
-    if passed_step part-eco-build && run_make top-eco-build tsched_top_eco; then
-        sign_off top-eco-signoff signoff/tsched_top_eco.toml build/signoff/tsched_top_eco &
-        eco_top=$!
-        run_make scan-top-eco check-scan-tsched_top_eco
-    fi
-    run_make scan-top check-scan-tsched_top
-    run_make flat-timing check-flat-timing
-    run_make flat-timing-faults check-flat-timing-faults
-    run_make layout-figures check-layout-figures
-    if [ -n "${eco_top:-}" ]; then
-        wait "$eco_top"
-    fi
-
-    # Write the hand-off views only from levels that were all built here, since
-    # make would otherwise start a missing level again
-    if passed_step top-eco-build; then
-        run_make handoff handoff
-    fi
+# Write the hand-off views only from levels that were all built here, since
+# make would otherwise start a missing level again
+if passed_step top-build && passed_step top-eco-build; then
+    run_make handoff handoff
 fi
 wait "$rtl_checks"
 
