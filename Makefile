@@ -123,14 +123,32 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 
 # Repair on the routed database, on extracted parasitics, and route what changed,
 # then swap the worst paths' cells to SLVT, which keeps the wires as routed.
-# ECO_ROUNDS=2 adds a second round on the first one's extracted wires, whose
-# detailed routing has not yet converged (run record "Partition repair in two rounds").
+# ECO_ROUNDS=2 adds a second round on the first one's extracted wires. Neither
+# level routes it clean yet: the partition's did not converge (record "Partition
+# repair in two rounds"), and the top's, which routes only what it changes,
+# stopped at 132 violations in the rows over the partitions' north edge (trial
+# eco-top-11, record "Release 1.0: make signoff from a clean checkout").
 ECO_ROUNDS ?= 1
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \
     flow/extract.tcl flow/eco.tcl flow/trunk_trim.tcl flow/hold_mend.tcl flow/vt_swap.tcl \
     $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp,rounds $(ECO_ROUNDS))
+
+# The second round, and the threshold swap on the last round's database
+define eco_round_2
+	$(call run_step,$(1),5_4_eco,ECO_ROUND=2 SOURCE_DB=$(BUILD)/$(1)/5_eco_1.odb SPEF=$(BUILD)/$(1)/5_eco_1.spef \
+	  OUTPUT=5_eco_2 $(OPENROAD) flow/eco.tcl)
+	$(call run_step,$(1),5_5_extract,SOURCE_DB=$(BUILD)/$(1)/5_eco_2.odb SPEF=$(BUILD)/$(1)/5_eco_2.spef \
+	  $(OPENROAD) flow/extract.tcl)
+	$(call eco_swap,$(1),5_eco_2)
+endef
+
+define eco_swap
+	$(call run_step,$(1),5_6_vt_swap,SOURCE_DB=$(BUILD)/$(1)/$(2).odb SPEF=$(BUILD)/$(1)/$(2).spef \
+	  OUTPUT=5_eco $(OPENROAD) flow/vt_swap.tcl)
+	cp $(BUILD)/$(1)/$(2).spef $(BUILD)/$(1)/5_eco.spef
+endef
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
 	$(call run_step,$*,5_1_extract,SOURCE_DB=$(BUILD)/$*/5_route.odb SPEF=$(BUILD)/$*/5_route.spef \
@@ -139,19 +157,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
 	  OUTPUT=5_eco_1 $(OPENROAD) flow/eco.tcl)
 	$(call run_step,$*,5_3_extract,SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
 	  $(OPENROAD) flow/extract.tcl)
-ifeq ($(ECO_ROUNDS),2)
-	$(call run_step,$*,5_4_eco,ECO_ROUND=2 SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
-	  OUTPUT=5_eco_2 $(OPENROAD) flow/eco.tcl)
-	$(call run_step,$*,5_5_extract,SOURCE_DB=$(BUILD)/$*/5_eco_2.odb SPEF=$(BUILD)/$*/5_eco_2.spef \
-	  $(OPENROAD) flow/extract.tcl)
-	$(call run_step,$*,5_6_vt_swap,SOURCE_DB=$(BUILD)/$*/5_eco_2.odb SPEF=$(BUILD)/$*/5_eco_2.spef \
-	  OUTPUT=5_eco $(OPENROAD) flow/vt_swap.tcl)
-	cp $(BUILD)/$*/5_eco_2.spef $(BUILD)/$*/5_eco.spef
-else
-	$(call run_step,$*,5_6_vt_swap,SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
-	  OUTPUT=5_eco $(OPENROAD) flow/vt_swap.tcl)
-	cp $(BUILD)/$*/5_eco_1.spef $(BUILD)/$*/5_eco.spef
-endif
+	$(if $(filter 2,$(ECO_ROUNDS)),$(call eco_round_2,$*),$(call eco_swap,$*,5_eco_1))
 
 # Take a level's routed database as its repaired one, without the repair, for a
 # level whose repair does not yet route clean; then finish it with make LEVEL

@@ -166,7 +166,12 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
 # layers for the halves of a span, and the placement estimate of the tree stage
 # is not the routed wire, so pad the partitions' clock pins or the registers'
 # tree until the partitions' port registers sit at the registers' mean
-if {$round == 1 && [info exists cts(trunk)] && [info exists eco(trunk_trim_buffers)]} {
+# The level may trim again in later rounds (eco(trunk_trim_rounds)), on the
+# wires that the earlier round's routing laid
+if {![info exists eco(trunk_trim_rounds)]} {
+  set eco(trunk_trim_rounds) {1}
+}
+if {$round in $eco(trunk_trim_rounds) && [info exists cts(trunk)] && [info exists eco(trunk_trim_buffers)]} {
   source [file dirname [info script]]/trunk_trim.tcl
 }
 
@@ -272,7 +277,9 @@ foreach inst [$block getInsts] {
 }
 # Where the level asks for it, take the wires off every signal net and route the
 # whole level again on its guides, rather than only what changed
-if {[info exists eco(reroute_all)] && $eco(reroute_all)} {
+# (in the rounds of eco(reroute_all_rounds), every round where it is not set)
+if {[info exists eco(reroute_all)] && $eco(reroute_all)
+    && (![info exists eco(reroute_all_rounds)] || $round in $eco(reroute_all_rounds))} {
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue

@@ -35,9 +35,11 @@ foreach end $ends {
   }
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   lassign [$iterm getAvgXY] found x y
+  # The first round's names stay as they were; later rounds name their buffers apart
+  set suffix [expr {$round > 1 ? "${round}_$mended" : $mended}]
   insert_buffer -buffer_cell $eco(hold_buffer) -load_pins [list $name] \
-    -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name hold_mend_$mended \
-    -net_name hold_mend_net_$mended
+    -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name hold_mend_$suffix \
+    -net_name hold_mend_net_$suffix
   lappend eco_nets [$iterm getNet]
   puts [format "Hold mend: buffered %s, hold slack %.1f ps, setup slack %.1f ps" $name $hold $setup]
   incr mended

@@ -59,7 +59,11 @@ proc trim_report {label} {
 # Put a pad buffer ahead of a load pin, beside it; return the pad's name, since
 # the command may number the names it is given
 proc trim_pad {pin_name master index} {
-  global block units
+  global block units round
+  # The first round's names stay as they were; later rounds name their pads apart
+  if {$round > 1} {
+    set index ${round}_$index
+  }
   lassign [split $pin_name /] inst_name term_name
   set pin [[$block findInst $inst_name] findITerm $term_name]
   lassign [$pin getAvgXY] found x y

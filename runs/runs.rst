@@ -714,3 +714,102 @@ record of each run is named in the last column.
      - pass
      -
      - Denser top grid, and the top's repair routed whole
+   * - release-1
+     - both
+     - 96112e9
+     - make THREADS=8 signoff from a clean clone: every step ran; verdicts OPEN at all four levels
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.0: make signoff from a clean checkout
+   * - signoff-part-8
+     - tsched_part
+     - 96112e9
+     - signoff run (release-1): OPEN on mutants only
+     - +2.6
+     -
+     - +8.6
+     - 0
+     - pass
+     -
+     - Release 1.0: make signoff from a clean checkout
+   * - signoff-part-eco-4
+     - tsched_part_eco
+     - 96112e9
+     - signoff run (release-1): OPEN on mutants only; 372 cells added, 0 moved
+     - +2.3
+     -
+     - +1.6
+     - 0
+     - pass
+     -
+     - Release 1.0: make signoff from a clean checkout
+   * - route-top-10
+     - tsched_top
+     - 96112e9
+     - routed, 69.8 min at 8 threads (did not repeat route-top-9)
+     - +5.7 (global route)
+     -
+     - -3.9 (global route)
+     - 0
+     - 0
+     -
+     - Release 1.0: make signoff from a clean checkout
+   * - eco-top-10
+     - tsched_top
+     - 96112e9
+     - repair with the whole level routed again, stage 36.5 min
+     - +9.1 (flow extraction)
+     - 0.0
+     - -6.8 (flow extraction)
+     - 0
+     - 0
+     -
+     - Release 1.0: make signoff from a clean checkout
+   * - signoff-top-6
+     - tsched_top
+     - 96112e9
+     - signoff run (release-1): OPEN on slack and levels
+     - -5.9 (3 endpoints)
+     -
+     - -6.8 (9 endpoints)
+     - 0
+     - pass
+     -
+     - Release 1.0: make signoff from a clean checkout
+   * - signoff-top-eco-3
+     - tsched_top_eco
+     - 96112e9
+     - signoff run (release-1): OPEN on slack and levels; frozen passes
+     - -5.9
+     -
+     - -6.8
+     - 0
+     - pass
+     -
+     - Release 1.0: make signoff from a clean checkout
+   * - flat-top-10
+     - tsched_top
+     - 96112e9
+     - make check-flat-timing on eco-top-10: fails
+     - -3.9 (TNS -39.7)
+     - -39.7
+     - -6.8 (TNS -38.0)
+     -
+     -
+     -
+     - Release 1.0: make signoff from a clean checkout
+   * - eco-top-11
+     - tsched_top
+     - 96112e9 flow, trial settings
+     - second repair round on a copy of eco-top-10, routing only the changed nets: stopped at 132 violations
+     -
+     -
+     -
+     -
+     - 132
+     -
+     - Release 1.0: make signoff from a clean checkout

@@ -8,95 +8,89 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed top level (route-top-8): partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_spine_routed.png)
+![Routed top level of release 1.0 (release-1): partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_v1.png)
 
 ## Status
 
-The design is **not signed off** at either level, in either revision. Release 1.0 is not tagged: no
-clean-checkout `make signoff` has been run on the current flow, which now builds and signs off both
-revisions (about seven hours).
+The design is **not signed off** at either level, in either revision. Every level of both revisions is
+routed clean and has a complete sign-off run, and every miss is on the pending list (`signoff/pending`),
+so each verdict is SIGNOFF OPEN, not PASS.
 
-* Base partition: SIGNOFF OPEN on its five unreachable mutants only (signoff-part-6, RTL 0d45f20, flow
-  9480a3f). Setup, hold, slew, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation pass.
-* Base top: SIGNOFF FAIL (signoff-top-5, commit bd548d4, route-top-9 with the repair stage eco-top-9,
-  which now routes clean by routing the whole level again). Slew, clock slew, IR drop (denser M8 and M9
-  straps), DRC, LVS, routing, equivalence, bench, gate-level simulation, mutants and power pass; the FAIL
-  is sign-off asking to remove the pending rows of slew, clocks and IR, which the project's commit after
-  that run removed. Open: setup -9.6 ps at 3 endpoints (`dep1_ready` into `u_port1`), hold -10.3 ps at
-  15 endpoints at the fast corner (`channel_rate` into the port queues' payload), and the partition's open
-  report. The project's flat timing fails (setup -12.7 ps, hold -10.3 ps; port registers -44 to -5 ps
-  from the top's mean). The same database without the repair (run signoff-top-5u) read IR, routing and
-  DRC as passing but kept the slew and `aclk` hold misses of signoff-top-4.
-* ECO partition: SIGNOFF OPEN on mutants only (signoff-part-eco-2, commit 67b686a): setup +2.3 ps (the
-  base's `dep_ready` path; the ECO's own paths +19.2 ps), hold +1.6 ps, 372 cells added and none moved
-  (goal 400), frozen check, DRC and LVS pass.
-* ECO top: SIGNOFF FAIL (signoff-top-eco-1, commit 2f5d57d). `make tsched_top_eco` copies the base top's
-  database byte for byte and merges the ECO partition's layout into its GDS, so the frozen check stops
-  ("frozen.start is the final layout itself") and the ECO goals have no cell counts; the stage must
-  write the top's database with the ECO partition's abstract. DRC, LVS, routing, equivalence, gate-level
-  simulation and power pass; the rest carries the base top's open items.
+Release 1.0 is commit **96112e9**, tagged `v1.0`. Its clean-checkout `make THREADS=8 signoff` (run
+release-1, record "Release 1.0: make signoff from a clean checkout") gave every figure below unless a row
+names another run. Later commits change documents, the run table and the optional second repair round
+(`ECO_ROUNDS=2`, off by default), not the released flow's results.
 
-The partition views were written without the partition's wires until this session (the extraction was
-never read back), so the top's trunk was balanced to 190.2 ps of partition latency where the partition
-takes 254.3 ps. Fixed in commit 3f2175c: the partitions' port registers now sit -33 to +11 ps from the
-top's mean in flat timing, against +15 to +70 ps before (record "Top-level clock on wired partition
-views").
+* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-8: 25 of 30 caught, 26 needed).
+  Setup +2.6 ps, hold +8.6 ps; slew, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation pass.
+  The same figures to the last digit as signoff-part-6 and signoff-part-7.
+* Base top: SIGNOFF OPEN (signoff-top-6, route-top-10 with its repair eco-top-10): setup -5.9 ps at 3
+  endpoints (`dep0_ready` into `u_port0`), hold -6.8 ps at 9 endpoints at the fast corner (`channel_rate`
+  into the port queues' payload), and the partition's open report. Slew, clock slew, port skew, IR drop,
+  DRC, LVS, routing, equivalence, bench, gate-level simulation, mutants and power pass. The project's flat
+  timing fails (setup -3.9 ps, hold -6.8 ps; port registers -45.6 to -12.7 ps from the top's mean at the
+  slow corner, against 30 ps).
+* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-4): setup +2.3 ps, hold +1.6 ps,
+  372 cells added and none moved (goal 400), frozen check, DRC and LVS pass.
+* ECO top: SIGNOFF OPEN (signoff-top-eco-3): the frozen check passes (28 items) with no cell added or
+  moved at the top; setup and hold misses are the base top's; the ECO partition's open report.
 
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
-The base partition's figures come from runs eco-part-3 and signoff-part-6, which eco-part-4 and
-signoff-part-7 repeated to the last digit on a new machine from commit bd548d4; the base top's from
-route-top-9, eco-top-9, signoff-top-5 and `make check-flat-timing` on those databases (commit bd548d4,
-by `make THREADS=8 signoff` from an empty build folder, stopped before its end; record "Denser top grid,
-and the top's repair routed whole"); the ECO
-revision's from eco-part-eco-5, signoff-part-eco-2 and signoff-top-eco-1 (commit 2f5d57d). Timing from `signoff` is on
-extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at the fast corner for hold.
-`runs/signoff.csv` holds the recorded rows of signoff-part-6, signoff-part-eco-2, signoff-top-4 and
-signoff-top-eco-1.
+Timing from `signoff` is on extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at
+the fast corner for hold. `runs/signoff.csv` holds the rows that release-1's four sign-off runs recorded
+(`--record`).
 
-| target | specification | base revision | ECO revision | source |
+| target | specification | base revision | ECO revision | source (release-1 unless named) |
 |---|---|---|---|---|
 | testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at both levels | signoff bench, `make check-eco-revisions` |
 | sustained departures per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench workload |
 | enqueue to insertion without contention | at most 11 cycles | 9 | 9 | bench workload |
-| coverage of lines and branches | 90% | top 99.7% and 99.5%, partition 100% and 100% | pass | signoff coverage |
+| coverage of lines and branches | 90% | top 100% and 100%, partition 100% and 100% | pass at both levels | signoff coverage |
 | mutants caught, all and control | 85% and 70% | top 100% and 100%; partition 83.3% (open) and 100% | partition 83.3% (open) and 95% | signoff mutants |
-| partition setup, slow corner | 0 ps or better | +2.6 ps (`dep_ready`) | +2.3 ps (`dep_ready`); ECO paths +19.2 ps | signoff-part-6, signoff-part-eco-2 |
-| partition hold, fast corner | 0 ps or better | +8.6 ps | +1.6 ps | signoff-part-6, signoff-part-eco-2 |
-| partition IR drop | 1% | 0.90% | 0.90% | signoff-part-6, signoff-part-eco-2 |
-| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-6, signoff-part-eco-2 |
-| ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-2 goals |
-| top setup and hold, partitions by their views | 0 ps or better | setup -9.6 ps at 3 endpoints, hold -10.3 ps at 15 (open, signoff-top-5); before the repair +10.2 and -18.0 (signoff-top-4) | the same hold misses (open) | signoff-top-4, signoff-top-eco-1 |
-| top slew | Liberty's 320 ps | pass | frozen top | signoff-top-5 |
-| top IR drop, from bumps | 2% | pass (denser M8 and M9 straps; VDD 1.35%, VSS 1.50% in ir-top-grid-1) | frozen top | signoff-top-5 |
-| top clock slew at the pins, typical | 60 ps | pass | frozen top | signoff-top-5 |
-| top port skew of its port registers | 55.6 ps | 50.4 ps, pass | frozen top | signoff-top-4 |
-| flat timing across the hierarchy | setup and hold met | setup -12.7 ps, hold -10.3 ps (open) | not run | `make check-flat-timing` on eco-top-9 |
-| departure and port-ready registers against the top's mean clock | within 30 ps | -44.2 to -5.1 ps (open) | not run | `make check-flat-timing` on eco-top-9 |
-| flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, eco-part-eco-5 |
-| SLVT share | at most 25% | partition 6.1%, top 0.7% (eco-top-2) | not measured | `make check-layout-figures` |
-| scan chains | at most 1,000 flops | partition 6 of 884 to 887, top 6 of 844 and 92 on `aclk` | the same chains; shift check passes on eco-part-eco-5's netlists (6 and 31 chains) | `make check-scan-*` |
-| four-state reset | no control output unknown | none unknown in 4 runs | none unknown on the ECO RTL and on the ECO partition's netlist (eco-part-eco-1) | `make check-xprop`, `check-xprop-eco` |
-| power | | partition 38.75 mW, top with its partitions 224.5 mW | partition 38.41 mW | signoff power |
-| top detailed routing | | 71.6 min at 8 threads, 0 violations (route-top-9); the repair's full reroute 31.4 min, 0 violations (eco-top-9) | | route-top-9, eco-top-9 |
+| partition setup, slow corner | 0 ps or better | +2.6 ps (`dep_ready`) | +2.3 ps (`dep_ready`); ECO paths +19.2 ps | signoff-part-8, signoff-part-eco-4, the ECO stage |
+| partition hold, fast corner | 0 ps or better | +8.6 ps | +1.6 ps | signoff-part-8, signoff-part-eco-4 |
+| partition IR drop | 1% | VDD 0.90%, VSS 0.86% | pass | signoff-part-8, signoff-part-eco-4 |
+| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-8, signoff-part-eco-4 |
+| ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-4 goals, the ECO stage |
+| top setup and hold, partitions by their views | 0 ps or better | setup -5.9 ps at 3 endpoints, hold -6.8 ps at 9 (open) | the same (open) | signoff-top-6, signoff-top-eco-3 |
+| top slew | Liberty's 320 ps | pass (worst 308.4 ps) | frozen top, pass | signoff-top-6 |
+| top IR drop, from bumps | 2% | VDD 1.35%, VSS 1.50% | frozen top, pass | signoff-top-6 |
+| top clock slew at the pins, typical | 60 ps | 51.1 ps | frozen top, pass | signoff-top-6 |
+| top port skew of its port registers | 55.6 ps | 49.6 ps | frozen top, pass | signoff-top-6 |
+| flat timing across the hierarchy | setup and hold met | setup -3.9 ps, hold -6.8 ps (open) | not run | `make check-flat-timing` |
+| departure and port-ready registers against the top's mean clock | within 30 ps | slow -45.6 to -12.7 ps (open), fast -13.5 to +18.4 ps | not run | `make check-flat-timing` |
+| flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, the ECO stage |
+| SLVT share | at most 25% | partition 6.1%, top 1.3% | not measured | `make check-layout-figures` |
+| scan chains | at most 1,000 flops | the shift check passes at both levels | passes on both ECO netlists | `make check-scan-*` |
+| four-state reset | no control output unknown | pass | pass on the ECO RTL and netlist | `make check-xprop`, `check-xprop-eco` |
+| power | | partition 38.75 mW, top with its partitions 224.5 mW | partition 38.41 mW, top 223.1 mW | signoff power |
+| top detailed routing | | 69.8 min at 8 threads, 0 violations (route-top-10); the repair's full reroute 0 violations (eco-top-10, stage 36.5 min) | frozen top | route-top-10, eco-top-10 |
 
 ### Open items
 
-* The top's repair (`make tsched_top-eco`) now routes clean (eco-top-9): after the repair it destroys
-  every signal wire and routes the whole level again on its guides (0 violations, 31.4 min at 8 threads),
-  where the incremental route stopped at 297 to 1,319 violations in the full rows over the partitions'
-  north edge. It leaves setup -9.6 ps on `dep1_ready` and hold -10.3 ps on `channel_rate` into the port
-  queues, and the partitions' port registers 15 to 30 ps early against the top's own registers, whose mean
-  latency rose to 534.4 ps; a second repair round on extracted wires and the cause of the shift are next.
-* mutant 102 of the ECO revision is argued unreachable in `signoff/pending`.
+* Top setup -5.9 ps on `dep0_ready` into `u_port0`: the 720 ps port-ready budget counts from the late
+  arrival of the budgets' reference register, and the partition captures at its early arrival with no
+  reconvergence credit, so the 285 ps of trunk that both share costs its full derate spread; the same
+  port's hold at the fast corner is within a few ps of zero, so a pad on the partition's clock moves the
+  miss to hold. Record "Release 1.0: make signoff from a clean checkout".
+* Top hold -6.8 ps at 9 endpoints (`channel_rate` into the port queues' payload): the repair's hold
+  buffers were timed before the whole level was routed again. A second repair round on the extracted wires
+  (the trim again, hold repair, only the changed nets routed; `make ECO_ROUNDS=2`), tried on a copy of
+  release-1's database as eco-top-11, stopped at 132 routing violations in the full rows over the
+  partitions' north edge, so the flow keeps one round.
+* Flat timing: at the slow corner the partition view's noted latency (254.3 ps) puts the partitions 20
+  to 30 ps later than the flat timer does, so the trunk trim balances against the wrong figure there.
 * Five mutants in the partition survive in both revisions, one more than the bar allows; one more control
   mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments.
-* The four gates that drive `port_payload` into `u_port0` sit about 200 um from the partition's pins.
+* The top's routed result did not repeat route-top-9 at the same commit inputs and thread count (the
+  partition did); cause not traced.
+* The crossbar sits in one cluster in the middle of the strip rather than above each port's partition
+  (class 2 of the closure issue); the four gates that drive `port_payload` into `u_port0` sit about 200 um
+  from the partition's pins.
 * The design review's cases V1 (late order aliasing) and V3 (grant order) need RTL changes; their directed
   benches fail (`make check-review`).
-* `make handoff` wrote the views of both revisions and both levels from the databases above (the base top
-  without its repair stage); they carry the open items of those databases.
 * Cell counts are above the plan: the partition has 37,339 logic cells against about 28,000.
 
 ## Layout of the repository
@@ -143,5 +137,5 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make eco-rtl`, `check-eco-revisions` | the ECO revision's RTL and bench, patched in a copy (`build/eco`); each revision's bench on each revision's RTL, where the crossed pairs must fail |
 
 The test command is `make ci`; CI runs it at 14 threads. Set `THREADS` to pin the thread count
-of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; it has not yet been run whole, and took about seven hours for the base alone before the trunk. The top's detailed routing needs about 23 GB of memory (65 minutes at 8 threads in route-top-8), the ECO partition's about 15 GB. `build/` may be a link to a
+of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; release-1 ran it whole in about 4 h 45 min at 8 threads. The top's detailed routing needs about 23 GB of memory (70 minutes at 8 threads in route-top-10), the ECO partition's about 15 GB. `build/` may be a link to a
 cache folder; every result rebuilds from the committed files.
