@@ -144,15 +144,15 @@ The chip's grid and package add their drop on top of it.
    * - ``tsched_top``
      - 2% (12.6 mV)
      - ideal supplies at points along each M9 strap under the bumps
-     - ``VDD`` 1.69%, ``VSS`` 2.87% (run signoff-top-3)
+     - ``VDD`` 1.35%, ``VSS`` 1.50% (run signoff-top-6 of release 1.0)
    * - ``tsched_part``
      - 1% (6.3 mV)
      - the partition's own M6 supply pins
-     - 0.90% (run signoff-part-6)
+     - ``VDD`` 0.90%, ``VSS`` 0.86% (run signoff-part-8 of release 1.0)
 
-``VSS`` at the top level is over its share. The drop of the ECO revision has
-not been measured yet. The ECO keeps the power grid and adds at most 400 cells
-to each partition.
+Both levels are within their shares. The ECO revision keeps the power grid and
+adds at most 400 cells to each partition; its sign-off runs of release 1.0
+(signoff-part-eco-4 and signoff-top-eco-3) pass the same IR check.
 
 Scan
 ====
@@ -263,10 +263,10 @@ To change the revision of a placed block, you therefore replace the top's GDS
 and timing models and every partition view except the abstract and the
 constraints.
 
-``make handoff`` has written the views of both revisions and both levels once,
-from the base partition of run eco-part-3, the ECO partition of eco-part-eco-5
-and the base top of route-top-8 without its repair stage, so the top's views
-carry that database's open items (see the README).
+The views of release 1.0 are those that ``make handoff`` wrote in its
+clean-checkout ``make signoff`` (run release-1, commit 96112e9), from the routed
+and repaired databases of both revisions and both levels; the top's views carry
+that database's open items (see the README).
 
 Estimated figures
 =================

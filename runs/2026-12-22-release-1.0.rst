@@ -24,6 +24,14 @@ From the sequence's own log (``build/signoff-logs``)::
    === scan-top ended with status 0 after 271 s
    === flat-timing ended with status 2 after 265 s
    === review ended with status 2 after 22 s
+   === top-eco-signoff ended with status 0 after 3792 s
+   === handoff ended with status 0 after 510 s
+   signoff failures: review flat-timing
+   signoff: 21 passed, 2 failed
+
+The whole run took 4 h 30 min (16:31 to 21:01). ``make handoff`` wrote GDS,
+LEF, netlist, SPEF, the SDC of both modes and Liberty at three corners for
+both levels of both revisions (658 MB in ``build/handoff``).
 
 The top's stages (``build/tsched_top/logs/times.log``)::
 

@@ -137,5 +137,5 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make eco-rtl`, `check-eco-revisions` | the ECO revision's RTL and bench, patched in a copy (`build/eco`); each revision's bench on each revision's RTL, where the crossed pairs must fail |
 
 The test command is `make ci`; CI runs it at 14 threads. Set `THREADS` to pin the thread count
-of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; release-1 ran it whole in about 4 h 45 min at 8 threads. The top's detailed routing needs about 23 GB of memory (70 minutes at 8 threads in route-top-10), the ECO partition's about 15 GB. `build/` may be a link to a
+of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; release-1 ran it whole in 4 h 30 min at 8 threads (16:31 to 21:01). The top's detailed routing needs about 23 GB of memory (70 minutes at 8 threads in route-top-10), the ECO partition's about 15 GB. `build/` may be a link to a
 cache folder; every result rebuilds from the committed files.
