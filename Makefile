@@ -124,10 +124,10 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 # Repair on the routed database, on extracted parasitics, and route what changed,
 # then swap the worst paths' cells to SLVT, which keeps the wires as routed.
 # ECO_ROUNDS=2 adds a second round on the first one's extracted wires. Neither
-# level routes it clean yet: the partition's did not converge (record "Partition
-# repair in two rounds"), and the top's, which routes only what it changes,
-# stopped at 132 violations in the rows over the partitions' north edge (trial
-# eco-top-11, record "Release 1.0: make signoff from a clean checkout").
+# is the default yet: the partition's did not converge (record "Partition repair
+# in two rounds"); the top's routes clean with the whole level routed again and
+# closes hold, but leaves setup -0.7 ps and 7 slow pins at the fast corner
+# (trial eco-top-12, record "Release 1.0: make signoff from a clean checkout").
 ECO_ROUNDS ?= 1
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \

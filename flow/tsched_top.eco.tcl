@@ -49,10 +49,12 @@ set eco(reroute_all) 1
 set eco(route_violations_limit) 0
 
 # With ECO_ROUNDS=2, the second round trims the trunk again and repairs hold on
-# the first round's extracted wires, and routes only what it changes. The first
-# round routes the whole level again, so its trunk trim and hold repair were
-# timed on wires that it then replaced (hold -6.8 ps at 9 endpoints after
-# eco-top-10). The second round's route stopped at 132 violations in trial
-# eco-top-11, so the level keeps one round for now.
+# the first round's extracted wires. The first round routes the whole level
+# again, so its trunk trim and hold repair were timed on wires that it then
+# replaced (hold -6.8 ps at 9 endpoints after eco-top-10). Routing only what the
+# second round changes stopped at 132 violations (trial eco-top-11); routing the
+# whole level again in the second round too routed clean, with sign-off hold
+# +5.4 ps and setup -0.7 ps but 7 pins 2.9 ps over the slew limit at the fast
+# corner (trial eco-top-12), so the level keeps one round by default.
 set eco(trunk_trim_rounds) {1 2}
-set eco(reroute_all_rounds) {1}
+set eco(reroute_all_rounds) {1 2}

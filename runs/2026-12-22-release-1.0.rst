@@ -198,8 +198,9 @@ The round's own timing confirms the port-ready window: after the pad on
 ``u_port0/dep_ready`` (placement estimates for the changed nets), so the pad
 bought setup at the cost of hold on the same pin.
 
-The flow keeps one round at the top (``ECO_ROUNDS ?= 1``); ``make
-ECO_ROUNDS=2 tsched_top`` repeats the trial's settings.
+The flow keeps one round at the top (``ECO_ROUNDS ?= 1``). The trial's
+settings were ``eco(reroute_all_rounds) {1}``; the project's settings for
+``ECO_ROUNDS=2`` are now those of eco-top-12 below.
 
 What the next run should change
 -------------------------------
@@ -213,3 +214,36 @@ What the next run should change
   at the top; the trim should weigh the slow corner's setup and the fast
   corner's hold of that path rather than the mean latency, and the view's
   slow latency should be checked against the flat timer's first.
+
+Trial eco-top-12: the second round with the whole level routed again
+--------------------------------------------------------------------
+
+The same second round on another copy of release-1's first round, with the
+whole level routed again in the second round as well (8 threads, 2,116 s for
+the round). It made the same trim pad, 26 slew buffers and 20 hold buffers,
+and routed clean::
+
+   Took the wires off 33422 nets
+   [INFO DRT-0199]   Number of violations = 16505.      (first iteration)
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max 14.0     worst slack min -2.0        (the flow's extraction; eco-top-10 had 9.1 and -6.8)
+
+``signoff run --only slack,clocks,electrical`` with a scratch configuration
+that points at the trial's database (not in the repository; the GDS merge of
+the finish stage did not run in the scratch folder, so no layout checks)::
+
+   fail setup/func/SS: -0.00073 ns (at least 0), dep3_ready to u_port3/dep_ready; 2 of 17144 endpoints miss
+   figures: period_ns=1.111 setup_slack_ns=-0.00073 hold_slack_ns=0.005436
+   fail slew/func/FF: 7 pins over; worst _34912_/A1 0.3229 ns (at most 0.32)
+   PASS  clocks       16 of 16 items passed
+
+Flat timing on it: setup -4.5 ps at the slow corner (TNS -89.5 ps), hold
+-3.0 ps at the fast corner (TNS -4.7 ps); port registers -41.0 to -4.1 ps from
+the top's mean at the slow corner, -2.1 to +20.6 ps at the fast corner.
+
+So the second round with the whole level routed again closes the top's hold in
+sign-off (+5.4 ps against -6.8 ps) and brings setup to -0.7 ps at 2 endpoints,
+but leaves 7 pins 2.9 ps over the slew limit at the fast corner, which the
+first round had met. ``make ECO_ROUNDS=2 tsched_top`` now gives these settings
+(``flow/tsched_top.eco.tcl``); the default stays one round until a full run
+with the finish stage and sign-off confirms it.

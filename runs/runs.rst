@@ -813,3 +813,14 @@ record of each run is named in the last column.
      - 132
      -
      - Release 1.0: make signoff from a clean checkout
+   * - eco-top-12
+     - tsched_top
+     - 96112e9 flow, trial settings
+     - second repair round on a copy of eco-top-10 with the whole level routed again: clean; signoff timing checks only (scratch configuration)
+     - -0.7 (2 endpoints)
+     -
+     - +5.4
+     - 0
+     - 0
+     -
+     - Release 1.0: make signoff from a clean checkout

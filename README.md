@@ -77,9 +77,12 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that release-1's fou
   miss to hold. Record "Release 1.0: make signoff from a clean checkout".
 * Top hold -6.8 ps at 9 endpoints (`channel_rate` into the port queues' payload): the repair's hold
   buffers were timed before the whole level was routed again. A second repair round on the extracted wires
-  (the trim again, hold repair, only the changed nets routed; `make ECO_ROUNDS=2`), tried on a copy of
-  release-1's database as eco-top-11, stopped at 132 routing violations in the full rows over the
-  partitions' north edge, so the flow keeps one round.
+  (the trim again and hold repair), tried on copies of release-1's database: routing only the changed nets
+  stopped at 132 violations in the full rows over the partitions' north edge (eco-top-11); routing the
+  whole level again routed clean and read hold +5.4 ps and setup -0.7 ps at 2 endpoints in sign-off's
+  timing checks, with 7 pins 2.9 ps over the slew limit at the fast corner (eco-top-12, scratch
+  configuration, no layout checks). `make ECO_ROUNDS=2` gives that round; the default stays one round
+  until a full run confirms it.
 * Flat timing: at the slow corner the partition view's noted latency (254.3 ps) puts the partitions 20
   to 30 ps later than the flat timer does, so the trunk trim balances against the wrong figure there.
 * Five mutants in the partition survive in both revisions, one more than the bar allows; one more control
