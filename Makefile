@@ -123,17 +123,19 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 
 # Repair on the routed database, on extracted parasitics, and route what changed,
 # then swap the worst paths' cells to SLVT, which keeps the wires as routed.
-# ECO_ROUNDS=2 adds a second round on the first one's extracted wires. Neither
-# is the default yet: the partition's did not converge (record "Partition repair
-# in two rounds"); the top's routes clean with the whole level routed again and
-# closes hold, but leaves setup -0.7 ps and 7 slow pins at the fast corner
-# (trial eco-top-12, record "Release 1.0: make signoff from a clean checkout").
-ECO_ROUNDS ?= 1
+# A second round (ECO_ROUNDS_LEVEL=2) repairs again on the first one's extracted
+# wires. The partition keeps one: its second round did not converge (record
+# "Partition repair in two rounds"). The top takes two: routed whole again, its
+# second round closed hold (trial eco-top-12, record "Release 1.0: make signoff
+# from a clean checkout"), and the threshold swap then balances the partitions'
+# clocks against their ports and mends slow pins that the last routing left.
+ECO_ROUNDS_tsched_part ?= 1
+ECO_ROUNDS_tsched_top ?= 2
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \
-    flow/extract.tcl flow/eco.tcl flow/trunk_trim.tcl flow/hold_mend.tcl flow/vt_swap.tcl \
+    flow/extract.tcl flow/eco.tcl flow/eco_wires.tcl flow/trunk_trim.tcl flow/hold_mend.tcl flow/vt_swap.tcl \
     $(CONSTRAINTS_DIR)/%.func.sdc FORCE
-	$(call stamp,rounds $(ECO_ROUNDS))
+	$(call stamp,rounds $(ECO_ROUNDS_$*))
 
 # The second round, and the threshold swap on the last round's database
 define eco_round_2
@@ -157,7 +159,7 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
 	  OUTPUT=5_eco_1 $(OPENROAD) flow/eco.tcl)
 	$(call run_step,$*,5_3_extract,SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
 	  $(OPENROAD) flow/extract.tcl)
-	$(if $(filter 2,$(ECO_ROUNDS)),$(call eco_round_2,$*),$(call eco_swap,$*,5_eco_1))
+	$(if $(filter 2,$(ECO_ROUNDS_$*)),$(call eco_round_2,$*),$(call eco_swap,$*,5_eco_1))
 
 # Take a level's routed database as its repaired one, without the repair, for a
 # level whose repair does not yet route clean; then finish it with make LEVEL

@@ -7,16 +7,10 @@ source [file dirname [info script]]/$level.eco.tcl
 set round $::env(ECO_ROUND)
 read_timing_views {slow fast}
 read_db $::env(SOURCE_DB)
-read_constraints 1
-set_propagated_clock [all_clocks]
 set_wire_parasitics
+source [file dirname [info script]]/eco_wires.tcl
 set_cell_limits
 set block [ord::get_db_block]
-
-# Time on the wires extracted from the routed database
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
-}
 
 # Track every net changed from here on, so that global routing gives it guides
 global_route -start_incremental
@@ -201,12 +195,18 @@ if {[info exists eco(sram_read_uncertainty)]} {
 # the limit itself, while cells keep their Liberty limit less the margin. With
 # the margin below the blocks' inputs, the repair buffered 149 nets in the band
 # over the partitions, and their routing stopped at 1,319 shorts (eco-top-3).
+# A later round may take a wider margin (eco(later_slew_margin)) where the level
+# routes the whole of it again after the round.
+set slew_margin $eco(slew_margin)
+if {$round > 1 && [info exists eco(later_slew_margin)]} {
+  set slew_margin $eco(later_slew_margin)
+}
 if {[info exists eco(max_transition)]} {
-  set_max_transition [expr {$eco(max_transition) * (1.0 + $eco(slew_margin) / 100.0)}] [current_design]
+  set_max_transition [expr {$eco(max_transition) * (1.0 + $slew_margin / 100.0)}] [current_design]
 }
 
 # Repair within the routed design; new nets take the placement estimate
-repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
+repair_design -slew_margin $slew_margin -cap_margin $eco(cap_margin)
 
 # Keep the second round to sizing and swaps. Its database holds global routes
 # only for the nets that the first round changed, and rebuffering another net

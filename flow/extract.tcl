@@ -1,17 +1,14 @@
 # Extraction and timing of a routed database
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/$level.eco.tcl
 
 read_timing_views {slow fast}
 read_db $::env(SOURCE_DB)
-read_constraints 1
-set_propagated_clock [all_clocks]
 
 # Extract in a session of its own, since extraction drops the router's patches from the database
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(SPEF)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
-}
+source [file dirname [info script]]/eco_wires.tcl
 
 # Report what the repair is judged by
 report_worst_slack -max -digits 1

@@ -2,6 +2,12 @@
 
 # Margins in percent of Liberty's limits, and in ps
 set eco(slew_margin) 10
+
+# The second round routes the whole level again, which moved wire-bound slews
+# by up to a fifth: a 66-load net's far pins went from 268.7 ps on the first
+# round's wires to 322.9 ps (trial eco-top-12), under the 288 ps that a 10%
+# margin repairs. That round repairs to a 20% margin.
+set eco(later_slew_margin) 20
 set eco(cap_margin) 10
 set eco(setup_margin) 5
 set eco(hold_margin) 10
@@ -55,6 +61,29 @@ set eco(route_violations_limit) 0
 # second round changes stopped at 132 violations (trial eco-top-11); routing the
 # whole level again in the second round too routed clean, with sign-off hold
 # +5.4 ps and setup -0.7 ps but 7 pins 2.9 ps over the slew limit at the fast
-# corner (trial eco-top-12), so the level keeps one round by default.
+# corner (trial eco-top-12). The level takes two rounds (Makefile,
+# ECO_ROUNDS_tsched_top), with the wider slew margin above and the clock balance below.
 set eco(trunk_trim_rounds) {1 2}
 set eco(reroute_all_rounds) {1 2}
+
+# Time the routed top as sign-off does: the extracted wires first, then the SDC,
+# whose port budgets pick their reference register from the delays timed then
+# (flow/eco_wires.tcl)
+set eco(constraints_after_wires) 1
+
+# After the repair, balance the partitions' clocks and the registers' tree
+# against the level's worst setup and hold slack by the flavour of the buffers
+# that drive a partition's clock pin alone (its trim pad and the trunk's leaf)
+# or head the registers' tree, while the lesser of the two is under 6 ps.
+# Sign-off read 2.4 ps less setup than the flow at u_port3/dep_ready once both
+# read the wires first, since the flow picks its reference register over two
+# corners and sign-off over one. The level loads LVT and SLVT only, so a swap
+# can only advance a clock.
+set eco(clock_balance_flavours) {SL R}
+set eco(clock_balance_depth) 2
+set eco(clock_balance_heads) {register_tree_pad_*}
+set eco(clock_balance_target) 6
+
+# Swap the LVT drivers of pins within 2% of the slew limit to SLVT after the
+# last round's routing (trial eco-top-12: 7 pins 0.4 to 2.9 ps over 320 ps)
+set eco(vt_slew_margin) 2

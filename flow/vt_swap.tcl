@@ -6,12 +6,104 @@ source [file dirname [info script]]/$level.eco.tcl
 # routed wires and their extracted parasitics stay valid and nothing is routed
 read_timing_views {slow fast}
 read_db $::env(SOURCE_DB)
-read_constraints 1
-set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(SPEF)
-}
+source [file dirname [info script]]/eco_wires.tcl
 set db [ord::get_db]
+set block [ord::get_db_block]
+
+# The threshold flavour's master of a cell, or NULL
+proc flavour {master suffix} {
+  global db
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master match stem]} {
+    return NULL
+  }
+  return [$db findMaster $stem$suffix]
+}
+
+# Balance the clocks of the hardened blocks and of the registers' tree against
+# the level's worst setup and hold slack. The trunk trim brings the blocks' port
+# registers to the registers' mean, but a block's port-ready input can still
+# miss setup at the slow corner by a few ps while another block's has 7 ps of
+# hold at the fast corner and itself 15 ps or more (trial eco-top-12: u_port3
+# +1.7 ps setup and +17.0 ps hold in the flow, -0.7 ps setup in sign-off;
+# u_port0 +7.3 ps hold). Swap the flavour of the buffers that drive a block's
+# clock pin alone (its trim pad and the trunk's leaf) or that head the
+# registers' tree: SLVT advances that clock by a few ps, RVT where loaded
+# delays it. While the lesser of the level's worst setup and hold slack is
+# under the target, keep the swap that raises it most.
+proc level_slack {side} {
+  set slacks {}
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1] {
+    lappend slacks [get_property $path slack]
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
+proc balance_score {} {
+  return [expr {min([level_slack max], [level_slack min])}]
+}
+if {[info exists eco(clock_balance_flavours)]} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $kit(blocks)} {
+      continue
+    }
+    # The buffers that drive this block's clock pin and nothing else, nearest first
+    set net [[$inst findITerm $cts(trunk)] getNet]
+    for {set depth 0} {$depth < $eco(clock_balance_depth)} {incr depth} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set driver [$net getFirstOutput]
+      if {[llength $loads] != 1 || $driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      lappend candidates [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+  }
+  foreach pattern $eco(clock_balance_heads) {
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lappend candidates $inst
+      }
+    }
+  }
+  set score [balance_score]
+  puts [format "Clock balance: %d buffers; setup %.1f ps, hold %.1f ps" [llength $candidates] [level_slack max] \
+    [level_slack min]]
+  while {$score < $eco(clock_balance_target)} {
+    set best ""
+    foreach buffer $candidates {
+      set current [$buffer getMaster]
+      foreach suffix $eco(clock_balance_flavours) {
+        set other [flavour [$current getName] $suffix]
+        if {$other == "NULL" || $other == $current} {
+          continue
+        }
+        $buffer swapMaster $other
+        set trial_setup [level_slack max]
+        set trial_hold [level_slack min]
+        $buffer swapMaster $current
+        set trial [expr {min($trial_setup, $trial_hold)}]
+        puts [format "Clock balance: %s as %s gives setup %.1f ps, hold %.1f ps" [$buffer getName] [$other getName] \
+          $trial_setup $trial_hold]
+        if {$trial > $score + 0.5 && ($best == "" || $trial > [lindex $best 2])} {
+          set best [list $buffer $other $trial]
+        }
+      }
+    }
+    if {$best == ""} {
+      break
+    }
+    lassign $best buffer other score
+    puts [format "Clock balance: swapped %s from %s to %s" [$buffer getName] [[$buffer getMaster] getName] \
+      [$other getName]]
+    $buffer swapMaster $other
+  }
+  puts [format "Clock balance: setup %.1f ps, hold %.1f ps" [level_slack max] [level_slack min]]
+}
 
 # Swap the LVT cells of the worst setup path, its capturing flop too, to SLVT
 # until it meets the margin
@@ -51,6 +143,69 @@ for {set pass 1} {$pass <= 20} {incr pass} {
   }
 }
 puts "Swapped $swapped cells to SLVT"
+
+# Swap the LVT drivers of pins whose slew is over the level's limit less a
+# margin to SLVT, which drives the same wires harder. Routing the whole level
+# again in the last round can lengthen a wide net after its repair: 7 pins of a
+# 66-load net ended 0.4 to 2.9 ps over 320 ps at the fast corner (trial
+# eco-top-12), since the repair had sized its driver on the earlier wires.
+if {[info exists eco(vt_slew_margin)]} {
+  set limit [expr {$eco(max_transition) * (1.0 - $eco(vt_slew_margin) / 100.0)}]
+  set_max_transition $limit [current_design]
+  set hold_before [level_slack min]
+  set slew_swaps {}
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set drivers {}
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+        continue
+      }
+      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line match pin_name]} {
+        utl::error FLW 27 "Unparsed line in the slew report: $line"
+      }
+      # A port's net is found by its terminal, a pin's by its instance
+      if {[string first / $pin_name] < 0} {
+        set net [[$block findBTerm $pin_name] getNet]
+      } else {
+        set net [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]
+      }
+      set driver [$net getFirstOutput]
+      if {$driver != "NULL"} {
+        lappend drivers [[$driver getInst] getName]
+      }
+    }
+    set changed 0
+    foreach name [lsort -unique $drivers] {
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set faster [flavour $master SL]
+      if {[string match *_ASAP7_75t_L $master] && $faster != "NULL"} {
+        $inst swapMaster $faster
+        lappend slew_swaps $inst $master
+        puts "Slew: swapped $name from $master to [$faster getName]"
+        incr changed
+      }
+    }
+    puts [format "Slew pass %d: %d drivers over %.1f ps, %d swapped" $pass [llength [lsort -unique $drivers]] $limit \
+      $changed]
+    if {$changed == 0} {
+      break
+    }
+  }
+  # Undo the slew swaps where they cost the level hold below zero
+  set hold_after [level_slack min]
+  if {$hold_after < min($hold_before, 0.0)} {
+    utl::warn FLW 28 [format "The slew swaps took hold from %.1f to %.1f ps; undone" $hold_before $hold_after]
+    foreach {inst master} $slew_swaps {
+      $inst swapMaster [$db findMaster $master]
+    }
+  }
+  set_max_transition $eco(max_transition) [current_design]
+  report_check_types -max_slew -violators
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

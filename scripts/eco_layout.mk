@@ -116,7 +116,7 @@ $(ECO_PART_DIR)/1_synth.v: $(BUILD)/eco/patched $(ECO_PART_DESIGN) flow/synth.tc
 # the database's own, build the cones that the base lacks, place and route them,
 # then extract and time the new paths
 $(ECO_PART_DIR)/stamps/patch: $(ECO_SOURCE_DIR)/$(ECO_SOURCE_STAGE).odb $(ECO_SOURCE_DIR)/scan_chains.json \
-    $(ECO_PART_DIR)/1_synth.v flow/eco_patch.py flow/eco_patch_cone.py flow/eco_patch_timing.tcl flow/extract.tcl \
+    $(ECO_PART_DIR)/1_synth.v flow/eco_patch.py flow/eco_patch_cone.py flow/eco_patch_timing.tcl flow/extract.tcl flow/eco_wires.tcl \
     flow/common.tcl flow/tsched_part.cfg.tcl flow/tsched_part.closure.tcl flow/tsched_part.eco.tcl \
     $(CONSTRAINTS_DIR)/tsched_part.func.sdc FORCE
 	$(call stamp)

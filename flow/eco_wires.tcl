@@ -1,0 +1,25 @@
+# Time a routed database on its extracted wires, with the level's constraints
+#
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival, which it picks when it is read (at_mean_arrival), from the delays
+# timed at that moment. Sign-off reads the extracted wires first. Read before
+# them, the SDC picks its reference on unannotated wires: on the top that was a
+# register 14.8 ps earlier than sign-off's, and the flow read the port-ready
+# inputs 14.7 ps better than sign-off did (trial eco-top-12: +14.0 ps against
+# -0.7 ps at u_port3/dep_ready). A level that sets eco(constraints_after_wires)
+# reads the wires first, as sign-off does; the partition keeps the old order,
+# since its figures agree with sign-off's within 2 ps (release-1: 4.6 and 8.6 ps
+# against 2.6 and 8.6 ps) and a change to its repair rebuilds the whole top.
+if {[info exists eco(constraints_after_wires)] && $eco(constraints_after_wires)} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+  read_constraints 1
+  set_propagated_clock [all_clocks]
+} else {
+  read_constraints 1
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+  }
+}
