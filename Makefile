@@ -186,13 +186,19 @@ $(BUILD)/tsched_part/stamps/views: $(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb f
 PART_VIEWS := $(addprefix $(BUILD)/tsched_part/views/tsched_part,.lef _slow.lib _typical.lib _fast.lib \
   _slow.latency _typical.latency _fast.latency)
 
-$(PART_VIEWS) &: $(BUILD)/tsched_part/stamps/views
+# The port registers' latency midway between early and late, which only the
+# top's repair reads (its trunk trim), so that the stages before it do not wait on it
+PART_MID_LATENCY := $(addprefix $(BUILD)/tsched_part/views/tsched_part,_slow_mid.latency _typical_mid.latency \
+  _fast_mid.latency)
+
+$(PART_VIEWS) $(PART_MID_LATENCY) &: $(BUILD)/tsched_part/stamps/views
 	$(call run_step,tsched_part,views_slow,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call run_step,tsched_part,views_typical,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=typical $(OPENROAD) flow/views.tcl)
 	$(call run_step,tsched_part,views_fast,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=fast $(OPENROAD) flow/views.tcl)
 
 # The top reads the partition's views
 $(BUILD)/tsched_top/stamps/floorplan $(BUILD)/tsched_top/stamps/place: $(PART_VIEWS)
+$(BUILD)/tsched_top/stamps/eco: $(PART_MID_LATENCY)
 
 # Project checks of the placed levels: floorplan and scan targets, then the same
 # check on a deliberately damaged copy, which must fail

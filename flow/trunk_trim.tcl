@@ -1,8 +1,11 @@
 # Trunk trim on the routed level
 
-# Read the partitions' port-register latency from their views
+# Read the partitions' port-register latency from their views, midway between
+# early and late, as sign-off and the flat check measure a register's clock.
+# The late figure, against the registers' midway mean, put the partitions' port
+# registers 22 to 31 ps early in flat timing at the slow corner (release-1).
 foreach corner {slow fast} {
-  set file [open $::env(BLOCK_VIEWS)/[lindex $kit(blocks) 0]_$corner.latency]
+  set file [open $::env(BLOCK_VIEWS)/[lindex $kit(blocks) 0]_${corner}_mid.latency]
   set trim_latency($corner) [string trim [read $file]]
   close $file
 }
@@ -23,14 +26,23 @@ if {[$block findInst register_tree_pad_1] != "NULL"} {
   set trim_register_pin register_tree_pad_1/A
 }
 
-# Port-register arrival of each partition and the registers' mean, late at the
-# slow corner and early at the fast one
+# Port-register arrival of each partition and the registers' mean at a corner,
+# each midway between early and late, by the SDC's helper that sign-off's port
+# budgets use (/opt/signoff/sdc.tcl): the registers' mean from its measure, a
+# partition's clock pin from its arrival at that pin, plus the view's latency
 proc trim_arrivals {corner} {
   global trim_pins trim_latency cts
-  set property [expr {$corner == "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
-  set arrivals [dict create registers [mean_clock_arrival $cts(trunk) $corner]]
+  lassign [::clock_arrival::measure $cts(trunk)] name pins means
+  if {![dict exists $means $corner]} {
+    utl::error FLW 30 "No mean clock arrival of $cts(trunk) at the $corner corner"
+  }
+  set arrivals [dict create registers [sta::time_sta_ui [dict get $means $corner]]]
   dict for {name pin} $trim_pins {
-    dict set arrivals $name [expr {[get_property [get_pins $pin] $property] + $trim_latency($corner)}]
+    set at_pin [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise 1]
+    if {![dict exists $at_pin $cts(trunk) $corner]} {
+      utl::error FLW 31 "No arrival of $cts(trunk) at $pin at the $corner corner"
+    }
+    dict set arrivals $name [expr {[sta::time_sta_ui [dict get $at_pin $cts(trunk) $corner]] + $trim_latency($corner)}]
   }
   return $arrivals
 }

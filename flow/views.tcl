@@ -65,6 +65,21 @@ puts $file [format %.1f $latency]
 close $file
 puts [format "Port registers: %d, mean clock latency %.1f ps" [llength $port_clock_pins] $latency]
 
+# Note the same registers' latency midway between early and late as well, as
+# sign-off and the flat check measure a register's clock: the late figure above
+# carries the derate's whole late half, which put the partitions 22 to 31 ps
+# early against the top's registers in flat timing at the slow corner (release-1)
+set total 0.0
+foreach pin $port_clock_pins {
+  set pin [get_pins $pin]
+  set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+set mid_latency [expr {$total / [llength $port_clock_pins]}]
+set file [open $stage_dir/views/${level}_${corner}_mid.latency w]
+puts $file [format %.1f $mid_latency]
+close $file
+puts [format "Port registers: mean clock latency midway between early and late %.1f ps" $mid_latency]
+
 # Write the corner's timing model
 write_timing_model -library_name ${level}_$corner $stage_dir/views/${level}_$corner.lib
 puts "Wrote $stage_dir/views/${level}_$corner.lib"
