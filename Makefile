@@ -147,9 +147,21 @@ define eco_round_2
 endef
 
 define eco_swap
-	$(call run_step,$(1),5_6_vt_swap,SOURCE_DB=$(BUILD)/$(1)/$(2).odb SPEF=$(BUILD)/$(1)/$(2).spef \
-	  OUTPUT=5_eco $(OPENROAD) flow/vt_swap.tcl)
+	$(if $(filter tsched_top,$(1)),$(call eco_swap_sessions,$(1),$(2)),$(call run_step,$(1),5_6_vt_swap,\
+	  SOURCE_DB=$(BUILD)/$(1)/$(2).odb SPEF=$(BUILD)/$(1)/$(2).spef OUTPUT=5_eco $(OPENROAD) flow/vt_swap.tcl))
 	cp $(BUILD)/$(1)/$(2).spef $(BUILD)/$(1)/5_eco.spef
+endef
+
+# The top's swap in three sessions, each reading the SDC afresh: the clock
+# balance and clock slew, then hold at the fast corner alone, as sign-off times
+# it, then setup and slew (flow/vt_swap.tcl)
+define eco_swap_sessions
+	$(call run_step,$(1),5_6_vt_balance,VT_STEPS="balance clock_slew" SOURCE_DB=$(BUILD)/$(1)/$(2).odb \
+	  SPEF=$(BUILD)/$(1)/$(2).spef OUTPUT=5_eco_balance $(OPENROAD) flow/vt_swap.tcl)
+	$(call run_step,$(1),5_7_vt_hold,VT_STEPS=hold VT_CORNERS=fast SOURCE_DB=$(BUILD)/$(1)/5_eco_balance.odb \
+	  SPEF=$(BUILD)/$(1)/$(2).spef OUTPUT=5_eco_hold $(OPENROAD) flow/vt_swap.tcl)
+	$(call run_step,$(1),5_8_vt_setup,VT_STEPS="setup slew" SOURCE_DB=$(BUILD)/$(1)/5_eco_hold.odb \
+	  SPEF=$(BUILD)/$(1)/$(2).spef OUTPUT=5_eco $(OPENROAD) flow/vt_swap.tcl)
 endef
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco

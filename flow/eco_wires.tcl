@@ -10,8 +10,12 @@
 # reads the wires first, as sign-off does; the partition keeps the old order,
 # since its figures agree with sign-off's within 2 ps (release-1: 4.6 and 8.6 ps
 # against 2.6 and 8.6 ps) and a change to its repair rebuilds the whole top.
+# A session may load fewer corners (timing_corners)
+if {![info exists timing_corners]} {
+  set timing_corners {slow fast}
+}
 if {[info exists eco(constraints_after_wires)] && $eco(constraints_after_wires)} {
-  foreach corner {slow fast} {
+  foreach corner $timing_corners {
     read_spef -corner $corner $::env(SPEF)
   }
   read_constraints 1
@@ -19,7 +23,7 @@ if {[info exists eco(constraints_after_wires)] && $eco(constraints_after_wires)}
 } else {
   read_constraints 1
   set_propagated_clock [all_clocks]
-  foreach corner {slow fast} {
+  foreach corner $timing_corners {
     read_spef -corner $corner $::env(SPEF)
   }
 }

@@ -83,6 +83,19 @@ set eco(clock_balance_flavours) {SL R}
 set eco(clock_balance_depth) 2
 set eco(clock_balance_heads) {register_tree_pad_*}
 set eco(clock_balance_target) 6
+# and the leaf buffers of the worst hold endpoints, this many of them
+set eco(clock_balance_hold_leaves) 5
+set eco(clock_balance_limit) 12
+
+# Swap the SLVT cells of the hold paths under 2 ps back to LVT,
+# where setup keeps the swap's margin (eco-top-13: the port-ready inputs'
+# SLVT buffers left hold 1.2 and 1.4 ps short at the fast corner)
+set eco(vt_hold_margin) 2
+
+# Swap the LVT drivers of register clock pins over 64 ps at the slow corner to
+# SLVT (signoff-top-7: 63.2 ps at the typical corner, against 60, read 71.2 ps
+# at the slow corner)
+set eco(vt_clock_slew) 64
 
 # Swap the LVT drivers of pins within 2% of the slew limit to SLVT after the
 # last round's routing (trial eco-top-12: 7 pins 0.4 to 2.9 ps over 320 ps)

@@ -3,8 +3,23 @@ source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$level.eco.tcl
 
 # A swap between threshold flavours keeps the cell's outline and pins, so the
-# routed wires and their extracted parasitics stay valid and nothing is routed
-read_timing_views {slow fast}
+# routed wires and their extracted parasitics stay valid and nothing is routed.
+#
+# A level may run the steps in sessions of their own (VT_STEPS, VT_CORNERS):
+# the SDC picks its budgets' reference register when it is read, so a step
+# that follows a clock swap must read it again to time as sign-off does, and
+# sign-off picks it at one corner a session (eco-top-13: after the clock
+# balance the session read hold +1.0 ps where a new session read -1.2 ps).
+set steps {balance clock_slew setup hold slew}
+if {[info exists ::env(VT_STEPS)]} {
+  set steps $::env(VT_STEPS)
+}
+set timing_corners {slow fast}
+if {[info exists ::env(VT_CORNERS)]} {
+  set timing_corners $::env(VT_CORNERS)
+}
+puts "Threshold swap steps: $steps; corners: $timing_corners"
+read_timing_views $timing_corners
 read_db $::env(SOURCE_DB)
 source [file dirname [info script]]/eco_wires.tcl
 set db [ord::get_db]
@@ -37,10 +52,14 @@ proc level_slack {side} {
   }
   return [tcl::mathfunc::min {*}$slacks]
 }
+# Negative setup and hold slack in all, as a number no greater than zero
+proc total_slack {} {
+  return [expr {[total_negative_slack -max] + [total_negative_slack -min]}]
+}
 proc balance_score {} {
   return [expr {min([level_slack max], [level_slack min])}]
 }
-if {[info exists eco(clock_balance_flavours)]} {
+if {"balance" in $steps && [info exists eco(clock_balance_flavours)]} {
   set candidates {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $kit(blocks)} {
@@ -71,11 +90,35 @@ if {[info exists eco(clock_balance_flavours)]} {
     }
   }
   set score [balance_score]
+  set total [total_slack]
   puts [format "Clock balance: %d buffers; setup %.1f ps, hold %.1f ps" [llength $candidates] [level_slack max] \
     [level_slack min]]
-  while {$score < $eco(clock_balance_target)} {
+  for {set swaps 0} {$score < $eco(clock_balance_target) && $swaps < $eco(clock_balance_limit)} {incr swaps} {
     set best ""
-    foreach buffer $candidates {
+    # Also try the leaf buffers that clock the worst hold endpoints, since a
+    # hold miss between the top's own registers has no partition clock in it
+    # (eco-top-13: channel_rate into a port queue's payload, -2.9 ps)
+    set trials $candidates
+    foreach path [find_timing_paths -path_delay min -group_path_count $eco(clock_balance_hold_leaves) \
+        -sort_by_slack] {
+      if {[get_property $path slack] >= $eco(clock_balance_target)} {
+        continue
+      }
+      set endpoint [get_property $path endpoint]
+      foreach clock_pin [get_pins -of_objects [get_cells -of_objects $endpoint] -filter "is_clock == 1"] {
+        set net [sta::sta_to_db_net [get_nets -of_objects $clock_pin]]
+        # The leaf buffer and the one that drives it
+        for {set depth 0} {$depth < 2} {incr depth} {
+          set driver [$net getFirstOutput]
+          if {$driver == "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+          }
+          lappend trials [$driver getInst]
+          set net [[[$driver getInst] findITerm A] getNet]
+        }
+      }
+    }
+    foreach buffer [lsort -unique $trials] {
       set current [$buffer getMaster]
       foreach suffix $eco(clock_balance_flavours) {
         set other [flavour [$current getName] $suffix]
@@ -85,19 +128,25 @@ if {[info exists eco(clock_balance_flavours)]} {
         $buffer swapMaster $other
         set trial_setup [level_slack max]
         set trial_hold [level_slack min]
+        set trial_total [total_slack]
         $buffer swapMaster $current
         set trial [expr {min($trial_setup, $trial_hold)}]
-        puts [format "Clock balance: %s as %s gives setup %.1f ps, hold %.1f ps" [$buffer getName] [$other getName] \
-          $trial_setup $trial_hold]
-        if {$trial > $score + 0.5 && ($best == "" || $trial > [lindex $best 2])} {
-          set best [list $buffer $other $trial]
+        puts [format "Clock balance: %s as %s gives setup %.1f ps, hold %.1f ps, negative slack %.1f ps in all" \
+          [$buffer getName] [$other getName] $trial_setup $trial_hold $trial_total]
+        # Take a swap that raises the lesser slack, or one that keeps it and cuts
+        # the negative slack in all, since several misses of about the same
+        # size under different leaves each need a swap of their own
+        if {($trial > $score + 0.5 || ($trial >= $score - 0.05 && $trial_total > $total + 0.3))
+            && ($best == "" || $trial > [lindex $best 2] + 0.05
+                || ($trial >= [lindex $best 2] - 0.05 && $trial_total > [lindex $best 3]))} {
+          set best [list $buffer $other $trial $trial_total]
         }
       }
     }
     if {$best == ""} {
       break
     }
-    lassign $best buffer other score
+    lassign $best buffer other score total
     puts [format "Clock balance: swapped %s from %s to %s" [$buffer getName] [[$buffer getMaster] getName] \
       [$other getName]]
     $buffer swapMaster $other
@@ -105,51 +154,137 @@ if {[info exists eco(clock_balance_flavours)]} {
   puts [format "Clock balance: setup %.1f ps, hold %.1f ps" [level_slack max] [level_slack min]]
 }
 
-# Swap the LVT cells of the worst setup path, its capturing flop too, to SLVT
-# until it meets the margin
-set swapped 0
-for {set pass 1} {$pass <= 20} {incr pass} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
-  set slack [get_property $path slack]
-  puts [format "Pass %d: worst setup slack %.1f ps at %s" $pass $slack \
-    [get_full_name [get_property $path endpoint]]]
-  if {$slack >= $eco(vt_margin)} {
-    break
-  }
-  set changed 0
-  foreach point [get_property $path points] {
-    set pin [get_property $point pin]
-    if {[get_property $pin is_port] || ([get_property $pin direction] != "output" &&
-        $pin != [get_property $path endpoint])} {
-      continue
+# Swap the LVT buffers that drive register clock pins over the level's clock
+# slew at the slow corner to SLVT. The second round's whole reroute left 3 pins
+# at 63.2 ps at the typical corner, over sign-off's 60 ps (signoff-top-7),
+# where the slow corner read 71.2 ps; the clock leaves are split only in the
+# first round.
+if {"clock_slew" in $steps && [info exists eco(vt_clock_slew)]} {
+  set hold_before [level_slack min]
+  set drivers {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[get_property $pin slew_max] > $eco(vt_clock_slew)} {
+      set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+      if {$driver != "NULL"} {
+        lappend drivers [$driver getInst]
+      }
     }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  }
+  set clock_swaps {}
+  foreach inst [lsort -unique $drivers] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(.*_ASAP7_75t_)L$} $master match stem] || [regexp {^(ICG|DHL|DLL)} $master]} {
-      continue
+    set faster [flavour $master SL]
+    if {[string match *_ASAP7_75t_L $master] && $faster != "NULL"} {
+      $inst swapMaster $faster
+      lappend clock_swaps $inst $master
+      puts "Clock slew: swapped [$inst getName] from $master to [$faster getName]"
     }
-    set faster [$db findMaster ${stem}SL]
-    if {$faster == "NULL"} {
-      continue
-    }
-    $inst swapMaster $faster
-    puts "Swapped [$inst getName] from $master to ${stem}SL"
-    incr changed
-    incr swapped
   }
-  if {$changed == 0} {
-    utl::warn FLW 8 "No LVT cell is left on the worst path"
-    break
+  puts [format "Clock slew: %d drivers of clock pins over %.1f ps, %d swapped" [llength [lsort -unique $drivers]] \
+    $eco(vt_clock_slew) [expr {[llength $clock_swaps] / 2}]]
+  if {[level_slack min] < min($hold_before, 0.0)} {
+    utl::warn FLW 32 [format "The clock slew swaps took hold from %.1f to %.1f ps" $hold_before [level_slack min]]
   }
 }
-puts "Swapped $swapped cells to SLVT"
+
+# Swap the LVT cells of the worst setup path, its capturing flop too, to SLVT
+# until it meets the margin
+if {"setup" in $steps} {
+  set swapped 0
+  for {set pass 1} {$pass <= 20} {incr pass} {
+    set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    set slack [get_property $path slack]
+    puts [format "Pass %d: worst setup slack %.1f ps at %s" $pass $slack \
+      [get_full_name [get_property $path endpoint]]]
+    if {$slack >= $eco(vt_margin)} {
+      break
+    }
+    set changed 0
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || ([get_property $pin direction] != "output" &&
+          $pin != [get_property $path endpoint])} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)L$} $master match stem] || [regexp {^(ICG|DHL|DLL)} $master]} {
+        continue
+      }
+      set faster [$db findMaster ${stem}SL]
+      if {$faster == "NULL"} {
+        continue
+      }
+      $inst swapMaster $faster
+      puts "Swapped [$inst getName] from $master to ${stem}SL"
+      incr changed
+      incr swapped
+    }
+    if {$changed == 0} {
+      utl::warn FLW 8 "No LVT cell is left on the worst path"
+      break
+    }
+  }
+  puts "Swapped $swapped cells to SLVT"
+}
+
+# Swap the SLVT cells of the worst hold path's data back to LVT, the launching
+# flop too, while the level's worst setup slack stays at the margin or where it
+# was (eco-top-13: the port-ready inputs' SLVT buffers left u_port1 and u_port3
+# 1.2 and 1.4 ps short of hold at the fast corner, with 10 ps of setup)
+if {"hold" in $steps && [info exists eco(vt_hold_margin)]} {
+  set hold_swaps 0
+  for {set pass 1} {$pass <= 10} {incr pass} {
+    set setup_before [level_slack max]
+    set hold_before [level_slack min]
+    puts [format "Hold pass %d: worst hold slack %.1f ps" $pass $hold_before]
+    if {$hold_before >= $eco(vt_hold_margin)} {
+      break
+    }
+    # The data cells of every endpoint under the margin, worst first
+    set cells {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+      if {[get_property $path slack] >= $eco(vt_hold_margin)} {
+        continue
+      }
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] != "output"} {
+          continue
+        }
+        lappend cells [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      }
+    }
+    set changed 0
+    foreach inst [lsort -unique $cells] {
+      set master [[$inst getMaster] getName]
+      set slower [flavour $master L]
+      if {![string match *_ASAP7_75t_SL $master] || $slower == "NULL"} {
+        continue
+      }
+      $inst swapMaster $slower
+      if {[level_slack max] < min($setup_before, $eco(vt_margin))} {
+        $inst swapMaster [$db findMaster $master]
+        continue
+      }
+      puts "Hold: swapped [$inst getName] from $master to [$slower getName]"
+      incr changed
+      incr hold_swaps
+    }
+    if {$changed == 0} {
+      puts "Hold pass $pass: no SLVT cell on the paths under the margin can slow down"
+      break
+    }
+  }
+  puts "Swapped $hold_swaps cells back to LVT for hold"
+}
 
 # Swap the LVT drivers of pins whose slew is over the level's limit less a
 # margin to SLVT, which drives the same wires harder. Routing the whole level
 # again in the last round can lengthen a wide net after its repair: 7 pins of a
 # 66-load net ended 0.4 to 2.9 ps over 320 ps at the fast corner (trial
 # eco-top-12), since the repair had sized its driver on the earlier wires.
-if {[info exists eco(vt_slew_margin)]} {
+if {"slew" in $steps && [info exists eco(vt_slew_margin)]} {
   set limit [expr {$eco(max_transition) * (1.0 - $eco(vt_slew_margin) / 100.0)}]
   set_max_transition $limit [current_design]
   set hold_before [level_slack min]
