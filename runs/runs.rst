@@ -824,3 +824,80 @@ record of each run is named in the last column.
      - 0
      -
      - Release 1.0: make signoff from a clean checkout
+   * - eco-top-13
+     - tsched_top
+     - 961b9a7
+     - two repair rounds with the midway trunk trim, the whole level routed again in each; stages 38.2 and 34.7 min
+     - +10.8 (flow extraction)
+     - 0.0
+     - -2.9 (flow extraction)
+     - 0
+     - 0
+     - -
+     - Top repair on sign-off's port budgets and midway clock arrival
+   * - signoff-top-7
+     - tsched_top
+     - 961b9a7
+     - signoff run on eco-top-13: FAIL on clocks (3 pins 63.2 ps at TT), open on slack and levels
+     - +8.4
+     -
+     - -4.4 (5 endpoints)
+     - 0
+     - pass
+     - -
+     - Top repair on sign-off's port budgets and midway clock arrival
+   * - signoff-top-eco-4
+     - tsched_top_eco
+     - 961b9a7
+     - signoff run on eco-top-13 with the ECO partition: as signoff-top-7; frozen passes
+     - +8.4
+     -
+     - -4.4
+     - 0
+     - pass
+     - -
+     - Top repair on sign-off's port budgets and midway clock arrival
+   * - flat-top-13
+     - tsched_top
+     - 961b9a7
+     - make check-flat-timing on eco-top-13: fails (setup at the slow corner, hold and port registers at the fast)
+     - -23.8
+     - -13,538.8
+     - -2.9 (TNS -8.8)
+     -
+     -
+     - -
+     - Top repair on sign-off's port budgets and midway clock arrival
+   * - eco-top-14
+     - tsched_top
+     - 761d41a
+     - threshold swap in three sessions on eco-top-13's second round, run by hand
+     - +11.2 (flow extraction)
+     - 0.0
+     - -1.2 (flow, fast corner alone)
+     - 0
+     - 0
+     - -
+     - Top repair on sign-off's port budgets and midway clock arrival
+   * - signoff-top-8
+     - tsched_top
+     - 761d41a
+     - signoff run on eco-top-14: FAIL on clocks (3 pins 61.6 ps at TT), open on slack and levels
+     - +12.4
+     -
+     - -1.2 (2 endpoints)
+     - 0
+     - pass
+     - -
+     - Top repair on sign-off's port budgets and midway clock arrival
+   * - flat-top-14
+     - tsched_top
+     - 761d41a
+     - make check-flat-timing on eco-top-14: the slow corner fails, the fast passes
+     - -19.8
+     - -13,391.2
+     - +1.0
+     -
+     -
+     - -
+     - Top repair on sign-off's port budgets and midway clock arrival

@@ -8,39 +8,44 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed top level of release 1.0 (release-1): partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_v1.png)
+![Routed top level after its two repair rounds and threshold swap (eco-top-14): partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_eco14.png)
 
 ## Status
 
-The design is **not signed off** at either level, in either revision. Every level of both revisions is
-routed clean and has a complete sign-off run, and every miss is on the pending list (`signoff/pending`),
-so each verdict is SIGNOFF OPEN, not PASS.
+The design is **not signed off** at either level, in either revision. No level is SIGNOFF PASS.
 
-Release 1.0 is commit **96112e9**, tagged `v1.0`. Its clean-checkout `make THREADS=8 signoff` (run
-release-1, record "Release 1.0: make signoff from a clean checkout") gave every figure below unless a row
-names another run. Later commits change documents, the run table and the optional second repair round
-(`ECO_ROUNDS=2`, off by default), not the released flow's results.
+Release 1.0 is commit **96112e9**, tagged `v1.0`; its clean-checkout `make THREADS=8 signoff` (run release-1,
+record "Release 1.0: make signoff from a clean checkout") gave the partitions' figures below. Since then the
+top's repair has changed (commits 1f9a4c1, 961b9a7 and 761d41a, record "Top repair on sign-off's port budgets
+and midway clock arrival"): it times the port budgets as sign-off does, trims the trunk on the midway clock
+arrival that sign-off and the flat check measure, repairs in two rounds, and balances clocks, hold, clock slew
+and slew by threshold flavour in sessions of their own. The top's figures below come from that work, on
+release-1's build folder, **not from a clean checkout**: eco-top-13 is `make THREADS=8 tsched_top` at
+961b9a7 on release-1's routing (route-top-10), and eco-top-14 is the threshold swap of 761d41a run by hand on
+eco-top-13's second round, since make would have routed both rounds again. A clean `make signoff` of the
+current commit has not been run.
 
-* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-8: 25 of 30 caught, 26 needed).
-  Setup +2.6 ps, hold +8.6 ps; slew, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation pass.
-  The same figures to the last digit as signoff-part-6 and signoff-part-7.
-* Base top: SIGNOFF OPEN (signoff-top-6, route-top-10 with its repair eco-top-10): setup -5.9 ps at 3
-  endpoints (`dep0_ready` into `u_port0`), hold -6.8 ps at 9 endpoints at the fast corner (`channel_rate`
-  into the port queues' payload), and the partition's open report. Slew, clock slew, port skew, IR drop,
-  DRC, LVS, routing, equivalence, bench, gate-level simulation, mutants and power pass. The project's flat
-  timing fails (setup -3.9 ps, hold -6.8 ps; port registers -45.6 to -12.7 ps from the top's mean at the
-  slow corner, against 30 ps).
-* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-4): setup +2.3 ps, hold +1.6 ps,
-  372 cells added and none moved (goal 400), frozen check, DRC and LVS pass.
-* ECO top: SIGNOFF OPEN (signoff-top-eco-3): the frozen check passes (28 items) with no cell added or
-  moved at the top; setup and hold misses are the base top's; the ECO partition's open report.
+* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-8 of release-1: 25 of 30 caught, 26
+  needed). Setup +2.6 ps, hold +8.6 ps; slew, clocks, IR drop, DRC, LVS, equivalence and gate-level
+  simulation pass. The partition's repair ran again in eco-top-13's make and came back the same database.
+* Base top: SIGNOFF FAIL (signoff-top-8, on eco-top-14): setup +12.4 ps, hold -1.2 ps at 2 endpoints
+  (`dep3_ready` into `u_port3`, open), 3 clock pins at 61.6 ps at the typical corner against 60 ps (the
+  failure), and the partition's open report. signoff-top-7 (eco-top-13, the make-built swap) read setup
+  +8.4 ps, hold -4.4 ps at 5 endpoints and 63.2 ps of clock slew. Release-1's signoff-top-6 read setup
+  -5.9 ps and hold -6.8 ps. The project's flat timing fails (below).
+* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-4 of release-1): setup +2.3 ps,
+  hold +1.6 ps, 372 cells added and none moved (goal 400), frozen check, DRC and LVS pass.
+* ECO top: SIGNOFF FAIL (signoff-top-eco-4, on eco-top-13 with the ECO partition): the frozen check
+  passes; hold -4.4 ps and clock slew 63.2 ps as signoff-top-7; the ECO partition's open report. Not run on
+  eco-top-14.
 
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 Timing from `signoff` is on extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at
-the fast corner for hold. `runs/signoff.csv` holds the rows that release-1's four sign-off runs recorded
-(`--record`).
+the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off runs recorded
+(`--record`): the partitions' from release-1 (signoff-part-8, signoff-part-eco-4), the top's from
+signoff-top-8 and the ECO top's from signoff-top-eco-4.
 
 | target | specification | base revision | ECO revision | source (release-1 unless named) |
 |---|---|---|---|---|
@@ -54,44 +59,50 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that release-1's fou
 | partition IR drop | 1% | VDD 0.90%, VSS 0.86% | pass | signoff-part-8, signoff-part-eco-4 |
 | partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-8, signoff-part-eco-4 |
 | ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-4 goals, the ECO stage |
-| top setup and hold, partitions by their views | 0 ps or better | setup -5.9 ps at 3 endpoints, hold -6.8 ps at 9 (open) | the same (open) | signoff-top-6, signoff-top-eco-3 |
-| top slew | Liberty's 320 ps | pass (worst 308.4 ps) | frozen top, pass | signoff-top-6 |
-| top IR drop, from bumps | 2% | VDD 1.35%, VSS 1.50% | frozen top, pass | signoff-top-6 |
-| top clock slew at the pins, typical | 60 ps | 51.1 ps | frozen top, pass | signoff-top-6 |
-| top port skew of its port registers | 55.6 ps | 49.6 ps | frozen top, pass | signoff-top-6 |
-| flat timing across the hierarchy | setup and hold met | setup -3.9 ps, hold -6.8 ps (open) | not run | `make check-flat-timing` |
-| departure and port-ready registers against the top's mean clock | within 30 ps | slow -45.6 to -12.7 ps (open), fast -13.5 to +18.4 ps | not run | `make check-flat-timing` |
+| top setup and hold, partitions by their views | 0 ps or better | setup +12.4 ps, hold -1.2 ps at 2 endpoints (open) | setup +8.4 ps, hold -4.4 ps at 5 endpoints (open) | signoff-top-8, signoff-top-eco-4 |
+| top slew | Liberty's 320 ps | pass (worst 273.2 ps) | frozen top, pass | signoff-top-8, signoff-top-eco-4 |
+| top IR drop, from bumps | 2% | VDD 1.35%, VSS 1.50% | frozen top, pass | signoff-top-8 |
+| top clock slew at the pins, typical | 60 ps | 61.6 ps at 3 pins (fails) | 63.2 ps at 3 pins (fails) | signoff-top-8, signoff-top-eco-4 |
+| top port skew of its port registers | 55.6 ps | 49.4 ps | frozen top, pass | signoff-top-8 |
+| flat timing across the hierarchy | setup and hold met | slow corner fails: setup -19.8 ps (TNS -13,391 ps, the port-ready inputs of all four partitions); fast corner passes (hold +1.0 ps) | not run | `make check-flat-timing` on eco-top-14 |
+| departure and port-ready registers against the top's mean clock | within 30 ps | slow -13.2 to +23.3 ps; fast +7.7 to +38.9 ps, up to 8.9 ps beyond (open; the check notes these figures and does not judge them) | not run | `make check-flat-timing` on eco-top-14 |
 | flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, the ECO stage |
 | SLVT share | at most 25% | partition 6.1%, top 1.3% | not measured | `make check-layout-figures` |
 | scan chains | at most 1,000 flops | the shift check passes at both levels | passes on both ECO netlists | `make check-scan-*` |
 | four-state reset | no control output unknown | pass | pass on the ECO RTL and netlist | `make check-xprop`, `check-xprop-eco` |
 | power | | partition 38.75 mW, top with its partitions 224.5 mW | partition 38.41 mW, top 223.1 mW | signoff power |
-| top detailed routing | | 69.8 min at 8 threads, 0 violations (route-top-10); the repair's full reroute 0 violations (eco-top-10, stage 36.5 min) | frozen top | route-top-10, eco-top-10 |
+| top detailed routing | | 69.8 min at 8 threads, 0 violations (route-top-10); each repair round's full reroute 0 violations (eco-top-13, rounds 38.2 and 34.7 min) | frozen top | route-top-10, eco-top-13 |
 
 ### Open items
 
-* Top setup -5.9 ps on `dep0_ready` into `u_port0`: the 720 ps port-ready budget counts from the late
-  arrival of the budgets' reference register, and the partition captures at its early arrival with no
-  reconvergence credit, so the 285 ps of trunk that both share costs its full derate spread; the same
-  port's hold at the fast corner is within a few ps of zero, so a pad on the partition's clock moves the
-  miss to hold. Record "Release 1.0: make signoff from a clean checkout".
-* Top hold -6.8 ps at 9 endpoints (`channel_rate` into the port queues' payload): the repair's hold
-  buffers were timed before the whole level was routed again. A second repair round on the extracted wires
-  (the trim again and hold repair), tried on copies of release-1's database: routing only the changed nets
-  stopped at 132 violations in the full rows over the partitions' north edge (eco-top-11); routing the
-  whole level again routed clean and read hold +5.4 ps and setup -0.7 ps at 2 endpoints in sign-off's
-  timing checks, with 7 pins 2.9 ps over the slew limit at the fast corner (eco-top-12, scratch
-  configuration, no layout checks). `make ECO_ROUNDS=2` gives that round; the default stays one round
-  until a full run confirms it.
-* Flat timing: at the slow corner the partition view's noted latency (254.3 ps) puts the partitions 20
-  to 30 ps later than the flat timer does, so the trunk trim balances against the wrong figure there.
+* Top hold -1.2 ps at 2 endpoints (`dep3_ready` into `u_port3`, fast corner; signoff-top-8). The port-ready
+  input's window at the top is narrow: the budget counts from the reference register's late arrival and
+  the partition captures at its early one, with no reconvergence credit over the shared trunk. The midway
+  trim (eco-top-13) moved the partitions about 30 ps later at the slow corner and closed setup (+8.4 ps in
+  signoff-top-7, from -5.9 ps), and the hold left at the fast corner was taken from -4.4 to -1.2 ps by
+  the threshold swap (clock balance, then the input buffers back to LVT). The flavours loaded (LVT and
+  SLVT) can only advance a clock or speed a cell, so the swap has no further move there; a hold buffer on
+  the input needs a route.
+* Top clock slew at the typical corner: 3 pins of one leaf at 61.6 ps against 60 ps (signoff-top-8). The
+  second repair round routes the whole level again after the first round split slow clock leaves; the
+  split runs in the first round only. The leaf's SLVT swap took it from 63.2 ps.
+* Flat timing at the slow corner: the port-ready inputs miss setup by up to 19.8 ps in the flat session,
+  where the budgets' reference is the register nearest the mean of all registers, the partitions'
+  included (a partition register 7.6 ps after the top's mean), while sign-off, which sees the partitions
+  by their views, takes a top register at the top's mean and finds setup met. The two budget the same
+  input from different clocks; not resolved. At the fast corner the port registers sit up to 8.9 ps beyond
+  30 ps after the top's mean; the flat check notes this figure and does not judge it.
 * Five mutants in the partition survive in both revisions, one more than the bar allows; one more control
   mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments.
 * The top's routed result did not repeat route-top-9 at the same commit inputs and thread count (the
   partition did); cause not traced.
-* The crossbar sits in one cluster in the middle of the strip rather than above each port's partition
-  (class 2 of the closure issue); the four gates that drive `port_payload` into `u_port0` sit about 200 um
-  from the partition's pins.
+* The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
+  regions per queue and channel were tried and missed setup by 373 ps without routing globally (record
+  "Top-level placement along the data flow"); the cluster is kept. The four gates that drive
+  `port_payload` into `u_port0` sit about 200 um from the partition's pins.
+* Six top scan outputs (`scan_out[24]` to `[29]`) switch with up to 814 ps of transition in the flow's
+  extraction: their port buffers sit beside the chains' last flops, 200 to 400 um from the west-edge pins.
+  Sign-off sets no limit at ports; the fix is at placement.
 * The design review's cases V1 (late order aliasing) and V3 (grant order) need RTL changes; their directed
   benches fail (`make check-review`).
 * Cell counts are above the plan: the partition has 37,339 logic cells against about 28,000.
@@ -123,7 +134,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make ci` | the landing checks that CI runs, in three groups side by side: `signoff run --only lock,design,bench,coverage,mutants` at each level, and the four-state check, the partition through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check (also on a damaged copy, which must fail), and the ECO revision check |
 | `make signoff` | every level from a clean checkout to GDS and views, the bump map check, a full `signoff run` of each level, and the project's checks below |
 | `make tsched_part`, `make tsched_top` | one level to GDS; the partition's LEF and slow, typical and fast Liberty are written each in its own session (`build/tsched_part/views/`) |
-| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps the worst setup paths to SLVT (`ECO_ROUNDS=2` adds a second repair round) |
+| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps threshold flavours (the worst setup paths to SLVT; at the top also the clock balance, hold and slew, in sessions of their own); the top takes two repair rounds (`ECO_ROUNDS_tsched_top`), the partition one |
 | `make check-xprop` | four-state Icarus simulation of the RTL in which no control output may be unknown after reset, then the same on two copies with a register left out of reset, which must fail |
 | `make check-scan-tsched_part`, `check-scan-tsched_top`, `check-scan-damaged` | shifts patterns through every scan chain of a level's final netlist (the top with the partition linked in), and through a copy with a cut chain, which must fail |
 | `make check-flat-timing`, `check-flat-timing-faults` | flat timing of both levels' final netlists with each instance's SPEF at the slow and fast corners, with the departure and port-ready paths; then on a missing SPEF and a shortened period, which must fail |
@@ -140,5 +151,5 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make eco-rtl`, `check-eco-revisions` | the ECO revision's RTL and bench, patched in a copy (`build/eco`); each revision's bench on each revision's RTL, where the crossed pairs must fail |
 
 The test command is `make ci`; CI runs it at 14 threads. Set `THREADS` to pin the thread count
-of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; release-1 ran it whole in 4 h 30 min at 8 threads (16:31 to 21:01). The top's detailed routing needs about 23 GB of memory (70 minutes at 8 threads in route-top-10), the ECO partition's about 15 GB. `build/` may be a link to a
+of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; release-1 ran it whole in 4 h 30 min at 8 threads (16:31 to 21:01). The top's detailed routing needs about 23 GB of memory (70 minutes at 8 threads in route-top-10), and each of its two repair rounds routes the whole level again (35 to 38 minutes in eco-top-13); the ECO partition's routing needs about 15 GB. `build/` may be a link to a
 cache folder; every result rebuilds from the committed files.
