@@ -78,7 +78,14 @@ proc two_groups {sinks} {
   return [list $groups $centres]
 }
 
-foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
+# The level may split in later rounds too (eco(clock_split_rounds)), where a round
+# routes the whole of it again and the earlier round's wires no longer hold.
+# Later rounds name their buffers apart, since a leaf may be split again.
+if {![info exists eco(clock_split_rounds)]} {
+  set eco(clock_split_rounds) {1}
+}
+set split_suffix [expr {$round > 1 ? "_$round" : ""}]
+foreach net [expr {$round in $eco(clock_split_rounds) ? [$block getNets] : {}}] {
   set output [$net getFirstOutput]
   if {[$net getSigType] != "CLOCK" || $output == "NULL"} {
     continue
@@ -118,8 +125,8 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
       continue
     }
     lassign [lindex $centres $far_group] x y
-    set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_clone]
-    set clone_net [odb::dbNet_create $block [$net getName]_clone]
+    set clone [odb::dbInst_create $block [$driver getMaster] [$driver getName]_clone$split_suffix]
+    set clone_net [odb::dbNet_create $block [$net getName]_clone$split_suffix]
     $clone_net setSigType CLOCK
     set input [[$driver findITerm A] getNet]
     [$clone findITerm A] connect $input
@@ -149,7 +156,7 @@ foreach net [expr {$round == 1 ? [$block getNets] : {}}] {
   set count [llength $far]
   set x [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / $count / $units}]
   set y [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / $count / $units}]
-  set name [$net getName]_split
+  set name [$net getName]_split$split_suffix
   insert_buffer -buffer_cell $eco(clock_split_buffer) -load_pins [lmap sink $far {lindex $sink 0}] \
     -location [list $x $y] -buffer_name ${name}_buffer -net_name $name
   lappend eco_nets $net

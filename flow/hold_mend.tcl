@@ -2,12 +2,25 @@
 
 # Give each endpoint still under the set hold slack a buffer of its own ahead of
 # its pin, where its setup slack at the slow corner leaves room for the buffer
+# A later round may mend under a wider slack (eco(later_hold_mend_slack)), with
+# its own setup room and buffer, where the level routes the whole of it again
+# after the round and the threshold swap follows: there the last round's mend is
+# the only one that the last routing times, and the swap can slow a buffer of
+# the faster flavour further but cannot add one
+set mend_slack $eco(hold_mend_slack)
+set mend_room $eco(hold_mend_setup_room)
+set mend_buffer $eco(hold_buffer)
+if {$round > 1 && [info exists eco(later_hold_mend_slack)]} {
+  set mend_slack $eco(later_hold_mend_slack)
+  set mend_room $eco(later_hold_mend_setup_room)
+  set mend_buffer $eco(later_hold_buffer)
+}
 set mended 0
 set skipped 0
 
 # Note the endpoints first, since an edit drops the paths found before it
 set ends {}
-foreach path [find_timing_paths -path_delay min -slack_max $eco(hold_mend_slack) -group_path_count 1000 \
+foreach path [find_timing_paths -path_delay min -slack_max $mend_slack -group_path_count 1000 \
     -endpoint_path_count 1] {
   lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
@@ -20,7 +33,7 @@ foreach end $ends {
   }
   set pin [get_pins $name]
   set setup [get_property $pin slack_max]
-  if {$setup < $eco(hold_mend_setup_room)} {
+  if {$setup < $mend_room} {
     incr skipped
     puts [format "Hold mend: left %s, hold slack %.1f ps, setup slack %.1f ps" $name $hold $setup]
     continue
@@ -37,7 +50,7 @@ foreach end $ends {
   lassign [$iterm getAvgXY] found x y
   # The first round's names stay as they were; later rounds name their buffers apart
   set suffix [expr {$round > 1 ? "${round}_$mended" : $mended}]
-  insert_buffer -buffer_cell $eco(hold_buffer) -load_pins [list $name] \
+  insert_buffer -buffer_cell $mend_buffer -load_pins [list $name] \
     -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name hold_mend_$suffix \
     -net_name hold_mend_net_$suffix
   lappend eco_nets [$iterm getNet]

@@ -24,6 +24,12 @@ set eco(clock_slew) 60
 set eco(clock_split_buffer) BUFx8_ASAP7_75t_L
 set eco(clock_clone) 1
 
+# Split in both rounds: the second round routes the whole level again, and a
+# leaf that the first round's wires kept under the limit read 61.6 ps at the
+# typical corner on the second round's (signoff-top-8, 3 pins under
+# clkbuf_leaf_18_clk_regs)
+set eco(clock_split_rounds) {1 2}
+
 # Route the repaired clock nets to the LEF's spacing, without the tree's
 # double-spacing rule, which the router could not keep beside the rails after the
 # repair; sign-off judges the LEF's spacing
@@ -43,6 +49,16 @@ set eco(trunk_trim_limit) 6
 set eco(hold_buffer) BUFx2_ASAP7_75t_L
 set eco(hold_mend_slack) 2
 set eco(hold_mend_setup_room) 30
+
+# In the second round, the last that the routing times, buffer the endpoints
+# under 8 ps, where setup keeps 25 ps, with the SLVT buffer, which the threshold
+# swap's hold pass can slow to LVT. In eco-top-13 the second round left
+# u_port3/dep_ready over the 2 ps above, and the last routing and the clock
+# balance took it to -1.2 ps at sign-off with 24.0 ps of setup (signoff-top-8);
+# the LVT buffer cost u_port1/dep_ready about 20 ps of setup at the slow corner.
+set eco(later_hold_mend_slack) 8
+set eco(later_hold_mend_setup_room) 25
+set eco(later_hold_buffer) BUFx2_ASAP7_75t_SL
 
 # Route the whole top again on its guides after the repair. Routing only what
 # changed stopped at the same count from the fourth iteration to the 64th
