@@ -70,18 +70,32 @@ proc trim_report {label} {
 
 # Put a pad buffer ahead of a load pin, beside it; return the pad's name, since
 # the command may number the names it is given
-proc trim_pad {pin_name master index} {
+# (named after the pin's instance, or after prefix where given)
+proc trim_pad {pin_name master index {prefix ""}} {
   global block units round
   # The first round's names stay as they were; later rounds name their pads apart
   if {$round > 1} {
     set index ${round}_$index
   }
   lassign [split $pin_name /] inst_name term_name
-  set pin [[$block findInst $inst_name] findITerm $term_name]
+  set inst [$block findInst $inst_name]
+  if {$inst == "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst == "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst == "NULL"} {
+    utl::error FLW 33 "The trunk trim found no instance $inst_name"
+  }
+  if {$prefix == ""} {
+    set prefix $inst_name
+  }
+  set pin [$inst findITerm $term_name]
   lassign [$pin getAvgXY] found x y
   insert_buffer -buffer_cell $master -load_pins [list $pin_name] \
-    -location [list [expr {$x / $units}] [expr {$y / $units + 2.0}]] -buffer_name ${inst_name}_trunk_trim_$index \
-    -net_name ${inst_name}_trunk_trim_${index}_net
+    -location [list [expr {$x / $units}] [expr {$y / $units + 2.0}]] -buffer_name ${prefix}_trunk_trim_$index \
+    -net_name ${prefix}_trunk_trim_${index}_net
   return [[[[$pin getNet] getFirstOutput] getInst] getName]
 }
 
@@ -140,3 +154,79 @@ while {$pads < $eco(trunk_trim_limit)} {
 }
 trim_report after
 puts [format "Trunk trim: %d pads, %.1f ps from the registers' mean in all" $pads $error]
+
+# Pad the SRAMs' clock pins that lead the registers' mean by more than the
+# specification's lead (cts(sram_lead), 100 ps to within 20) at the slow corner: the tree stage
+# sets each SRAM branch on placement estimates, and the routed branch of
+# channel 0 led by 129 ps at the slow corner (eco-top-14, flat timing). A pad
+# only delays, so an SRAM that leads too little is left as it is.
+if {[info exists eco(sram_trim_limit)] && [info exists cts(sram_lead)]} {
+  set sram_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $kit(macros)} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_clock==1"] {
+      lappend sram_pins [get_full_name $pin]
+    }
+  }
+
+  # Distance of one SRAM's lead from the set lead at the slow corner, where the
+  # tree stage sets it and the read path binds; the same stages give about half
+  # of it at the fast corner (35.5 to 59.1 ps in eco-top-14)
+  proc sram_trim_error {pin_name} {
+    global cts
+    set total 0
+    foreach corner {slow} {
+      set mean [dict get [trim_arrivals $corner] registers]
+      set at_pin [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+      if {![dict exists $at_pin $cts(trunk) $corner]} {
+        utl::error FLW 32 "No arrival of $cts(trunk) at $pin_name at the $corner corner"
+      }
+      set lead [expr {$mean - [sta::time_sta_ui [dict get $at_pin $cts(trunk) $corner]]}]
+      set total [expr {$total + abs($lead - $cts(sram_lead))}]
+    }
+    return $total
+  }
+
+  proc sram_leads {pin_name} {
+    global cts
+    set leads {}
+    foreach corner {slow fast} {
+      set mean [dict get [trim_arrivals $corner] registers]
+      set at_pin [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+      lappend leads [format "%s %.1f" $corner [expr {$mean - [sta::time_sta_ui [dict get $at_pin $cts(trunk) $corner]]}]]
+    }
+    return [join $leads ", "]
+  }
+
+  set sram_pads 0
+  set sram_index 0
+  foreach pin_name $sram_pins {
+    set prefix sram_$sram_index
+    incr sram_index
+    set error [sram_trim_error $pin_name]
+    puts "SRAM trim before: $pin_name leads [sram_leads $pin_name] ps"
+    for {set pads 0} {$pads < $eco(sram_trim_limit)} {incr pads} {
+      set best ""
+      foreach master $eco(trunk_trim_buffers) {
+        set pad [trim_pad $pin_name $master $pads $prefix]
+        set trial [sram_trim_error $pin_name]
+        trim_unpad $pad
+        if {$best == "" || $trial < [lindex $best 1]} {
+          set best [list $master $trial]
+        }
+      }
+      if {[lindex $best 1] > $error - 1.0} {
+        break
+      }
+      lassign $best master error
+      set pad [trim_pad $pin_name $master $pads $prefix]
+      puts [format "SRAM trim: %s ahead of %s (%s), %.1f ps from the set lead at the slow corner" $master \
+        $pin_name $pad $error]
+      incr sram_pads
+    }
+    puts "SRAM trim after: $pin_name leads [sram_leads $pin_name] ps"
+  }
+  puts "SRAM trim: $sram_pads pads"
+}

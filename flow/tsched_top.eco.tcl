@@ -44,6 +44,11 @@ set eco(max_transition) 320
 set eco(trunk_trim_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set eco(trunk_trim_limit) 6
 
+# Pad the SRAM clock pins that lead the registers' mean by more than the
+# specification's 100 ps at the slow corner, at most this many pads an SRAM
+# (eco-top-14: channel 0's pair led by 129.0 and 129.5 ps in flat timing)
+set eco(sram_trim_limit) 2
+
 # Buffer the endpoints that the hold repair leaves under 2 ps, where setup keeps
 # 30 ps of room for the buffer
 set eco(hold_buffer) BUFx2_ASAP7_75t_L

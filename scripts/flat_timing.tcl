@@ -411,6 +411,50 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
     [get_full_name $instance] [get_name [$instance cell]] [expr {$time - [dict get $top_mean $clock]}]]
 }
 
+# Compare the top's SRAM clock pins with the top's mean: the specification's
+# Clocks section clocks them 100 ps ahead of it, to within 20 ps (sram_lead and
+# sram_lead_tolerance below), which the tree stage sets at the slow corner, where
+# the read path out of the SRAM binds. The same stages give about half the lead
+# at the fast corner (35.5 to 59.1 ps on eco-top-14), which is noted, not judged.
+# The partitions' SRAMs are the partitions' own.
+set sram_lead 100.0
+set sram_lead_tolerance 20.0
+set leads {}
+set top_clk_mean [dict get $top_mean clk]
+foreach instance [get_cells -quiet *] {
+  if {[get_name [$instance cell]] ni $macros} {
+    continue
+  }
+  set pin [get_pins -quiet [get_full_name $instance]/clk]
+  if {[llength $pin] != 1} {
+    fail "SRAM [get_full_name $instance] has no clk pin"
+    continue
+  }
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrival clk]} {
+    fail "SRAM [get_full_name $instance] has no clk arrival"
+    continue
+  }
+  set time [sta::time_sta_ui [lindex [dict values [dict get $arrival clk]] 0]]
+  lappend leads [list [get_full_name $instance] [expr {$top_clk_mean - $time}]]
+}
+if {[llength $leads] == 0} {
+  fail "no SRAM of the top found"
+} else {
+  set values [lmap lead $leads {lindex $lead 1}]
+  lassign [stats $values] count low mean high
+  note [format "SRAM clock lead ahead of the top's mean, %d SRAMs: min %.1f, mean %.1f, max %.1f ps (target %.0f +/- %.0f ps at the slow corner)" \
+    $count $low $mean $high $sram_lead $sram_lead_tolerance]
+  foreach lead [lsort -real -index 1 $leads] {
+    lassign $lead name value
+    puts [format "SRAM %s: clock lead %.1f ps" $name $value]
+    if {$corner eq "slow" && abs($value - $sram_lead) > $sram_lead_tolerance} {
+      fail [format "SRAM %s clocked %.1f ps ahead of the top's mean, outside %.0f +/- %.0f ps" $name $value \
+        $sram_lead $sram_lead_tolerance]
+    }
+  }
+}
+
 # Compare the port registers' latency with the top's mean, which the port budgets count from
 set reference [dict get $top_mean clk]
 set registers [dict get $latency clk]
