@@ -195,6 +195,49 @@ if {[info exists eco(sram_read_uncertainty)]} {
   puts "Timed [llength $clock_pins] flops behind the SRAMs' read data with $eco(sram_read_uncertainty) ps of setup uncertainty"
 }
 
+# Put a repeater midway between the driver and each block input pin whose edge
+# at the slow corner is slower than eco(block_input_slew), in the rounds of
+# eco(block_input_rounds). The blocks' timing models carry no slew limit, and the
+# repair below holds their inputs to the limit less its margin on this round's
+# wires, which the last routing then replaces: the top's payload nets into the
+# outer partitions run about 170 um from the crossbar's gates, and one went from
+# 302.2 ps on the first round's wires to 439.7 ps on the second's (trial
+# eco-top-15, u_port3/req_rate[11]).
+if {[info exists eco(block_input_slew)] && $round in $eco(block_input_rounds)} {
+  set repeated 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $kit(blocks)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver == "NULL"} {
+        continue
+      }
+      set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+      set slew [get_property [get_pins $pin_name] slew_max]
+      if {$slew <= $eco(block_input_slew)} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set x [expr {($driver_x + $pin_x) / 2.0 / $units}]
+      set y [expr {($driver_y + $pin_y) / 2.0 / $units}]
+      insert_buffer -buffer_cell $eco(block_input_buffer) -load_pins [list $pin_name] -location [list $x $y] \
+        -buffer_name block_input_${round}_$repeated -net_name block_input_net_${round}_$repeated
+      lappend eco_nets $net
+      puts [format "Repeated %s midway from %s, %.1f ps at the slow corner" $pin_name \
+        [[$driver getInst] getName] $slew]
+      incr repeated
+    }
+  }
+  puts "Put repeaters on $repeated block inputs over $eco(block_input_slew) ps"
+}
+
 # Hold every pin to the level's slew limit where the level sets one, so that the
 # repair also sees slow edges at the inputs of hardened blocks, whose timing
 # models carry no limit of their own. The repair aims its margin below this

@@ -10,10 +10,13 @@
 set mend_slack $eco(hold_mend_slack)
 set mend_room $eco(hold_mend_setup_room)
 set mend_buffer $eco(hold_buffer)
+set mend_buffers [list [list $mend_slack $mend_buffer]]
 if {$round > 1 && [info exists eco(later_hold_mend_slack)]} {
   set mend_slack $eco(later_hold_mend_slack)
   set mend_room $eco(later_hold_mend_setup_room)
-  set mend_buffer $eco(later_hold_buffer)
+  # {slack buffer} pairs, by rising slack: an endpoint under the first slack
+  # takes the first buffer, and so on
+  set mend_buffers $eco(later_hold_buffers)
 }
 set mended 0
 set skipped 0
@@ -44,17 +47,26 @@ foreach end $ends {
     set inst [$block findInst [string map {\\ {}} $inst_name]]
   }
   if {$inst == "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst == "NULL"} {
     utl::error FLW 25 "Hold mend found no instance $inst_name"
   }
   set iterm [$inst findITerm [get_property $pin lib_pin_name]]
   lassign [$iterm getAvgXY] found x y
   # The first round's names stay as they were; later rounds name their buffers apart
   set suffix [expr {$round > 1 ? "${round}_$mended" : $mended}]
+  foreach pair $mend_buffers {
+    lassign $pair below mend_buffer
+    if {$hold < $below} {
+      break
+    }
+  }
   insert_buffer -buffer_cell $mend_buffer -load_pins [list $name] \
     -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name hold_mend_$suffix \
     -net_name hold_mend_net_$suffix
   lappend eco_nets [$iterm getNet]
-  puts [format "Hold mend: buffered %s, hold slack %.1f ps, setup slack %.1f ps" $name $hold $setup]
+  puts [format "Hold mend: buffered %s with %s, hold slack %.1f ps, setup slack %.1f ps" $name $mend_buffer $hold $setup]
   incr mended
 }
 puts "Hold mend: buffered $mended endpoints, left $skipped"

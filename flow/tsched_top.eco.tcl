@@ -38,6 +38,14 @@ set eco(clock_ndr_off) 1
 # Hold every pin, the partitions' inputs too, to Liberty's 320 ps slew limit
 set eco(max_transition) 320
 
+# In the second round, put a repeater midway on each net into a partition input
+# slower than 250 ps at the slow corner, since the round's whole rerouting moved
+# such edges by up to 137 ps (trial eco-top-15: 38 partition inputs over 250 ps
+# after the second round, u_port3/req_rate[11] at 439.7 ps)
+set eco(block_input_slew) 250
+set eco(block_input_rounds) {2}
+set eco(block_input_buffer) BUFx4_ASAP7_75t_L
+
 # Bring the partitions' port registers to the registers' mean on the routed
 # trunk with pad buffers ahead of the partitions' clock pins or the registers'
 # tree, at most this many in all, each of the size that serves best
@@ -56,14 +64,17 @@ set eco(hold_mend_slack) 2
 set eco(hold_mend_setup_room) 30
 
 # In the second round, the last that the routing times, buffer the endpoints
-# under 8 ps, where setup keeps 25 ps, with the SLVT buffer, which the threshold
-# swap's hold pass can slow to LVT. In eco-top-13 the second round left
-# u_port3/dep_ready over the 2 ps above, and the last routing and the clock
-# balance took it to -1.2 ps at sign-off with 24.0 ps of setup (signoff-top-8);
-# the LVT buffer cost u_port1/dep_ready about 20 ps of setup at the slow corner.
+# under 8 ps, where setup keeps 25 ps: those under 0 ps with the LVT buffer,
+# the rest with the SLVT one, which the threshold swap's hold pass can slow to
+# LVT. In eco-top-13 the second round left u_port3/dep_ready over the 2 ps
+# above, and the last routing and the clock balance took it to -1.2 ps at
+# sign-off with 24.0 ps of setup (signoff-top-8); the LVT buffer cost
+# u_port1/dep_ready about 20 ps of setup at the slow corner. With the SLVT
+# buffer on u_port1/dep_ready at -6.9 ps, the hold pass left -0.5 ps (trial
+# eco-top-15).
 set eco(later_hold_mend_slack) 8
 set eco(later_hold_mend_setup_room) 25
-set eco(later_hold_buffer) BUFx2_ASAP7_75t_SL
+set eco(later_hold_buffers) {{0 BUFx2_ASAP7_75t_L} {8 BUFx2_ASAP7_75t_SL}}
 
 # Route the whole top again on its guides after the repair. Routing only what
 # changed stopped at the same count from the fourth iteration to the 64th

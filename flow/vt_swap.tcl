@@ -188,9 +188,18 @@ if {"clock_slew" in $steps && [info exists eco(vt_clock_slew)]} {
 }
 
 # Swap the LVT cells of the worst setup path, its capturing flop too, to SLVT
-# until it meets the margin
+# until it meets the margin. A swap that takes the level's worst hold slack under
+# the lesser of its value before the pass and the hold pass's margin is undone,
+# and the cell is left as it is: without that guard the setup pass swapped the
+# hold pass's three LVT cells on dep1_ready back to SLVT (trial eco-top-15, hold
+# -0.5 to -1.6 ps).
 if {"setup" in $steps} {
   set swapped 0
+  set kept_for_hold {}
+  set hold_floor [level_slack min]
+  if {[info exists eco(vt_hold_margin)]} {
+    set hold_floor [expr {min($hold_floor, $eco(vt_hold_margin))}]
+  }
   for {set pass 1} {$pass <= 20} {incr pass} {
     set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
     set slack [get_property $path slack]
@@ -200,28 +209,38 @@ if {"setup" in $steps} {
       break
     }
     set changed 0
+    # Note the path's cells first, since the hold guard's timing drops the path
+    set endpoint [get_property $path endpoint]
+    set path_insts {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
-      if {[get_property $pin is_port] || ([get_property $pin direction] != "output" &&
-          $pin != [get_property $path endpoint])} {
+      if {[get_property $pin is_port] || ([get_property $pin direction] != "output" && $pin != $endpoint)} {
         continue
       }
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      lappend path_insts [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    }
+    foreach inst $path_insts {
       set master [[$inst getMaster] getName]
       if {![regexp {^(.*_ASAP7_75t_)L$} $master match stem] || [regexp {^(ICG|DHL|DLL)} $master]} {
         continue
       }
       set faster [$db findMaster ${stem}SL]
-      if {$faster == "NULL"} {
+      if {$faster == "NULL" || [$inst getName] in $kept_for_hold} {
         continue
       }
       $inst swapMaster $faster
+      if {[level_slack min] < $hold_floor} {
+        $inst swapMaster [$db findMaster $master]
+        lappend kept_for_hold [$inst getName]
+        puts [format "Kept %s as %s: as SLVT it took hold under %.1f ps" [$inst getName] $master $hold_floor]
+        continue
+      }
       puts "Swapped [$inst getName] from $master to ${stem}SL"
       incr changed
       incr swapped
     }
     if {$changed == 0} {
-      utl::warn FLW 8 "No LVT cell is left on the worst path"
+      utl::warn FLW 8 "No LVT cell on the worst path can be swapped"
       break
     }
   }
