@@ -124,6 +124,11 @@ set eco(clock_balance_limit) 12
 # SLVT buffers left hold 1.2 and 1.4 ps short at the fast corner)
 set eco(vt_hold_margin) 2
 
+# and, with no data cell left to slow, advance a partition's clock by the
+# flavour of a buffer that drives its clock pin alone (trial eco-top-16:
+# u_port1/dep_ready -0.8 ps at sign-off with its input path all LVT)
+set eco(vt_hold_clock) 1
+
 # Swap the LVT drivers of register clock pins over 64 ps at the slow corner to
 # SLVT (signoff-top-7: 63.2 ps at the typical corner, against 60, read 71.2 ps
 # at the slow corner)

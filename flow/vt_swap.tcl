@@ -290,6 +290,48 @@ if {"hold" in $steps && [info exists eco(vt_hold_margin)]} {
       incr changed
       incr hold_swaps
     }
+    if {$changed == 0 && [info exists eco(vt_hold_clock)] && $eco(vt_hold_clock)} {
+      # With no data cell left to slow, advance the clock of a block whose
+      # input is under the margin: the LVT buffer nearest its clock pin that
+      # drives that pin alone goes to SLVT, where the level's worst hold rises.
+      # The setup session that follows times the slow corner and keeps hold.
+      # (trial eco-top-16: u_port1/dep_ready at -0.8 ps with its input path
+      # all LVT)
+      set blocks {}
+      foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+        if {[get_property $path slack] >= $eco(vt_hold_margin)} {
+          continue
+        }
+        set cell [get_cells -of_objects [get_property $path endpoint]]
+        if {[get_property $cell ref_name] in $kit(blocks)} {
+          lappend blocks [sta::sta_to_db_inst $cell]
+        }
+      }
+      foreach inst [lsort -unique $blocks] {
+        set net [[$inst findITerm $cts(trunk)] getNet]
+        for {set depth 0} {$depth < $eco(clock_balance_depth)} {incr depth} {
+          set driver [$net getFirstOutput]
+          set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+          if {[llength $loads] != 1 || $driver == "NULL"} {
+            break
+          }
+          set buffer [$driver getInst]
+          set master [[$buffer getMaster] getName]
+          set faster [flavour $master SL]
+          if {[string match BUF*_ASAP7_75t_L $master] && $faster != "NULL"} {
+            $buffer swapMaster $faster
+            if {[level_slack min] > $hold_before} {
+              puts "Hold: swapped [$buffer getName] ahead of [$inst getName]'s clock from $master to [$faster getName]"
+              incr changed
+              incr hold_swaps
+              break
+            }
+            $buffer swapMaster [$db findMaster $master]
+          }
+          set net [[$buffer findITerm A] getNet]
+        }
+      }
+    }
     if {$changed == 0} {
       puts "Hold pass $pass: no SLVT cell on the paths under the margin can slow down"
       break
