@@ -901,3 +901,69 @@ record of each run is named in the last column.
      -
      - -
      - Top repair on sign-off's port budgets and midway clock arrival
+   * - eco-top-15
+     - tsched_top
+     - e81765f
+     - trial: second round, swap and finish on eco-top-13's first round, by hand at 6 threads
+     - +9.4 (flow, after the swap)
+     - 0.0
+     - -1.6 (flow; -0.5 in the hold pass's session)
+     - 0
+     - 0
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - eco-top-16
+     - tsched_top
+     - baaa617
+     - trial: second round with repeaters, swap and finish on eco-top-13's first round, by hand at 6 threads
+     - +6.5 (flow)
+     - 0.0
+     - -0.8 (flow, fast corner alone)
+     - 0
+     - 0
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - signoff-top-9
+     - tsched_top
+     - baaa617
+     - signoff run on eco-top-16: FAIL on the stale clocks row (clock slew 50.9 ps passes), open on slack and levels
+     - +7.6
+     -
+     - -0.8 (1 endpoint)
+     - 0
+     - pass
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - flat-top-16
+     - tsched_top
+     - baaa617
+     - make check-flat-timing on eco-top-16: the slow corner fails, the fast passes; SRAM leads 94.1 to 107.5 ps (slow)
+     - -20.3
+     - -15,044.0
+     - +0.5
+     -
+     -
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - eco-top-17
+     - tsched_top
+     - 57efa32
+     - trial: the swap's hold and setup sessions and finish on eco-top-16's clock balance, by hand at 6 threads
+     - +5.7 (flow)
+     - 0.0
+     - +0.5 (flow, fast corner alone)
+     - 0
+     - 0
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - signoff-top-10
+     - tsched_top
+     - 57efa32
+     - signoff run on eco-top-17: setup and hold met; FAIL on the stale slack row, open on levels
+     - +6.7
+     -
+     - +0.5
+     - 0
+     - SIGNOFF_TOP_10_DRC
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold

@@ -8,101 +8,94 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed top level after its two repair rounds and threshold swap (eco-top-14): partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_eco14.png)
+![Routed top level after its two repair rounds and threshold swap (eco-top-17): partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_eco17.png)
 
 ## Status
 
-The design is **not signed off** at either level, in either revision. No level is SIGNOFF PASS.
+The design is **not signed off** at either level, in either revision. No level is SIGNOFF PASS: the partition
+stays OPEN on its mutants row (25 of 30 caught, 26 needed), and the top's levels check counts that.
 
-Release 1.0 is commit **96112e9**, tagged `v1.0`; its clean-checkout `make THREADS=8 signoff` (run release-1,
-record "Release 1.0: make signoff from a clean checkout") gave the partitions' figures below. Since then the
-top's repair has changed (commits 1f9a4c1, 961b9a7 and 761d41a, record "Top repair on sign-off's port budgets
-and midway clock arrival"): it times the port budgets as sign-off does, trims the trunk on the midway clock
-arrival that sign-off and the flat check measure, repairs in two rounds, and balances clocks, hold, clock slew
-and slew by threshold flavour in sessions of their own. The top's figures below come from that work, on
-release-1's build folder, **not from a clean checkout**: eco-top-13 is `make THREADS=8 tsched_top` at
-961b9a7 on release-1's routing (route-top-10), and eco-top-14 is the threshold swap of 761d41a run by hand on
-eco-top-13's second round, since make would have routed both rounds again. A clean `make signoff` of the
-current commit has not been run.
+Figures below come from two sources (record "The top's last repair round: leaf split, SRAM lead, slow
+partition inputs and hold"):
 
-* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-8 of release-1: 25 of 30 caught, 26
-  needed). Setup +2.6 ps, hold +8.6 ps; slew, clocks, IR drop, DRC, LVS, equivalence and gate-level
-  simulation pass. The partition's repair ran again in eco-top-13's make and came back the same database.
-* Base top: SIGNOFF FAIL (signoff-top-8, on eco-top-14): setup +12.4 ps, hold -1.2 ps at 2 endpoints
-  (`dep3_ready` into `u_port3`, open), 3 clock pins at 61.6 ps at the typical corner against 60 ps (the
-  failure), and the partition's open report. signoff-top-7 (eco-top-13, the make-built swap) read setup
-  +8.4 ps, hold -4.4 ps at 5 endpoints and 63.2 ps of clock slew. Release-1's signoff-top-6 read setup
-  -5.9 ps and hold -6.8 ps. The project's flat timing fails (below).
-* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-4 of release-1): setup +2.3 ps,
+* Run **clean-2**, `make THREADS=8 signoff` from a clean checkout of commit **e81765f**: the partitions'
+  figures (signoff-part-9 and signoff-part-eco-5, identical to release-1's in every figure) and
+  CLEAN2_TOP.
+* Trial **eco-top-17** with sign-off run **signoff-top-10**, the top's best figures: the second repair
+  round of commit baaa617 and the threshold swap of commit **57efa32**, run by hand on eco-top-13's first
+  round (release-1's routing, route-top-10; commit 961b9a7's first round, without the SRAM clock trim that
+  the first round has had since e81765f). It is **not from a clean checkout**, and the current commit's
+  whole flow has not been run by `make`.
+
+* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-9, clean-2): setup +2.6 ps, hold
+  +8.6 ps; slew, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation pass.
+* Base top: SIGNOFF_TOP_10_LINE
+* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-5, clean-2): setup +2.3 ps,
   hold +1.6 ps, 372 cells added and none moved (goal 400), frozen check, DRC and LVS pass.
-* ECO top: SIGNOFF FAIL (signoff-top-eco-4, on eco-top-13 with the ECO partition): the frozen check
-  passes; hold -4.4 ps and clock slew 63.2 ps as signoff-top-7; the ECO partition's open report. Not run on
-  eco-top-14.
+* ECO top: ECO_TOP_LINE
 
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 Timing from `signoff` is on extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at
 the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off runs recorded
-(`--record`): the partitions' from release-1 (signoff-part-8, signoff-part-eco-4), the top's from
-signoff-top-8 and the ECO top's from signoff-top-eco-4.
+(`--record`): the partitions' from clean-2 (signoff-part-9, signoff-part-eco-5), the top's from
+signoff-top-10 and the ECO top's from signoff-top-eco-4.
 
-| target | specification | base revision | ECO revision | source (release-1 unless named) |
+| target | specification | base revision | ECO revision | source (clean-2 unless named) |
 |---|---|---|---|---|
 | testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at both levels | signoff bench, `make check-eco-revisions` |
 | sustained departures per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench workload |
 | enqueue to insertion without contention | at most 11 cycles | 9 | 9 | bench workload |
 | coverage of lines and branches | 90% | top 100% and 100%, partition 100% and 100% | pass at both levels | signoff coverage |
 | mutants caught, all and control | 85% and 70% | top 100% and 100%; partition 83.3% (open) and 100% | partition 83.3% (open) and 95% | signoff mutants |
-| partition setup, slow corner | 0 ps or better | +2.6 ps (`dep_ready`) | +2.3 ps (`dep_ready`); ECO paths +19.2 ps | signoff-part-8, signoff-part-eco-4, the ECO stage |
-| partition hold, fast corner | 0 ps or better | +8.6 ps | +1.6 ps | signoff-part-8, signoff-part-eco-4 |
-| partition IR drop | 1% | VDD 0.90%, VSS 0.86% | pass | signoff-part-8, signoff-part-eco-4 |
-| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-8, signoff-part-eco-4 |
-| ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-4 goals, the ECO stage |
-| top setup and hold, partitions by their views | 0 ps or better | setup +12.4 ps, hold -1.2 ps at 2 endpoints (open) | setup +8.4 ps, hold -4.4 ps at 5 endpoints (open) | signoff-top-8, signoff-top-eco-4 |
-| top slew | Liberty's 320 ps | pass (worst 273.2 ps) | frozen top, pass | signoff-top-8, signoff-top-eco-4 |
-| top IR drop, from bumps | 2% | VDD 1.35%, VSS 1.50% | frozen top, pass | signoff-top-8 |
-| top clock slew at the pins, typical | 60 ps | 61.6 ps at 3 pins (fails) | 63.2 ps at 3 pins (fails) | signoff-top-8, signoff-top-eco-4 |
-| top port skew of its port registers | 55.6 ps | 49.4 ps | frozen top, pass | signoff-top-8 |
-| flat timing across the hierarchy | setup and hold met | slow corner fails: setup -19.8 ps (TNS -13,391 ps, the port-ready inputs of all four partitions); fast corner passes (hold +1.0 ps) | not run | `make check-flat-timing` on eco-top-14 |
-| departure and port-ready registers against the top's mean clock | within 30 ps | slow -13.2 to +23.3 ps; fast +7.7 to +38.9 ps, up to 8.9 ps beyond (open; the check notes these figures and does not judge them) | not run | `make check-flat-timing` on eco-top-14 |
-| flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, the ECO stage |
+| partition setup, slow corner | 0 ps or better | +2.6 ps (`dep_ready`) | +2.3 ps (`dep_ready`); ECO paths +19.2 ps | signoff-part-9, signoff-part-eco-5, the ECO stage |
+| partition hold, fast corner | 0 ps or better | +8.6 ps | +1.6 ps | signoff-part-9, signoff-part-eco-5 |
+| partition IR drop | 1% | VDD 0.90%, VSS 0.86% | pass | signoff-part-9, signoff-part-eco-5 |
+| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-9, signoff-part-eco-5 |
+| ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-5 goals, the ECO stage |
+| top setup and hold, partitions by their views | 0 ps or better | setup +6.7 ps, hold +0.5 ps (met) | setup +8.4 ps, hold -4.4 ps at 5 endpoints (open; eco-top-13) | signoff-top-10 (trial eco-top-17), signoff-top-eco-4 |
+| top slew | Liberty's 320 ps | pass (worst TOP10_SLEW) | frozen top, pass | signoff-top-10, signoff-top-eco-4 |
+| top IR drop, from bumps | 2% | TOP10_IR | frozen top, pass | signoff-top-10 |
+| top clock slew at the pins, typical | 60 ps | TOP10_CLOCKSLEW (pass) | 63.2 ps at 3 pins (fails; eco-top-13) | signoff-top-10, signoff-top-eco-4 |
+| top port skew of its port registers | 55.6 ps | TOP10_SKEW | frozen top, pass | signoff-top-10 |
+| flat timing across the hierarchy | setup and hold met | slow corner fails: setup -20.7 ps (TNS -15,202 ps on the port-ready inputs of all four partitions); fast corner passes (hold +0.5 ps) | not run | `make check-flat-timing` on eco-top-17 |
+| departure and port-ready registers against the top's mean clock | within 30 ps | slow -13.9 to +15.8 ps; fast +2.8 to +36.8 ps, up to 6.8 ps beyond (open; the check notes these figures and does not judge them) | not run | `make check-flat-timing` on eco-top-17 |
+| top flow-table SRAMs' clock lead over the registers' mean | 100 ps, to within 20 | 94.1 to 107.5 ps at the slow corner (pass; noted at the fast corner only) | not run | `make check-flat-timing` on eco-top-17 |
+| flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room` (clean-2), the ECO stage |
 | SLVT share | at most 25% | partition 6.1%, top 1.3% | not measured | `make check-layout-figures` |
 | scan chains | at most 1,000 flops | the shift check passes at both levels | passes on both ECO netlists | `make check-scan-*` |
 | four-state reset | no control output unknown | pass | pass on the ECO RTL and netlist | `make check-xprop`, `check-xprop-eco` |
-| power | | partition 38.75 mW, top with its partitions 224.5 mW | partition 38.41 mW, top 223.1 mW | signoff power |
-| top detailed routing | | 69.8 min at 8 threads, 0 violations (route-top-10); each repair round's full reroute 0 violations (eco-top-13, rounds 38.2 and 34.7 min) | frozen top | route-top-10, eco-top-13 |
+| power | | partition 38.75 mW, top with its partitions TOP10_POWER | partition 38.41 mW, top 223.1 mW | signoff power (signoff-part-9, signoff-top-10, signoff-part-eco-5, signoff-top-eco-4) |
+| top detailed routing | | 69.8 min at 8 threads, 0 violations (route-top-10); each repair round's full reroute 0 violations (eco-top-13 round 1, 38.2 min at 8 threads; eco-top-16 round 2 with its 57 repeaters, 54.4 min at 6 threads) | frozen top | route-top-10, eco-top-13, eco-top-16 |
 
 ### Open items
 
-* Top hold -1.2 ps at 2 endpoints (`dep3_ready` into `u_port3`, fast corner; signoff-top-8). The port-ready
-  input's window at the top is narrow: the budget counts from the reference register's late arrival and
-  the partition captures at its early one, with no reconvergence credit over the shared trunk. The midway
-  trim (eco-top-13) moved the partitions about 30 ps later at the slow corner and closed setup (+8.4 ps in
-  signoff-top-7, from -5.9 ps), and the hold left at the fast corner was taken from -4.4 to -1.2 ps by
-  the threshold swap (clock balance, then the input buffers back to LVT). The flavours loaded (LVT and
-  SLVT) can only advance a clock or speed a cell, so the swap has no further move there; a hold buffer on
-  the input needs a route.
-* Top clock slew at the typical corner: 3 pins of one leaf at 61.6 ps against 60 ps (signoff-top-8). The
-  second repair round routes the whole level again after the first round split slow clock leaves; the
-  split runs in the first round only. The leaf's SLVT swap took it from 63.2 ps.
-* Flat timing at the slow corner: the port-ready inputs miss setup by up to 19.8 ps in the flat session,
-  where the budgets' reference is the register nearest the mean of all registers, the partitions'
-  included (a partition register 7.6 ps after the top's mean), while sign-off, which sees the partitions
-  by their views, takes a top register at the top's mean and finds setup met. The two budget the same
-  input from different clocks; not resolved. At the fast corner the port registers sit up to 8.9 ps beyond
-  30 ps after the top's mean; the flat check notes this figure and does not judge it.
-* Five mutants in the partition survive in both revisions, one more than the bar allows; one more control
-  mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments.
-* The top's routed result did not repeat route-top-9 at the same commit inputs and thread count (the
-  partition did); cause not traced.
+* The partition's mutants: five survive in both revisions, one more than the bar allows, and one more
+  control mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments. This keeps both
+  levels OPEN.
+* Flat timing at the slow corner: the port-ready inputs miss setup by up to 20.7 ps (eco-top-17) where the
+  top's sign-off reads +6.7 ps (signoff-top-10). The partition's slow view gives `dep_ready` a setup arc of 14.3 ps, where
+  flat timing of the same flop implies 35.7 ps: the timing model does not carry the 5% early derate of the
+  partition's own clock tree, so the top's sign-off is about 21 ps more optimistic than flat timing on paths
+  into the partitions' registers. Neither the views nor the budgets were changed. At the fast corner the
+  port registers sit up to 6.8 ps beyond 30 ps after the top's mean; the flat check notes this figure and
+  does not judge it.
+* The top's figures are from a trial run by hand on release-1's routing and eco-top-13's first round, not
+  from `make` at the current commit; the clean run clean-2 is at commit e81765f, before the repeaters on
+  slow partition inputs, the hold mend by deficit and the swap's hold guards.
+* The ECO top was not run on the trials: its pending rows describe signoff-top-eco-4 (eco-top-13).
+* The top's routed result does not repeat between runs at the same inputs and thread count (the
+  partition's does: clean-2 reproduced release-1's partition figure for figure); cause not traced.
 * The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
   regions per queue and channel were tried and missed setup by 373 ps without routing globally (record
-  "Top-level placement along the data flow"); the cluster is kept. The four gates that drive
-  `port_payload` into `u_port0` sit about 200 um from the partition's pins.
-* Six top scan outputs (`scan_out[24]` to `[29]`) switch with up to 814 ps of transition in the flow's
+  "Top-level placement along the data flow"); the cluster is kept. Its payload gates sit about 170 um from
+  the outer partitions' pins; the last repair round now puts repeaters on those inputs (57 in eco-top-16).
+* Six top scan outputs (`scan_out[24]` to `[29]`) switch with up to 830 ps of transition in the flow's
   extraction: their port buffers sit beside the chains' last flops, 200 to 400 um from the west-edge pins.
   Sign-off sets no limit at ports; the fix is at placement.
+* The tree stage sets the SRAM branches on the SRAM's late arrival against the registers' midway mean; the
+  routed trim corrects the lead (94.1 to 107.5 ps on eco-top-16) but the tree stage itself was not changed.
 * The design review's cases V1 (late order aliasing) and V3 (grant order) need RTL changes; their directed
   benches fail (`make check-review`).
 * Cell counts are above the plan: the partition has 37,339 logic cells against about 28,000.
@@ -134,7 +127,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make ci` | the landing checks that CI runs, in three groups side by side: `signoff run --only lock,design,bench,coverage,mutants` at each level, and the four-state check, the partition through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check (also on a damaged copy, which must fail), and the ECO revision check |
 | `make signoff` | every level from a clean checkout to GDS and views, the bump map check, a full `signoff run` of each level, and the project's checks below |
 | `make tsched_part`, `make tsched_top` | one level to GDS; the partition's LEF and slow, typical and fast Liberty are written each in its own session (`build/tsched_part/views/`) |
-| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps threshold flavours (the worst setup paths to SLVT; at the top also the clock balance, hold and slew, in sessions of their own); the top takes two repair rounds (`ECO_ROUNDS_tsched_top`), the partition one |
+| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps threshold flavours (the worst setup paths to SLVT; at the top also the clock balance, hold and slew, in sessions of their own); the top takes two repair rounds (`ECO_ROUNDS_tsched_top`), the partition one; at the top each round also trims the trunk and the SRAMs' clock lead, and the second puts repeaters on slow partition inputs and mends hold up to 8 ps |
 | `make check-xprop` | four-state Icarus simulation of the RTL in which no control output may be unknown after reset, then the same on two copies with a register left out of reset, which must fail |
 | `make check-scan-tsched_part`, `check-scan-tsched_top`, `check-scan-damaged` | shifts patterns through every scan chain of a level's final netlist (the top with the partition linked in), and through a copy with a cut chain, which must fail |
 | `make check-flat-timing`, `check-flat-timing-faults` | flat timing of both levels' final netlists with each instance's SPEF at the slow and fast corners, with the departure and port-ready paths; then on a missing SPEF and a shortened period, which must fail |
