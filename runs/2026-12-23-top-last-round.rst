@@ -7,7 +7,10 @@ repair round (release-1's routing, route-top-10, record "Top repair on
 sign-off's port budgets and midway clock arrival"), run by hand with the
 Makefile's commands at six threads, since ``make`` would have routed the first
 round again; and run ``clean-2``, ``make THREADS=8 signoff`` from a clean
-checkout of commit e81765f. None of these is SIGNOFF PASS.
+checkout of commit e81765f, with its sign-off runs signoff-part-9,
+signoff-part-eco-5, signoff-top-11 and signoff-top-eco-5. None of these is
+SIGNOFF PASS: the partition stays OPEN on its mutants, and the tops' verdicts
+count that. In clean-2 both tops met setup, hold and every clock item.
 
 Where signoff-top-8 (eco-top-14) stood
 --------------------------------------
@@ -161,12 +164,113 @@ balance (``5_eco_balance.odb``, which the commit does not change)::
 signoff-top-10, as signoff-top-9, with the ``tsched_top:clocks`` row taken off
 the pending list, since the clock slew passed in signoff-top-9::
 
-SIGNOFF_TOP_10
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        36 of 37 items passed
+     fail pending/*: nothing fails under the pending row tsched_top:slack: remove the row
+   PASS  gatesim      24 of 24 items passed, 893 s
+   bash: line 1:  4042 Killed   signoff run signoff/tsched_top.toml -j 4 --out build/signoff/tsched_top --record
+
+The kernel's out-of-memory killer stopped the run after its gate-level
+simulation (the clean run's two top sign-off runs and a flat timing session
+ran beside it; the first attempt had been stopped the same way at its
+start), so it wrote no report and recorded nothing. Every group up to then
+passed except the stale pending row. Its timing (``timing/func/*/sta.tsv``)::
+
+   SS  worst max 0.006742   worst min 0.012789
+   FF  worst max 0.130215   worst min 0.000538
+   slew/func/SS: worst place7170/A 0.277048 ns (at most 0.32)
+   IR: Percentage drop 1.35 % (VDD), 1.50 % (VSS)
+
+The pending list was then brought to this state (the top's slack and clock
+rows taken off), and the slack and clock groups ran again on their own
+(``--only slack,clocks``, run signoff-top-10c)::
+
+   PASS  slack        36 of 36 items passed, 207 s
+   PASS  clocks       16 of 16 items passed, 466 s
+   slew/func/TT: 50.926 ps (at most 60); port_skew/func/SS/clk: 0.049501 ns (at most 0.05555)
+
+The groups that the killed run did not reach ran as ``--only
+drc,mutants,levels`` (run signoff-top-10b): ::
+
+   PASS  mutants      2 of 2 items passed, 1386 s
+   PASS  drc          3 of 3 items passed, 2739 s
+   OPEN  levels       0 of 1 items passed
+   SIGNOFF PARTIAL tsched_top (not signed off): 2 passed; open: levels
+
+So on eco-top-17 every sign-off group passes except levels (the partition's
+mutants), over three runs rather than one.
 
 Run clean-2: make signoff from a clean checkout (commit e81765f)
 ----------------------------------------------------------------
 
-CLEAN_2
+``make THREADS=8 signoff`` in a fresh clone of commit e81765f with an
+empty build folder, 03:41 to 09:04 (5 h 23 min) (``build/signoff-logs``)::
+
+   === part-build ended with status 0 after 3894 s
+   === part-eco-build ended with status 0 after 2028 s
+   === part-signoff ended with status 0 after 630 s
+   === part-eco-signoff ended with status 0 after 681 s
+   === top-build ended with status 0 after 11497 s      (route 5200 s, repair rounds 2702 and 2585 s)
+   === top-signoff ended with status 1 after 2081 s
+   === flat-timing ended with status 2 after 256 s
+   === top-eco-signoff ended with status 1 after 3560 s
+   === handoff ended with status 0
+   signoff failures: review top-signoff top-eco-signoff flat-timing
+   signoff: 19 passed, 4 failed
+
+The four failed steps: the review's directed benches (V1 and V3, listed), the
+two tops' sign-off runs (stale pending rows only, below), and flat timing at
+the slow corner (below).
+
+The partition's and the ECO partition's sign-off reports equal release-1's in
+every figure but the simulator's run time (signoff-part-9 and
+signoff-part-eco-5: OPEN on mutants only, setup +2.6 and +2.3 ps, hold +8.6
+and +1.6 ps; ECO room 87.1 ps and 333.5 um^2). The top's routing did not
+repeat release-1's (86.7 min against 69.8), and its repair rounds ran
+(``build/tsched_top/logs``)::
+
+   Cloned clkbuf_leaf_18_clk_regs for 4 of 20 sinks ... (round 1: 5 leaves cloned)
+   SRAM trim: 5 pads                         (round 1)
+   Hold mend: left u_port1/dep_ready, hold slack 5.0 ps, setup slack 7.1 ps   (round 2)
+   SRAM trim: 3 pads                         (round 2)
+   Hold pass 2: worst hold slack 2.7 ps      (the swap's fast session)
+   Pass 5: worst setup slack 11.6 ps at u_port1/dep_ready
+
+signoff-top-11 (the top)::
+
+   FAIL  slack        36 of 37 items passed
+     fail pending/*: nothing fails under the pending row tsched_top:slack: remove the row
+   FAIL  clocks       16 of 17 items passed
+     fail pending/*: nothing fails under the pending row tsched_top:clocks: remove the row
+   slew/func/TT: 51.449 ps (at most 60); port_skew/func/SS/clk: 0.050282 ns (at most 0.05555)
+   PASS  drc          3 of 3 items passed, 2075 s
+   figures: ... setup_slack_ns=0.011485 hold_slack_ns=0.000874 power_mw=224.55 ir_drop_pct=1.499
+   SIGNOFF FAIL tsched_top (not signed off): 26 passed; failed: slack, clocks; open: levels
+
+The top met setup (+11.5 ps) and hold (+0.9 ps) and every clock item from a
+clean checkout; the verdict is FAIL only on the commit's stale pending rows.
+The worst slew, 301.8 ps (``_34986_/A1``), passes with 18 ps to spare.
+
+signoff-top-eco-5 (the ECO top)::
+
+   FAIL  slack        36 of 37 items passed
+     fail pending/*: nothing fails under the pending row tsched_top_eco:slack: remove the row
+   FAIL  clocks       16 of 17 items passed
+     fail pending/*: nothing fails under the pending row tsched_top_eco:clocks: remove the row
+   SS worst max 0.011463; FF worst min 0.000885; IR 1.34 % and 1.49 %
+   slew/func/TT: 51.449 ps (at most 60); port_skew/func/SS/clk: 0.050282 ns
+   PASS  frozen       28 of 28 items passed
+   PASS  drc          3 of 3 items passed, 3554 s
+   SIGNOFF FAIL tsched_top_eco (not signed off): 27 passed; failed: slack, clocks; open: levels
+
+Flat timing on clean-2::
+
+   setup worst slack -19.3 ps, TNS -11628.3 ps      (slow)
+   SRAM clock lead ahead of the top's mean, 8 SRAMs: min 87.3, mean 95.7, max 105.5 ps
+   ready     registers of port 2: 1086, latency from the top's mean -4.7 to +20.1 ps   (slow)
+   flat timing fast: PASS                           (hold +2.2 ps)
+   ready     registers of port 1: 1086, latency from the top's mean +14.3 to +36.8 ps  (fast)
 
 Why flat timing still misses at the slow corner
 ------------------------------------------------
@@ -194,7 +298,54 @@ sign-off read -0.8 ps.
 Before and after
 ----------------
 
-BEFORE_AFTER
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - signoff-top-8 (eco-top-14)
+     - signoff-top-9 (eco-top-16)
+     - signoff-top-10 (eco-top-17)
+     - signoff-top-11 (clean-2)
+   * - setup, slow corner (ps)
+     - +12.4
+     - +7.6
+     - +6.7
+     - +11.5
+   * - hold, fast corner (ps)
+     - -1.2 at 2 endpoints
+     - -0.8 at 1 endpoint
+     - +0.5
+     - +0.9
+   * - clock slew at the typical corner (ps, limit 60)
+     - 61.6 at 3 pins
+     - 50.9
+     - 50.9
+     - 51.4
+   * - worst slew, slow corner (ps, limit 320)
+     - 273.2
+     - 277.0
+     - 277.0
+     - 301.8
+   * - port skew (ps, limit 55.6)
+     - 49.4
+     - 49.5
+     - 49.5
+     - 50.3
+   * - top SRAM lead, slow corner (ps, 100 +/- 20)
+     - 94.8 to 129.5
+     - 94.1 to 107.5
+     - 94.1 to 107.5
+     - 87.3 to 105.5
+   * - flat setup, slow corner (ps)
+     - -19.8
+     - -20.3
+     - -20.7
+     - -19.3
+   * - flat hold, fast corner (ps)
+     - +1.0
+     - +0.5
+     - +0.5
+     - +2.2
 
 Layout picture
 --------------
@@ -206,7 +357,22 @@ Written by ``scripts/layout_picture.py`` from eco-top-17's
 cluster, green), with both rounds' buffers, the 57 repeaters in the band over
 the partitions and the seven SRAM clock pads.
 
+.. image:: pictures/tsched_top_clean2.png
+
+The same from clean-2's ``build/tsched_top/6_final.odb`` (commit e81765f):
+its own placement and routing from a clean checkout.
+
 What was not run
 ----------------
 
-NOT_RUN
+* The current commit's top has not been built by ``make``: clean-2 is at
+  e81765f, and the later commits' round-2 changes were tried only on
+  release-1's routing with eco-top-13's first round (which lacks the SRAM
+  trim that the first round has had since e81765f).
+* signoff-top-10 was stopped by the out-of-memory killer and recorded
+  nothing; its groups are in three runs (the killed one, 10b and 10c).
+  ``runs/signoff.csv`` holds clean-2's rows.
+* The ECO top was not built on the trials.
+* Neither the partition's timing views (the setup arc's missing internal
+  derate) nor the port budgets were changed; flat timing stays failing at
+  the slow corner.

@@ -959,11 +959,77 @@ record of each run is named in the last column.
    * - signoff-top-10
      - tsched_top
      - 57efa32
-     - signoff run on eco-top-17: setup and hold met; FAIL on the stale slack row, open on levels
+     - signoff run on eco-top-17, stopped by the out-of-memory killer after gatesim; setup and hold met, every group reached passes but the stale slack row; slack and clocks pass again with the new pending list (signoff-top-10c); drc, mutants and levels in signoff-top-10b
      - +6.7
      -
      - +0.5
      - 0
-     - SIGNOFF_TOP_10_DRC
+     - pass (signoff-top-10b)
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - clean-2
+     - both
+     - e81765f
+     - make THREADS=8 signoff from a clean checkout; every stage ran, the partition as release-1 figure for figure
+     - +11.5 (top)
+     -
+     - +0.9 (top)
+     - 0
+     - pass
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - signoff-part-9
+     - tsched_part
+     - e81765f
+     - signoff run in clean-2: OPEN on mutants only
+     - +2.6
+     -
+     - +8.6
+     - 0
+     - pass
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - signoff-part-eco-5
+     - tsched_part_eco
+     - e81765f
+     - signoff run in clean-2: OPEN on mutants only
+     - +2.3
+     -
+     - +1.6
+     - 0
+     - pass
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - signoff-top-11
+     - tsched_top
+     - e81765f
+     - signoff run in clean-2: setup, hold and clocks met; FAIL on the commit's stale slack and clock rows, open on levels
+     - +11.5
+     -
+     - +0.9
+     - 0
+     - pass
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - signoff-top-eco-5
+     - tsched_top_eco
+     - e81765f
+     - signoff run in clean-2: setup and hold met; FAIL on the commit's stale slack and clock rows, open on levels
+     - +11.5
+     -
+     - +0.9
+     - 0
+     - pass
+     - -
+     - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - flat-top-clean-2
+     - tsched_top
+     - e81765f
+     - make check-flat-timing in clean-2: the slow corner fails, the fast passes; SRAM leads 87.3 to 105.5 ps (slow)
+     - -19.3
+     - -11,628.3
+     - +2.2
+     -
+     -
      - -
      - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold

@@ -8,39 +8,45 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed top level after its two repair rounds and threshold swap (eco-top-17): partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_eco17.png)
+![Routed top level of run clean-2 (commit e81765f) after its two repair rounds and threshold swap: partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_clean2.png)
 
 ## Status
 
 The design is **not signed off** at either level, in either revision. No level is SIGNOFF PASS: the partition
-stays OPEN on its mutants row (25 of 30 caught, 26 needed), and the top's levels check counts that.
+stays OPEN on its mutants row (25 of 30 caught, 26 needed), and each top's levels check counts that.
 
-Figures below come from two sources (record "The top's last repair round: leaf split, SRAM lead, slow
-partition inputs and hold"):
+The figures below come from run **clean-2**, `make THREADS=8 signoff` from a clean checkout of commit
+**e81765f** (record "The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold"),
+unless a row names another run. In it both tops met setup and hold and every clock item for the first time
+from a clean checkout; their verdicts read FAIL only because that commit's pending list still held the
+tops' slack and clock rows, which sign-off rejects once nothing fails under them. Those rows are now off
+the list.
 
-* Run **clean-2**, `make THREADS=8 signoff` from a clean checkout of commit **e81765f**: the partitions'
-  figures (signoff-part-9 and signoff-part-eco-5, identical to release-1's in every figure) and
-  CLEAN2_TOP.
-* Trial **eco-top-17** with sign-off run **signoff-top-10**, the top's best figures: the second repair
-  round of commit baaa617 and the threshold swap of commit **57efa32**, run by hand on eco-top-13's first
-  round (release-1's routing, route-top-10; commit 961b9a7's first round, without the SRAM clock trim that
-  the first round has had since e81765f). It is **not from a clean checkout**, and the current commit's
-  whole flow has not been run by `make`.
+* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-9): setup +2.6 ps, hold +8.6 ps;
+  slew, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation pass. Every figure equals
+  release-1's: the partition's build repeats exactly.
+* Base top: SIGNOFF FAIL (signoff-top-11) on the two stale pending rows; setup +11.5 ps, hold +0.9 ps,
+  clock slew 51.4 ps at the typical corner, port skew 50.3 ps, worst slew 301.8 ps, IR drop 1.35%/1.50%,
+  DRC and LVS pass; open on levels.
+* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-5): setup +2.3 ps, hold +1.6 ps,
+  372 cells added and none moved (goal 400), frozen check, DRC and LVS pass.
+* ECO top: SIGNOFF FAIL (signoff-top-eco-5) on the same two stale pending rows; setup +11.5 ps, hold
+  +0.9 ps, clock slew 51.4 ps, the frozen check (28 items), DRC and LVS pass; open on levels.
 
-* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-9, clean-2): setup +2.6 ps, hold
-  +8.6 ps; slew, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation pass.
-* Base top: SIGNOFF_TOP_10_LINE
-* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-5, clean-2): setup +2.3 ps,
-  hold +1.6 ps, 372 cells added and none moved (goal 400), frozen check, DRC and LVS pass.
-* ECO top: ECO_TOP_LINE
+Commits after e81765f (baaa617 and 57efa32) add repeaters on slow partition inputs, the hold mend by
+deficit and hold guards in the threshold swap, after a trial on release-1's routing left a partition input
+at 421.6 ps of slew and hold at -1.6 ps (eco-top-15). They were tried by hand on release-1's routing and
+eco-top-13's first round (trials eco-top-16 and eco-top-17, **not from a clean checkout**): signoff-top-10
+on eco-top-17 met setup (+6.7 ps) and hold (+0.5 ps) with clock slew 50.9 ps; it was stopped by the
+out-of-memory killer after its gate-level simulation, and its remaining checks ran as separate `--only`
+runs (record). The current commit's whole flow has not been run by `make`.
 
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 Timing from `signoff` is on extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at
 the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off runs recorded
-(`--record`): the partitions' from clean-2 (signoff-part-9, signoff-part-eco-5), the top's from
-signoff-top-10 and the ECO top's from signoff-top-eco-4.
+(`--record`) in run clean-2: signoff-part-9, signoff-part-eco-5, signoff-top-11 and signoff-top-eco-5.
 
 | target | specification | base revision | ECO revision | source (clean-2 unless named) |
 |---|---|---|---|---|
@@ -54,37 +60,37 @@ signoff-top-10 and the ECO top's from signoff-top-eco-4.
 | partition IR drop | 1% | VDD 0.90%, VSS 0.86% | pass | signoff-part-9, signoff-part-eco-5 |
 | partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-9, signoff-part-eco-5 |
 | ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-5 goals, the ECO stage |
-| top setup and hold, partitions by their views | 0 ps or better | setup +6.7 ps, hold +0.5 ps (met) | setup +8.4 ps, hold -4.4 ps at 5 endpoints (open; eco-top-13) | signoff-top-10 (trial eco-top-17), signoff-top-eco-4 |
-| top slew | Liberty's 320 ps | pass (worst TOP10_SLEW) | frozen top, pass | signoff-top-10, signoff-top-eco-4 |
-| top IR drop, from bumps | 2% | TOP10_IR | frozen top, pass | signoff-top-10 |
-| top clock slew at the pins, typical | 60 ps | TOP10_CLOCKSLEW (pass) | 63.2 ps at 3 pins (fails; eco-top-13) | signoff-top-10, signoff-top-eco-4 |
-| top port skew of its port registers | 55.6 ps | TOP10_SKEW | frozen top, pass | signoff-top-10 |
-| flat timing across the hierarchy | setup and hold met | slow corner fails: setup -20.7 ps (TNS -15,202 ps on the port-ready inputs of all four partitions); fast corner passes (hold +0.5 ps) | not run | `make check-flat-timing` on eco-top-17 |
-| departure and port-ready registers against the top's mean clock | within 30 ps | slow -13.9 to +15.8 ps; fast +2.8 to +36.8 ps, up to 6.8 ps beyond (open; the check notes these figures and does not judge them) | not run | `make check-flat-timing` on eco-top-17 |
-| top flow-table SRAMs' clock lead over the registers' mean | 100 ps, to within 20 | 94.1 to 107.5 ps at the slow corner (pass; noted at the fast corner only) | not run | `make check-flat-timing` on eco-top-17 |
-| flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room` (clean-2), the ECO stage |
-| SLVT share | at most 25% | partition 6.1%, top 1.3% | not measured | `make check-layout-figures` |
+| top setup and hold, partitions by their views | 0 ps or better | setup +11.5 ps, hold +0.9 ps (met; trial eco-top-17: +6.7 and +0.5 ps, signoff-top-10) | setup +11.5 ps, hold +0.9 ps (met) | signoff-top-11, signoff-top-eco-5 |
+| top slew | Liberty's 320 ps | pass (worst 301.8 ps) | pass | signoff-top-11, signoff-top-eco-5 |
+| top IR drop, from bumps | 2% | VDD 1.35%, VSS 1.50% | VDD 1.34%, VSS 1.49% | signoff-top-11, signoff-top-eco-5 |
+| top clock slew at the pins, typical | 60 ps | 51.4 ps (pass) | 51.4 ps (pass) | signoff-top-11, signoff-top-eco-5 |
+| top port skew of its port registers | 55.6 ps | 50.3 ps | pass | signoff-top-11, signoff-top-eco-5 |
+| flat timing across the hierarchy | setup and hold met | slow corner fails: setup -19.3 ps (TNS -11,628 ps, on the port-ready inputs of all four partitions); fast corner passes (hold +2.2 ps); on trial eco-top-17 -20.7 ps and +0.5 ps | not run | `make check-flat-timing` |
+| departure and port-ready registers against the top's mean clock | within 30 ps | slow -10.5 to +20.1 ps; fast +6.2 to +36.8 ps, up to 6.8 ps beyond (open; the check notes these figures and does not judge them) | not run | `make check-flat-timing` |
+| top flow-table SRAMs' clock lead over the registers' mean | 100 ps, to within 20 | 87.3 to 105.5 ps at the slow corner (pass); 28.6 to 49.0 ps at the fast corner (noted only) | not run | `make check-flat-timing` |
+| flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, the ECO stage |
+| SLVT share | at most 25% | partition 6.1%, top 1.6% | not measured | `make check-layout-figures` |
 | scan chains | at most 1,000 flops | the shift check passes at both levels | passes on both ECO netlists | `make check-scan-*` |
 | four-state reset | no control output unknown | pass | pass on the ECO RTL and netlist | `make check-xprop`, `check-xprop-eco` |
-| power | | partition 38.75 mW, top with its partitions TOP10_POWER | partition 38.41 mW, top 223.1 mW | signoff power (signoff-part-9, signoff-top-10, signoff-part-eco-5, signoff-top-eco-4) |
-| top detailed routing | | 69.8 min at 8 threads, 0 violations (route-top-10); each repair round's full reroute 0 violations (eco-top-13 round 1, 38.2 min at 8 threads; eco-top-16 round 2 with its 57 repeaters, 54.4 min at 6 threads) | frozen top | route-top-10, eco-top-13, eco-top-16 |
+| power | | partition 38.75 mW, top with its partitions 224.6 mW | partition 38.41 mW, top 223.2 mW | signoff power |
+| top detailed routing | | 86.7 min at 8 threads, 0 violations; the repair rounds' full reroutes 45.0 and 43.1 min, 0 violations; trial eco-top-16's second round with its 57 repeaters 54.4 min at 6 threads | frozen top | clean-2, eco-top-16 |
 
 ### Open items
 
 * The partition's mutants: five survive in both revisions, one more than the bar allows, and one more
   control mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments. This keeps both
   levels OPEN.
-* Flat timing at the slow corner: the port-ready inputs miss setup by up to 20.7 ps (eco-top-17) where the
-  top's sign-off reads +6.7 ps (signoff-top-10). The partition's slow view gives `dep_ready` a setup arc of 14.3 ps, where
+* Flat timing at the slow corner: the port-ready inputs miss setup by up to 19.3 ps (clean-2) where the
+  top's sign-off reads +11.5 ps (signoff-top-11; eco-top-17: -20.7 against +6.7 ps). The partition's slow view gives `dep_ready` a setup arc of 14.3 ps, where
   flat timing of the same flop implies 35.7 ps: the timing model does not carry the 5% early derate of the
   partition's own clock tree, so the top's sign-off is about 21 ps more optimistic than flat timing on paths
   into the partitions' registers. Neither the views nor the budgets were changed. At the fast corner the
   port registers sit up to 6.8 ps beyond 30 ps after the top's mean; the flat check notes this figure and
   does not judge it.
-* The top's figures are from a trial run by hand on release-1's routing and eco-top-13's first round, not
-  from `make` at the current commit; the clean run clean-2 is at commit e81765f, before the repeaters on
-  slow partition inputs, the hold mend by deficit and the swap's hold guards.
-* The ECO top was not run on the trials: its pending rows describe signoff-top-eco-4 (eco-top-13).
+* The clean run clean-2 is at commit e81765f, before the repeaters on slow partition inputs, the hold mend
+  by deficit and the swap's hold guards, which were tried only by hand on release-1's routing (eco-top-16
+  and eco-top-17); `make` has not run the current commit's top. clean-2's worst slew, 301.8 ps, is 18 ps
+  under the limit, the margin that the repeaters were made for.
 * The top's routed result does not repeat between runs at the same inputs and thread count (the
   partition's does: clean-2 reproduced release-1's partition figure for figure); cause not traced.
 * The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
@@ -144,5 +150,5 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make eco-rtl`, `check-eco-revisions` | the ECO revision's RTL and bench, patched in a copy (`build/eco`); each revision's bench on each revision's RTL, where the crossed pairs must fail |
 
 The test command is `make ci`; CI runs it at 14 threads. Set `THREADS` to pin the thread count
-of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; release-1 ran it whole in 4 h 30 min at 8 threads (16:31 to 21:01). The top's detailed routing needs about 23 GB of memory (70 minutes at 8 threads in route-top-10), and each of its two repair rounds routes the whole level again (35 to 38 minutes in eco-top-13); the ECO partition's routing needs about 15 GB. `build/` may be a link to a
+of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; release-1 ran it whole in 4 h 30 min at 8 threads (16:31 to 21:01), clean-2 in 5 h 23 min (03:41 to 09:04), its top taking 3 h 12 min; of its 23 steps, 19 passed, and the review benches, the two tops' sign-off runs (stale pending rows) and flat timing failed. The top's detailed routing needs about 23 GB of memory (70 minutes at 8 threads in route-top-10), and each of its two repair rounds routes the whole level again (35 to 38 minutes in eco-top-13); the ECO partition's routing needs about 15 GB. `build/` may be a link to a
 cache folder; every result rebuilds from the committed files.
