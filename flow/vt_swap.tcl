@@ -189,17 +189,19 @@ if {"clock_slew" in $steps && [info exists eco(vt_clock_slew)]} {
 
 # Swap the LVT cells of the worst setup path, its capturing flop too, to SLVT
 # until it meets the margin. A swap that takes the level's worst hold slack under
-# the lesser of its value before the pass and the hold pass's margin is undone,
-# and the cell is left as it is: without that guard the setup pass swapped the
-# hold pass's three LVT cells on dep1_ready back to SLVT (trial eco-top-15, hold
-# -0.5 to -1.6 ps).
+# the lesser of its value before the pass and the hold pass's margin (0 ps on a
+# level without a hold pass) is undone, and the cell is left as it is: without
+# that guard the setup pass swapped the hold pass's three LVT cells on
+# dep1_ready back to SLVT (trial eco-top-15, hold -0.5 to -1.6 ps). The floor
+# is never the hold slack before the pass alone: on the partition, which has no
+# hold pass, that kept a capturing flop of dep_ready at LVT because its swap took
+# hold just under the +9.9 ps it had, and the partition missed setup by 0.5 ps
+# (run clean-3).
 if {"setup" in $steps} {
   set swapped 0
   set kept_for_hold {}
-  set hold_floor [level_slack min]
-  if {[info exists eco(vt_hold_margin)]} {
-    set hold_floor [expr {min($hold_floor, $eco(vt_hold_margin))}]
-  }
+  set hold_margin [expr {[info exists eco(vt_hold_margin)] ? $eco(vt_hold_margin) : 0.0}]
+  set hold_floor [expr {min([level_slack min], $hold_margin)}]
   for {set pass 1} {$pass <= 20} {incr pass} {
     set path [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
     set slack [get_property $path slack]
