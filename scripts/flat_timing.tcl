@@ -104,6 +104,78 @@ if {[llength $failures] > 0} {
   finish
 }
 
+# Count the port budgets from the top level's own registers. The specification's
+# Clocks section counts them from the mean clock arrival at the top level's
+# registers, which is what the top's sign-off measures, since the partitions
+# are timing views there. In a flat session, at_mean_arrival would rank every
+# register, the partitions' 24,000 among them, and its reference came out 10 ps
+# later than the top's mean at the slow corner (eco-top-14). The session reads a
+# copy of the constraints in which each at_mean_arrival call names the register
+# nearest the top level's mean instead.
+set file [open $constraints]
+set text [read $file]
+close $file
+set calls [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
+if {$calls == 0} {
+  fail "the constraints $constraints name no budget reference (at_mean_arrival)"
+  finish
+}
+set constraints $out_dir/${corner}_constraints.sdc
+set file [open $constraints w]
+puts $file $text
+close $file
+note "budget references: $calls at_mean_arrival calls taken to the top level's registers, in $constraints"
+
+# The words '-clock CLOCK -reference_pin PIN' for the top-level register nearest the
+# mean of the top level's registers, ranked as at_mean_arrival ranks them
+proc top_mean_arrival {clock} {
+  global partitions macros
+  set name [get_name [get_clocks $clock]]
+  foreach other [all_clocks] {
+    if {![$other is_virtual] && ![$other is_propagated]} {
+      sta::set_propagated_clock $other
+    }
+  }
+  set all [::clock_arrival::latencies $macros]
+  if {![dict exists $all $name]} {
+    error "top_mean_arrival: $name reaches no register"
+  }
+  set pins {}
+  set times {}
+  dict for {pin corners} [dict get $all $name] {
+    set group [lindex [split [sta::get_full_name [$pin instance]] /] 0]
+    if {$group in $partitions} {
+      continue
+    }
+    dict set pins $pin $corners
+    dict for {corner time} $corners {
+      dict lappend times $corner $time
+    }
+  }
+  if {[dict size $pins] == 0} {
+    error "top_mean_arrival: $name reaches no top-level register"
+  }
+  set means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {[llength $ranked] == 0} {
+    error "top_mean_arrival: $name reaches every top-level register inverted"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::clock_arrival::chosen($name,$label) $pin
+  return [list -clock $name -reference_pin $pin]
+}
+
 # Read the corner's cell libraries, L and SL flavours
 progress "reading libraries"
 suppress_msg 1212
@@ -395,8 +467,8 @@ if {![dict exists $top_mean clk]} {
   finish
 }
 
-# Compare the constraints' reference registers with the top's mean. In a flat
-# session they are chosen among every register, partitions and SRAMs included
+# Compare the constraints' reference registers with the top's mean. They are
+# chosen among the top level's registers, as top_mean_arrival above says
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   set clock [lindex [split $key ,] 0]
   set pin $::clock_arrival::chosen($key)

@@ -34,9 +34,20 @@ check-flat-timing:
 	grep -h -E '^(setup|hold) worst|^flat timing (slow|fast):' $(CHECKS)/flat_timing/{slow,fast}.txt || true; \
 	exit $$status
 
-# Run the flat timing on a missing SPEF and on a period cut to 500 ps; both must fail
+# Run the flat timing on a missing SPEF, on constraints without a budget reference
+# and on a period cut to 500 ps; each must fail
 check-flat-timing-faults:
 	@mkdir -p $(CHECKS)/flat_timing/faults
+	@echo "== flat timing on constraints without a budget reference, which must fail"
+	@sed 's/\[at_mean_arrival \([a-z]*\)\]/"-clock \1"/' $(FLAT_SDC) > $(CHECKS)/flat_timing/faults/no_reference.sdc
+	@! grep -q at_mean_arrival $(CHECKS)/flat_timing/faults/no_reference.sdc
+	@status=0; scripts/flat_timing.sh --corner slow $(FLAT_OPTIONS) \
+	    --sdc $(CHECKS)/flat_timing/faults/no_reference.sdc --out $(CHECKS)/flat_timing/faults/no_reference \
+	    > /dev/null 2>&1 || status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q '^FAIL the constraints .* name no budget reference' \
+	      $(CHECKS)/flat_timing/faults/no_reference/slow.txt; then \
+	    echo "flat timing did not fail on constraints without a budget reference"; exit 1; fi; \
+	  echo "flat timing failed on constraints without a budget reference, as it must"
 	@echo "== flat timing with a missing SPEF, which must fail"
 	@status=0; scripts/flat_timing.sh --corner slow $(FLAT_OPTIONS) --sdc $(FLAT_SDC) \
 	    --top-spef $(CHECKS)/flat_timing/faults/missing.spef --out $(CHECKS)/flat_timing/faults/missing_spef \
