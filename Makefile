@@ -191,7 +191,7 @@ $(BUILD)/%/6_final.odb $(BUILD)/%/final.gds &: $(BUILD)/%/stamps/final
 
 # Partition views: abstract LEF and one Liberty per corner, each in its own session
 $(BUILD)/tsched_part/stamps/views: $(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb flow/common.tcl \
-    flow/tsched_part.cfg.tcl flow/tsched_part.closure.tcl flow/views.tcl flow/annotation.tcl \
+    flow/tsched_part.cfg.tcl flow/tsched_part.closure.tcl flow/views.tcl flow/view_checks.tcl flow/annotation.tcl \
     $(CONSTRAINTS_DIR)/tsched_part.func.sdc FORCE
 	$(call stamp)
 
@@ -203,10 +203,15 @@ PART_VIEWS := $(addprefix $(BUILD)/tsched_part/views/tsched_part,.lef _slow.lib 
 PART_MID_LATENCY := $(addprefix $(BUILD)/tsched_part/views/tsched_part,_slow_mid.latency _typical_mid.latency \
   _fast_mid.latency)
 
+# The timing model leaves the derates out of its setup and hold checks, which a
+# second session adds (flow/view_checks.tcl)
 $(PART_VIEWS) $(PART_MID_LATENCY) &: $(BUILD)/tsched_part/stamps/views
 	$(call run_step,tsched_part,views_slow,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call run_step,tsched_part,views_typical,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=typical $(OPENROAD) flow/views.tcl)
 	$(call run_step,tsched_part,views_fast,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call run_step,tsched_part,view_checks_slow,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=slow VIEW_MODEL=$(BUILD)/tsched_part/views/tsched_part_slow_model.lib VIEW_OUT=$(BUILD)/tsched_part/views/tsched_part_slow.lib $(OPENROAD) flow/view_checks.tcl)
+	$(call run_step,tsched_part,view_checks_typical,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=typical VIEW_MODEL=$(BUILD)/tsched_part/views/tsched_part_typical_model.lib VIEW_OUT=$(BUILD)/tsched_part/views/tsched_part_typical.lib $(OPENROAD) flow/view_checks.tcl)
+	$(call run_step,tsched_part,view_checks_fast,SOURCE_DB=$(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb CORNER=fast VIEW_MODEL=$(BUILD)/tsched_part/views/tsched_part_fast_model.lib VIEW_OUT=$(BUILD)/tsched_part/views/tsched_part_fast.lib $(OPENROAD) flow/view_checks.tcl)
 
 # The top reads the partition's views
 $(BUILD)/tsched_top/stamps/floorplan $(BUILD)/tsched_top/stamps/place: $(PART_VIEWS)

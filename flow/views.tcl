@@ -80,9 +80,10 @@ puts $file [format %.1f $mid_latency]
 close $file
 puts [format "Port registers: mean clock latency midway between early and late %.1f ps" $mid_latency]
 
-# Write the corner's timing model
-write_timing_model -library_name ${level}_$corner $stage_dir/views/${level}_$corner.lib
-puts "Wrote $stage_dir/views/${level}_$corner.lib"
+# Write the corner's timing model, whose setup and hold checks the next session
+# (view_checks.tcl) derates into the view ${level}_$corner.lib
+write_timing_model -library_name ${level}_$corner $stage_dir/views/${level}_${corner}_model.lib
+puts "Wrote $stage_dir/views/${level}_${corner}_model.lib"
 
 # Write the abstract once, from the slow session
 if {$corner == "slow"} {

@@ -138,13 +138,17 @@ $(ECO_PART_DIR)/6_final.odb $(ECO_PART_DIR)/final.gds &: $(ECO_PART_DIR)/stamps/
 
 # Views of the ECO partition, one corner a session, whose pins and outline must be the base's
 $(ECO_PART_DIR)/stamps/views: $(ECO_PART_DIR)/6_final.odb $(ECO_SOURCE_DIR)/views/tsched_part.lef flow/common.tcl \
-    flow/tsched_part.cfg.tcl flow/tsched_part.closure.tcl flow/views.tcl $(CONSTRAINTS_DIR)/tsched_part.func.sdc FORCE
+    flow/tsched_part.cfg.tcl flow/tsched_part.closure.tcl flow/views.tcl flow/view_checks.tcl \
+    $(CONSTRAINTS_DIR)/tsched_part.func.sdc FORCE
 	$(call stamp)
 
 $(ECO_PART_VIEWS) &: $(ECO_PART_DIR)/stamps/views
 	$(call eco_step,views_slow,SOURCE_DB=$(ECO_PART_DIR)/6_final.odb CORNER=slow $(OPENROAD) flow/views.tcl)
 	$(call eco_step,views_typical,SOURCE_DB=$(ECO_PART_DIR)/6_final.odb CORNER=typical $(OPENROAD) flow/views.tcl)
 	$(call eco_step,views_fast,SOURCE_DB=$(ECO_PART_DIR)/6_final.odb CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call eco_step,view_checks_slow,SOURCE_DB=$(ECO_PART_DIR)/6_final.odb CORNER=slow VIEW_MODEL=$(ECO_PART_DIR)/views/tsched_part_slow_model.lib VIEW_OUT=$(ECO_PART_DIR)/views/tsched_part_slow.lib $(OPENROAD) flow/view_checks.tcl)
+	$(call eco_step,view_checks_typical,SOURCE_DB=$(ECO_PART_DIR)/6_final.odb CORNER=typical VIEW_MODEL=$(ECO_PART_DIR)/views/tsched_part_typical_model.lib VIEW_OUT=$(ECO_PART_DIR)/views/tsched_part_typical.lib $(OPENROAD) flow/view_checks.tcl)
+	$(call eco_step,view_checks_fast,SOURCE_DB=$(ECO_PART_DIR)/6_final.odb CORNER=fast VIEW_MODEL=$(ECO_PART_DIR)/views/tsched_part_fast_model.lib VIEW_OUT=$(ECO_PART_DIR)/views/tsched_part_fast.lib $(OPENROAD) flow/view_checks.tcl)
 	@base=$(ECO_SOURCE_DIR)/views/tsched_part.lef; \
 	  if ! cmp -s <(sed '/^ *OBS/,/^ *END *$$/d' $$base) <(sed '/^ *OBS/,/^ *END *$$/d' $(ECO_PART_DIR)/views/tsched_part.lef); then \
 	    echo "the ECO partition's pins or outline differ from the base's abstract $$base"; exit 1; fi; \

@@ -18,6 +18,12 @@ HANDOFF_SCRIPT_tsched_top := scripts/handoff_views.tcl
 HANDOFF_EXTRA_tsched_part := $(addprefix tsched_part_,$(addsuffix .latency,$(HANDOFF_CORNERS)))
 HANDOFF_EXTRA_tsched_top :=
 
+# The session that derates the setup and hold checks of a level's timing model.
+# The top's model is left as write_timing_model gives it (its ports are timed
+# on two clocks, which flow/view_checks.tcl does not handle yet).
+HANDOFF_CHECKS_tsched_part := flow/view_checks.tcl
+HANDOFF_CHECKS_tsched_top :=
+
 # The top's model reads the partition's models of the same revision
 HANDOFF_NEEDS_tsched_part :=
 HANDOFF_NEEDS_tsched_top = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/tsched_part/tsched_part_$(corner).lib)
@@ -37,7 +43,7 @@ HANDOFF_FILES_$(1)_$(2) := $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.gds .v .sp
 handoff-$(1): $$(HANDOFF_FILES_$(1)_$(2))
 
 $$(HANDOFF_FILES_$(1)_$(2)) &: $(HANDOFF_SOURCE_$(1)_$(2))/6_final.odb $(HANDOFF_SOURCE_$(1)_$(2))/final.gds \
-    $(HANDOFF_SCRIPT_$(2)) flow/common.tcl flow/$(2).cfg.tcl flow/$(2).closure.tcl \
+    $(HANDOFF_SCRIPT_$(2)) $(HANDOFF_CHECKS_$(2)) flow/common.tcl flow/$(2).cfg.tcl flow/$(2).closure.tcl \
     $(foreach mode,$(HANDOFF_MODES),$(CONSTRAINTS_DIR)/$(2).$(mode).sdc) $(call HANDOFF_NEEDS_$(2),$(1))
 	@for input in $(addprefix $(HANDOFF_SOURCE_$(1)_$(2))/,6_final.odb final.gds 6_final.v 6_final.spef); do \
 	  test -s $$$$input || { echo "hand-off of $(1) $(2): $$$$input is missing"; exit 1; }; \
@@ -56,6 +62,15 @@ $$(HANDOFF_FILES_$(1)_$(2)) &: $(HANDOFF_SOURCE_$(1)_$(2))/6_final.odb $(HANDOFF
 	    BLOCK_VIEWS=$(HANDOFF_DIR)/$(1)/tsched_part SOURCE_DB=$(HANDOFF_SOURCE_$(1)_$(2))/6_final.odb \
 	    CORNER=$$$$corner $(OPENROAD) $(HANDOFF_SCRIPT_$(2)) > $(HANDOFF_DIR)/$(1)/$(2)/logs/views_$$$$corner.log 2>&1 || \
 	    { tail -n 20 $(HANDOFF_DIR)/$(1)/$(2)/logs/views_$$$$corner.log; exit 1; }; \
+	  if [ -n "$(HANDOFF_CHECKS_$(2))" ]; then \
+	    LEVEL=$(2) BUILD_DIR=$(HANDOFF_DIR)/$(1)/$(2) CONSTRAINTS=$(CONSTRAINTS_DIR)/$(2).func.sdc \
+	      BLOCK_VIEWS=$(HANDOFF_DIR)/$(1)/tsched_part SOURCE_DB=$(HANDOFF_SOURCE_$(1)_$(2))/6_final.odb \
+	      CORNER=$$$$corner VIEW_MODEL=$(HANDOFF_DIR)/$(1)/$(2)/views/$(2)_$$$${corner}_model.lib \
+	      VIEW_OUT=$(HANDOFF_DIR)/$(1)/$(2)/views/$(2)_$$$$corner.lib $(OPENROAD) $(HANDOFF_CHECKS_$(2)) \
+	      > $(HANDOFF_DIR)/$(1)/$(2)/logs/view_checks_$$$$corner.log 2>&1 || \
+	      { tail -n 20 $(HANDOFF_DIR)/$(1)/$(2)/logs/view_checks_$$$$corner.log; exit 1; }; \
+	    rm $(HANDOFF_DIR)/$(1)/$(2)/views/$(2)_$$$${corner}_model.lib; \
+	  fi; \
 	  echo "== $(1) $(2) views at the $$$$corner corner"; \
 	done
 	@if [ -d $(HANDOFF_DIR)/$(1)/$(2)/views ]; then \
