@@ -1033,3 +1033,113 @@ record of each run is named in the last column.
      -
      - -
      - The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold
+   * - clean-3
+     - both
+     - 991a523
+     - make THREADS=8 signoff from a clean checkout on a new machine; 17 of 23 steps passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - signoff-part-10
+     - tsched_part
+     - 991a523
+     - signoff run in clean-3: FAIL on slack (swap guard regression), open on mutants
+     - -0.5
+     - 
+     - +9.9
+     - 0
+     - pass
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - signoff-part-eco-6
+     - tsched_part_eco
+     - 991a523
+     - signoff run in clean-3: FAIL on slack, open on mutants
+     - -0.8
+     - 
+     - +1.6
+     - 0
+     - pass
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - signoff-top-12
+     - tsched_top
+     - 991a523
+     - signoff run in clean-3: FAIL on one hold endpoint, open on levels; clocks pass (slew 56.6 ps, port skew 41.3 ps)
+     - +4.8
+     - 
+     - -6.9
+     - 0
+     - pass
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - signoff-top-eco-6
+     - tsched_top_eco
+     - 991a523
+     - signoff run in clean-3: FAIL on the same hold endpoint, open on levels
+     - +4.8
+     - 
+     - -6.9
+     - 0
+     - pass
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - flat-top-clean-3
+     - tsched_top
+     - 991a523
+     - make check-flat-timing in clean-3 (reference a partition register): both corners fail
+     - -25.5
+     - -19,637.7
+     - -6.9
+     - 
+     - 
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - flat-top-clean-3b
+     - tsched_top
+     - 26dc051
+     - flat timing of clean-3's layout, budgets from the top level's registers: both corners fail on dep_ready
+     - -17.4
+     - -4,755.1
+     - -8.5
+     - 
+     - 
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - fix-1
+     - tsched_part
+     - c98baa7
+     - partition and ECO partition rebuilt from the repair stage on a copy of clean-3's build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - signoff-part-11
+     - tsched_part
+     - c98baa7
+     - signoff run in fix-1: OPEN on mutants only, release-1's figures
+     - +2.6
+     - 
+     - +8.6
+     - 0
+     - pass
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - signoff-part-eco-7
+     - tsched_part_eco
+     - c98baa7
+     - signoff run in fix-1: OPEN on mutants only, clean-2's figures
+     - +2.3
+     - 
+     - +1.6
+     - 0
+     - pass
+     - -
+     - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates

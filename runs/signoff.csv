@@ -30,30 +30,30 @@ tsched_part_eco,timed_endpoints,27344
 tsched_part_eco,wire_length_um,223502
 tsched_top,bench_departures_per_kcycle,1000
 tsched_top,bench_insert_cycles,9
-tsched_top,cell_area_um2,4576.56
+tsched_top,cell_area_um2,4583
 tsched_top,core_area_um2,134165
 tsched_top,die_area_um2,135919
 tsched_top,excepted_endpoints,0
 tsched_top,exceptions,1
-tsched_top,hold_slack_ns,0.000874
+tsched_top,hold_slack_ns,-0.006938
 tsched_top,period_ns,1.111
-tsched_top,power_mw,224.552
-tsched_top,setup_slack_ns,0.011485
+tsched_top,power_mw,224.601
+tsched_top,setup_slack_ns,0.004787
 tsched_top,synth_cells,28089
 tsched_top,timed_endpoints,29428
-tsched_top,wire_length_um,410283
+tsched_top,wire_length_um,411317
 tsched_top_eco,bench_departures_per_kcycle,1000
 tsched_top_eco,bench_insert_cycles,9
-tsched_top_eco,cell_area_um2,4576.56
+tsched_top_eco,cell_area_um2,4583
 tsched_top_eco,core_area_um2,134165
 tsched_top_eco,die_area_um2,135919
 tsched_top_eco,eco_cells,0
 tsched_top_eco,excepted_endpoints,0
 tsched_top_eco,exceptions,1
-tsched_top_eco,hold_slack_ns,0.000885
+tsched_top_eco,hold_slack_ns,-0.006938
 tsched_top_eco,period_ns,1.111
-tsched_top_eco,power_mw,223.189
-tsched_top_eco,setup_slack_ns,0.011463
+tsched_top_eco,power_mw,223.238
+tsched_top_eco,setup_slack_ns,0.004765
 tsched_top_eco,synth_cells,28089
 tsched_top_eco,timed_endpoints,29428
-tsched_top_eco,wire_length_um,410283
+tsched_top_eco,wire_length_um,411317

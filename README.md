@@ -8,45 +8,46 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed top level of run clean-2 (commit e81765f) after its two repair rounds and threshold swap: partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_clean2.png)
+![Routed top level of run clean-3 (commit 991a523) after its two repair rounds and threshold swap: partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_clean3.png)
 
 ## Status
 
-The design is **not signed off** at either level, in either revision. No level is SIGNOFF PASS: the partition
-stays OPEN on its mutants row (25 of 30 caught, 26 needed), and each top's levels check counts that.
+The design is **not signed off** at either level, in either revision. No level is SIGNOFF PASS.
 
-The figures below come from run **clean-2**, `make THREADS=8 signoff` from a clean checkout of commit
-**e81765f** (record "The top's last repair round: leaf split, SRAM lead, slow partition inputs and hold"),
-unless a row names another run. In it both tops met setup and hold and every clock item for the first time
-from a clean checkout; their verdicts read FAIL only because that commit's pending list still held the
-tops' slack and clock rows, which sign-off rejects once nothing fails under them. Those rows are now off
-the list.
+The figures below come from run **clean-3**, `make THREADS=8 signoff` from a clean checkout of commit
+**991a523** on a new machine, and from run **fix-1**, which rebuilt the partition and the ECO partition at
+commit **c98baa7** from a copy of clean-3's build (record "Run clean-3: the current flow from a clean
+checkout, the swap guard's regression and the views' missing derates"). Earlier figures (clean-2 at
+e81765f) are in the record "The top's last repair round: leaf split, SRAM lead, slow partition inputs and
+hold".
 
-* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-9): setup +2.6 ps, hold +8.6 ps;
-  slew, clocks, IR drop, DRC, LVS, equivalence and gate-level simulation pass. Every figure equals
-  release-1's: the partition's build repeats exactly.
-* Base top: SIGNOFF FAIL (signoff-top-11) on the two stale pending rows; setup +11.5 ps, hold +0.9 ps,
-  clock slew 51.4 ps at the typical corner, port skew 50.3 ps, worst slew 301.8 ps, IR drop 1.35%/1.50%,
-  DRC and LVS pass; open on levels.
-* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-5): setup +2.3 ps, hold +1.6 ps,
-  372 cells added and none moved (goal 400), frozen check, DRC and LVS pass.
-* ECO top: SIGNOFF FAIL (signoff-top-eco-5) on the same two stale pending rows; setup +11.5 ps, hold
-  +0.9 ps, clock slew 51.4 ps, the frozen check (28 items), DRC and LVS pass; open on levels.
+* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-11, fix-1, c98baa7): setup +2.6 ps,
+  hold +8.6 ps, release-1's figures. At 991a523 (clean-3, signoff-part-10) it failed setup by 0.5 ps: the
+  threshold swap's hold guard of baaa617 took the partition's own hold slack as its floor; c98baa7 fixes it.
+* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-7, fix-1, c98baa7): setup +2.3 ps,
+  hold +1.6 ps, 372 cells added, clean-2's figures; at 991a523 setup -0.8 ps.
+* Base top (signoff-top-12, clean-3, 991a523): SIGNOFF FAIL on one hold endpoint, -6.9 ps at the fast corner
+  (a crossbar payload flop, after the second repair round's routing); setup +4.8 ps, clock slew 56.6 ps at
+  the typical corner, port skew 41.3 ps, worst slew 281 ps, IR drop 1.38%/1.50%, DRC, LVS and routing pass;
+  open on levels. The top was built on the partition of 991a523 (setup -0.5 ps); it was not built at c98baa7.
+* ECO top (signoff-top-eco-6): the same hold miss; frozen check, DRC and LVS pass; open on levels.
+* Flat timing fails at both corners: with the budgets counted from the top level's registers (commit 26dc051)
+  setup -17.4 ps at the slow corner and hold -8.5 ps at the fast corner, both on the port-ready inputs.
 
-Commits after e81765f (baaa617 and 57efa32) add repeaters on slow partition inputs, the hold mend by
-deficit and hold guards in the threshold swap, after a trial on release-1's routing left a partition input
-at 421.6 ps of slew and hold at -1.6 ps (eco-top-15). They were tried by hand on release-1's routing and
-eco-top-13's first round (trials eco-top-16 and eco-top-17, **not from a clean checkout**): signoff-top-10
-on eco-top-17 met setup (+6.7 ps) and hold (+0.5 ps) with clock slew 50.9 ps; it was stopped by the
-out-of-memory killer after its gate-level simulation, and its remaining checks ran as separate `--only`
-runs (record). The current commit's whole flow has not been run by `make`.
+Cause found in this round: the partition's timing views carried no derate in their setup and hold checks
+(write_timing_model leaves the constraints' derates out), 14.4 to 23.0 ps at the slow corner, so the top's
+repair and sign-off saw about 21 ps more margin into the partitions than flat timing. Commit 14a11f0 derates
+the checks of the partition's build, ECO and hand-off views (`flow/view_checks.tcl`). **The top has not been
+built on these views**: the next `make` rebuilds the whole top, and on clean-3's margins it would read about
+-18 ps of setup on `dep_ready`, which the top's repair then sees.
 
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 Timing from `signoff` is on extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at
 the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off runs recorded
-(`--record`) in run clean-2: signoff-part-9, signoff-part-eco-5, signoff-top-11 and signoff-top-eco-5.
+(`--record`): signoff-part-11 and signoff-part-eco-7 (fix-1, c98baa7), signoff-top-12 and signoff-top-eco-6
+(clean-3, 991a523). Rows of the table name their run; clean-2 rows are at e81765f.
 
 | target | specification | base revision | ECO revision | source (clean-2 unless named) |
 |---|---|---|---|---|
@@ -60,14 +61,14 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 | partition IR drop | 1% | VDD 0.90%, VSS 0.86% | pass | signoff-part-9, signoff-part-eco-5 |
 | partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-9, signoff-part-eco-5 |
 | ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-5 goals, the ECO stage |
-| top setup and hold, partitions by their views | 0 ps or better | setup +11.5 ps, hold +0.9 ps (met; trial eco-top-17: +6.7 and +0.5 ps, signoff-top-10) | setup +11.5 ps, hold +0.9 ps (met) | signoff-top-11, signoff-top-eco-5 |
-| top slew | Liberty's 320 ps | pass (worst 301.8 ps) | pass | signoff-top-11, signoff-top-eco-5 |
-| top IR drop, from bumps | 2% | VDD 1.35%, VSS 1.50% | VDD 1.34%, VSS 1.49% | signoff-top-11, signoff-top-eco-5 |
-| top clock slew at the pins, typical | 60 ps | 51.4 ps (pass) | 51.4 ps (pass) | signoff-top-11, signoff-top-eco-5 |
-| top port skew of its port registers | 55.6 ps | 50.3 ps | pass | signoff-top-11, signoff-top-eco-5 |
-| flat timing across the hierarchy | setup and hold met | slow corner fails: setup -19.3 ps (TNS -11,628 ps, on the port-ready inputs of all four partitions); fast corner passes (hold +2.2 ps); on trial eco-top-17 -20.7 ps and +0.5 ps | not run | `make check-flat-timing` |
+| top setup and hold, partitions by their views (views without derated checks) | 0 ps or better | setup +4.8 ps, hold -6.9 ps at one endpoint (fails; clean-2: +11.5 and +0.9 ps) | setup +4.8 ps, hold -6.9 ps | signoff-top-12, signoff-top-eco-6 (clean-3) |
+| top slew | Liberty's 320 ps | pass (worst 281 ps) | pass | signoff-top-12, signoff-top-eco-6 (clean-3) |
+| top IR drop, from bumps | 2% | VDD 1.38%, VSS 1.50% | pass | signoff-top-12, signoff-top-eco-6 (clean-3) |
+| top clock slew at the pins, typical | 60 ps | 56.6 ps (pass) | pass | signoff-top-12, signoff-top-eco-6 (clean-3) |
+| top port skew of its port registers | 55.6 ps | 41.3 ps | pass | signoff-top-12, signoff-top-eco-6 (clean-3) |
+| flat timing across the hierarchy | setup and hold met | both corners fail on clean-3's layout: with the budgets from the top level's registers (26dc051) setup -17.4 ps (slow) and hold -8.5 ps (fast), both on the port-ready inputs; with 991a523's check -25.5 and -6.9 ps | not run | flat-top-clean-3b, flat-top-clean-3 |
 | departure and port-ready registers against the top's mean clock | within 30 ps | slow -10.5 to +20.1 ps; fast +6.2 to +36.8 ps, up to 6.8 ps beyond (open; the check notes these figures and does not judge them) | not run | `make check-flat-timing` |
-| top flow-table SRAMs' clock lead over the registers' mean | 100 ps, to within 20 | 87.3 to 105.5 ps at the slow corner (pass); 28.6 to 49.0 ps at the fast corner (noted only) | not run | `make check-flat-timing` |
+| top flow-table SRAMs' clock lead over the registers' mean | 100 ps, to within 20 | 93.8 to 107.0 ps at the slow corner (pass, clean-3) | not run | `make check-flat-timing` |
 | flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, the ECO stage |
 | SLVT share | at most 25% | partition 6.1%, top 1.6% | not measured | `make check-layout-figures` |
 | scan chains | at most 1,000 flops | the shift check passes at both levels | passes on both ECO netlists | `make check-scan-*` |
@@ -80,17 +81,14 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 * The partition's mutants: five survive in both revisions, one more than the bar allows, and one more
   control mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments. This keeps both
   levels OPEN.
-* Flat timing at the slow corner: the port-ready inputs miss setup by up to 19.3 ps (clean-2) where the
-  top's sign-off reads +11.5 ps (signoff-top-11; eco-top-17: -20.7 against +6.7 ps). The partition's slow view gives `dep_ready` a setup arc of 14.3 ps, where
-  flat timing of the same flop implies 35.7 ps: the timing model does not carry the 5% early derate of the
-  partition's own clock tree, so the top's sign-off is about 21 ps more optimistic than flat timing on paths
-  into the partitions' registers. Neither the views nor the budgets were changed. At the fast corner the
-  port registers sit up to 6.8 ps beyond 30 ps after the top's mean; the flat check notes this figure and
-  does not judge it.
-* The clean run clean-2 is at commit e81765f, before the repeaters on slow partition inputs, the hold mend
-  by deficit and the swap's hold guards, which were tried only by hand on release-1's routing (eco-top-16
-  and eco-top-17); `make` has not run the current commit's top. clean-2's worst slew, 301.8 ps, is 18 ps
-  under the limit, the margin that the repeaters were made for.
+* Flat timing fails at both corners on the port-ready inputs (-17.4 ps setup slow, -8.5 ps hold fast on
+  clean-3's layout): the window of `dep_ready` is short by about 26 ps. The views' missing derates hid it
+  from the top's repair; commit 14a11f0 adds them, and the top has not been built on them.
+* The top's hold miss of -6.9 ps (clean-3) after the last full routing: the flow has no stage that adds a
+  hold buffer with incremental routing on the routed database, and the threshold swap found no SLVT cell
+  to slow down.
+* Commits c98baa7 (swap guard), 26dc051 (flat reference) and 14a11f0 (derated views) have not run through
+  one `make signoff` from a clean checkout; c98baa7's partitions were rebuilt in fix-1, the top was not.
 * The top's routed result does not repeat between runs at the same inputs and thread count (the
   partition's does: clean-2 reproduced release-1's partition figure for figure); cause not traced.
 * The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
@@ -150,5 +148,5 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make eco-rtl`, `check-eco-revisions` | the ECO revision's RTL and bench, patched in a copy (`build/eco`); each revision's bench on each revision's RTL, where the crossed pairs must fail |
 
 The test command is `make ci`; CI runs it at 14 threads. Set `THREADS` to pin the thread count
-of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; release-1 ran it whole in 4 h 30 min at 8 threads (16:31 to 21:01), clean-2 in 5 h 23 min (03:41 to 09:04), its top taking 3 h 12 min; of its 23 steps, 19 passed, and the review benches, the two tops' sign-off runs (stale pending rows) and flat timing failed. The top's detailed routing needs about 23 GB of memory (70 minutes at 8 threads in route-top-10), and each of its two repair rounds routes the whole level again (35 to 38 minutes in eco-top-13); the ECO partition's routing needs about 15 GB. `build/` may be a link to a
+of every tool (default 4). `make signoff` builds and signs off both revisions, with the ECO partition built beside the base top; release-1 ran it whole in 4 h 30 min at 8 threads (16:31 to 21:01), clean-2 in 5 h 23 min (03:41 to 09:04), its top taking 3 h 12 min; clean-3 in 5 h 23 min (09:17 to 14:40), with 17 of 23 steps passed (failed: the review benches, the four sign-off runs and flat timing). The top's detailed routing needs about 23 GB of memory (70 minutes at 8 threads in route-top-10), and each of its two repair rounds routes the whole level again (35 to 38 minutes in eco-top-13); the ECO partition's routing needs about 15 GB. `build/` may be a link to a
 cache folder; every result rebuilds from the committed files.
