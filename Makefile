@@ -79,7 +79,7 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
 # REGIONS=1 places the top's port queues and channels in regions of their own
 # first, the alternative that the top's placement record compares
 $(BUILD)/%/stamps/place: $(BUILD)/%/2_floorplan.odb flow/common.tcl flow/%.cfg.tcl \
-    flow/place.tcl flow/regions.py $(CONSTRAINTS_DIR)/%.func.sdc $(SCAN) FORCE
+    flow/place.tcl flow/fanout_tree.tcl flow/regions.py $(CONSTRAINTS_DIR)/%.func.sdc $(SCAN) FORCE
 	$(call stamp,scan chains $(SCAN_CHAINS_$*) from $(SCAN_FIRST_$*) regions $(REGIONS))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
@@ -135,7 +135,7 @@ ECO_ROUNDS_tsched_top ?= 2
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \
     flow/extract.tcl flow/eco.tcl flow/eco_wires.tcl flow/trunk_trim.tcl flow/hold_mend.tcl flow/vt_swap.tcl \
     $(CONSTRAINTS_DIR)/%.func.sdc FORCE
-	$(call stamp,rounds $(ECO_ROUNDS_$*))
+	$(call stamp,rounds $(ECO_ROUNDS_$*) hold round $(ECO_HOLD_ROUND_$*))
 
 # The second round, and the threshold swap on the last round's database
 define eco_round_2
@@ -144,6 +144,20 @@ define eco_round_2
 	$(call run_step,$(1),5_5_extract,SOURCE_DB=$(BUILD)/$(1)/5_eco_2.odb SPEF=$(BUILD)/$(1)/5_eco_2.spef \
 	  $(OPENROAD) flow/extract.tcl)
 	$(call eco_swap,$(1),5_eco_2)
+	$(if $(filter 1,$(ECO_HOLD_ROUND_$(1))),$(call eco_hold_round,$(1)))
+endef
+
+# A hold round after the threshold swap, on the last routing's extracted wires,
+# that routes only what it changes (flow/eco.tcl, eco(hold_rounds))
+ECO_HOLD_ROUND_tsched_part ?= 0
+ECO_HOLD_ROUND_tsched_top ?= 1
+define eco_hold_round
+	$(call run_step,$(1),5_9_eco_hold,ECO_ROUND=3 SOURCE_DB=$(BUILD)/$(1)/5_eco.odb SPEF=$(BUILD)/$(1)/5_eco.spef \
+	  OUTPUT=5_eco_3 $(OPENROAD) flow/eco.tcl)
+	$(call run_step,$(1),5_10_extract,SOURCE_DB=$(BUILD)/$(1)/5_eco_3.odb SPEF=$(BUILD)/$(1)/5_eco_3.spef \
+	  $(OPENROAD) flow/extract.tcl)
+	cp $(BUILD)/$(1)/5_eco_3.odb $(BUILD)/$(1)/5_eco.odb
+	cp $(BUILD)/$(1)/5_eco_3.spef $(BUILD)/$(1)/5_eco.spef
 endef
 
 define eco_swap

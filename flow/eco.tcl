@@ -255,19 +255,32 @@ if {[info exists eco(max_transition)]} {
   set_max_transition [expr {$eco(max_transition) * (1.0 + $slew_margin / 100.0)}] [current_design]
 }
 
-# Repair within the routed design; new nets take the placement estimate
-repair_design -slew_margin $slew_margin -cap_margin $eco(cap_margin)
-
-# Keep the second round to sizing and swaps. Its database holds global routes
-# only for the nets that the first round changed, and rebuffering another net
-# stops with RSZ-0074 (a route to 1 of 3 pins).
-if {$round == 1} {
-  repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+# A hold round (eco(hold_rounds)) comes after the last full routing and the
+# threshold swap: it mends hold alone, on that routing's extracted wires, and
+# routes only the nets that it changes. The last full routing moves hold by a
+# few ps that no earlier round times (signoff-top-12 of run clean-3: -6.9 ps at
+# one endpoint after the second round's routing, with no SLVT cell on the path
+# left for the swap's hold pass to slow).
+set hold_round [expr {[info exists eco(hold_rounds)] && $round in $eco(hold_rounds)}]
+set hold_margin $eco(hold_margin)
+if {$hold_round} {
+  set hold_margin $eco(hold_round_margin)
+  puts "Hold round: hold repair alone, to a margin of $hold_margin ps"
 } else {
-  repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering -skip_buffer_removal \
-    -skip_gate_cloning
+  # Repair within the routed design; new nets take the placement estimate
+  repair_design -slew_margin $slew_margin -cap_margin $eco(cap_margin)
+
+  # Keep the second round to sizing and swaps. Its database holds global routes
+  # only for the nets that the first round changed, and rebuffering another net
+  # stops with RSZ-0074 (a route to 1 of 3 pins).
+  if {$round == 1} {
+    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
+  } else {
+    repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering -skip_buffer_removal \
+      -skip_gate_cloning
+  }
 }
-repair_hold $eco(hold_margin)
+repair_hold $hold_margin
 
 # Mend the endpoints that the hold repair leaves (RSZ-0064) with a buffer of
 # their own ahead of the endpoint pin, where the level asks for it

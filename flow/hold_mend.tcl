@@ -18,6 +18,10 @@ if {$round > 1 && [info exists eco(later_hold_mend_slack)]} {
   # takes the first buffer, and so on
   set mend_buffers $eco(later_hold_buffers)
 }
+# A hold round mends to its own slack, with the same setup room and buffers
+if {[info exists hold_round] && $hold_round} {
+  set mend_slack $eco(hold_round_mend_slack)
+}
 set mended 0
 set skipped 0
 

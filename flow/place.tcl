@@ -34,6 +34,14 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
+# Planned fan-out trees for high-fanout ports
+if {[info exists place(fanout_trees)]} {
+  source [file dirname [info script]]/fanout_tree.tcl
+  foreach port $place(fanout_trees) {
+    build_fanout_tree $port
+  }
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
@@ -59,6 +67,11 @@ report_checks -path_delay min -group_path_count 1 -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+if {[info exists place(fanout_trees)]} {
+  foreach port $place(fanout_trees) {
+    report_fanout_spread $port
+  }
+}
 
 # Report utilization over the core and the densest 10 um bin
 report_design_area

@@ -137,3 +137,12 @@ set eco(vt_clock_slew) 64
 # Swap the LVT drivers of pins within 2% of the slew limit to SLVT after the
 # last round's routing (trial eco-top-12: 7 pins 0.4 to 2.9 ps over 320 ps)
 set eco(vt_slew_margin) 2
+
+# A third round after the threshold swap mends hold alone on the second
+# round's extracted wires, to 3 ps with repair_hold and to 4 ps with a buffer
+# of each endpoint's own, and routes only the nets that it changes (Makefile,
+# ECO_HOLD_ROUND_tsched_top). The second round's full routing had left one
+# endpoint at -6.9 ps with no SLVT cell for the swap to slow (signoff-top-12).
+set eco(hold_rounds) {3}
+set eco(hold_round_margin) 3
+set eco(hold_round_mend_slack) 4
