@@ -11,14 +11,16 @@
 # inverted loads), a branch buffer and a leaf buffer, each placed at the
 # centre of the loads it drives.
 # Loads whose required time comes too early for the full depth (the few
-# control gates ahead of long logic) stay on the port buffer's net.
+# control gates ahead of long logic) get one stage only.
 #
 # Settings, all from the level's configuration:
 #   place(fanout_trees)        ports to build a tree for
 #   place(fanout_leaf_size)    loads per leaf buffer at most
 #   place(fanout_branch_size)  leaf buffers per branch buffer at most
-#   place(fanout_direct)       ps after the port buffer's output: loads
-#                              required earlier than this stay on its net
+#   place(fanout_root)         ps after the port buffer's output: loads
+#                              required earlier stay on its net
+#   place(fanout_direct)       loads required earlier than this, and not as
+#                              early as the above, get one stage
 #   place(fanout_cells)        {driver, driving inverter, branch buffer,
 #                              leaf buffer} masters
 
@@ -109,7 +111,7 @@ proc build_fanout_tree {port} {
   report_worst_slack -max -digits 1
   set root_pin [get_pins [$root getName]/Y]
   set root_arrival [expr {max([get_property $root_pin arrival_max_rise], [get_property $root_pin arrival_max_fall])}]
-  set groups [dict create direct0 {} direct1 {} tree0 {} tree1 {}]
+  set groups [dict create root0 {} root1 {} direct0 {} direct1 {} tree0 {} tree1 {}]
   foreach leaf $leaves {
     lassign $leaf iterm polarity
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -119,7 +121,13 @@ proc build_fanout_tree {port} {
       utl::error FLW 113 "Fan-out tree: no timing at [get_full_name $pin]"
     }
     set required [expr {$arrival + $slack - $root_arrival}]
-    set kind [expr {$required < $place(fanout_direct) ? "direct" : "tree"}]
+    if {$required < $place(fanout_root)} {
+      set kind root
+    } elseif {$required < $place(fanout_direct)} {
+      set kind direct
+    } else {
+      set kind tree
+    }
     lassign [$iterm getAvgXY] found x y
     if {!$found} {
       lassign [[$iterm getInst] getLocation] x y
@@ -141,14 +149,32 @@ proc build_fanout_tree {port} {
 
   lassign $place(fanout_cells) driver_cell inverter_cell branch_cell leaf_cell
   set counts {}
-  # Early loads: the true ones on the port buffer's net, the inverted ones
-  # behind one inverter at their centre
-  foreach point [dict get $groups direct0] {
+  # The earliest true loads stay on the port buffer's net, and the earliest
+  # inverted ones share one inverter there
+  foreach point [dict get $groups root0] {
     [lindex $point 2] connect $root_net
   }
-  if {[llength [dict get $groups direct1]] > 0} {
-    lassign [fanout_cell $inverter_cell ${port}_tree_direct_inv [fanout_centre [dict get $groups direct1]] $root_net] inst net
-    foreach point [dict get $groups direct1] {
+  if {[llength [dict get $groups root1]] > 0} {
+    lassign [fanout_cell $inverter_cell ${port}_tree_root_inv [fanout_centre [dict get $groups root1]] $root_net] inst net
+    foreach point [dict get $groups root1] {
+      [lindex $point 2] connect $net
+    }
+  }
+  # Early loads: one stage, a buffer for the true ones and an inverter for
+  # the inverted ones, each at their loads' centre, so that the port buffer
+  # drives few cells. On the port buffer's own net, 26 early loads took its
+  # slew to 71.5 ps and the tree's driver stage to 97.9 ps (first try of run
+  # clean-4, at placement); behind a buffer, the earliest of them, the
+  # dsort count's decrement, stayed 13.2 ps short after the clock tree
+  # stage's repair (trial).
+  foreach polarity {0 1} {
+    set points [dict get $groups direct$polarity]
+    if {[llength $points] == 0} {
+      continue
+    }
+    set cell [expr {$polarity ? $inverter_cell : $branch_cell}]
+    lassign [fanout_cell $cell ${port}_tree_${polarity}_direct [fanout_centre $points] $root_net] inst net
+    foreach point $points {
       [lindex $point 2] connect $net
     }
   }
@@ -189,8 +215,9 @@ proc build_fanout_tree {port} {
     dict set counts $polarity [list [llength $loads] [llength $leaf_points] [llength $branch_points]]
   }
 
-  puts [format "Fan-out tree of %s: %d loads, %d buffers and inverters removed; on the port buffer %d true and %d inverted" \
-    $port [llength $leaves] [llength $removed] [llength [dict get $groups direct0]] [llength [dict get $groups direct1]]]
+  puts [format "Fan-out tree of %s: %d loads, %d buffers and inverters removed; on the port buffer %d true and %d inverted, one stage for %d true and %d inverted" \
+    $port [llength $leaves] [llength $removed] [llength [dict get $groups root0]] [llength [dict get $groups root1]] \
+    [llength [dict get $groups direct0]] [llength [dict get $groups direct1]]]
   dict for {polarity count} $counts {
     lassign $count loads leaf_count branch_count
     puts [format "  %s loads: %d, under %d leaf buffers, %d branch buffers and one driver" \

@@ -46,10 +46,12 @@ set place(clock_layers) {M4 M6}
 
 # Planned fan-out tree for port-ready, whose 2,121 loads global placement
 # buffered unevenly (flow/fanout_tree.tcl): every load four stages from the
-# pin, 20 loads a leaf buffer, 8 leaf buffers a branch cell, and loads
-# required within 120 ps of the port buffer left on its net
+# pin, 20 loads a leaf buffer, 8 leaf buffers a branch buffer; loads required
+# within 120 ps of the port buffer's output get one stage, and those within
+# 70 ps stay on its net
 set place(fanout_trees) {dep_ready}
 set place(fanout_leaf_size) 20
 set place(fanout_branch_size) 8
+set place(fanout_root) 70
 set place(fanout_direct) 120
 set place(fanout_cells) {BUFx12f_ASAP7_75t_L INVx11_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
