@@ -77,10 +77,13 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
 
 # Placement: scan swap, global placement, chain stitching, repair and legalization
 # REGIONS=1 places the top's port queues and channels in regions of their own
-# first, the alternative that the top's placement record compares
+# first, the alternative that the top's placement record compares; FANOUT_TREES=1
+# builds the partition's planned port-ready tree (flow/fanout_tree.tcl), the
+# alternative that the record of the port-ready tree compares
+FANOUT_TREES ?= 0
 $(BUILD)/%/stamps/place: $(BUILD)/%/2_floorplan.odb flow/common.tcl flow/%.cfg.tcl \
     flow/place.tcl flow/fanout_tree.tcl flow/regions.py $(CONSTRAINTS_DIR)/%.func.sdc $(SCAN) FORCE
-	$(call stamp,scan chains $(SCAN_CHAINS_$*) from $(SCAN_FIRST_$*) regions $(REGIONS))
+	$(call stamp,scan chains $(SCAN_CHAINS_$*) from $(SCAN_FIRST_$*) regions $(REGIONS) fanout trees $(FANOUT_TREES))
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 ifneq ($(SCAN),)
@@ -96,7 +99,8 @@ endif
 	$(call run_step,$*,3_2_stitch,$(OPENROAD_PYTHON) flow/scan.py stitch \
 	  $(BUILD)/$*/3_1_global.odb $(BUILD)/$*/3_2_stitch.odb \
 	  --chains $(SCAN_CHAINS_$*) --first $(SCAN_FIRST_$*) --report $(BUILD)/$*/scan_chains.json)
-	$(call run_step,$*,3_3_detail,INPUT_DB=$(BUILD)/$*/3_2_stitch.odb STEP=detail $(OPENROAD) flow/place.tcl)
+	$(call run_step,$*,3_3_detail,INPUT_DB=$(BUILD)/$*/3_2_stitch.odb STEP=detail FANOUT_TREES=$(FANOUT_TREES) \
+	  $(OPENROAD) flow/place.tcl)
 else
 	$(call run_step,$*,3_1_global,INPUT_DB=$(BUILD)/$*/2_floorplan.odb STEP=global $(OPENROAD) flow/place.tcl)
 	$(call run_step,$*,3_3_detail,INPUT_DB=$(BUILD)/$*/3_1_global.odb STEP=detail $(OPENROAD) flow/place.tcl)

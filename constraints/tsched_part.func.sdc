@@ -35,17 +35,18 @@ set outside [at_mean_arrival clk]
 
 # Departure and port-ready: the specification's 720 ps at the top's pins,
 # plus 50 ps for the top's port buffer and its short wire to our south pins.
-# Port-ready also keeps room for the on-chip variation of the top's trunk to
-# our clock pin, which the top's registers, the budget's reference, do not
-# share: in flat timing of run clean-3 our capturing registers' early clock
-# stood 79 ps before the reference register's late one at the slow corner,
-# against 46 ps here, and port-ready missed setup by 17.4 ps and hold at the
-# fast corner by 8.5 ps while this level met both. Setup keeps 20 ps; hold
-# keeps 10 ps, since the tree stage repairs hold to a further 10 ps margin: at
-# 20 ps (first build of run clean-4) that repair put delay cells on the
-# port-ready loads that cost 58.5 ps of setup once routed.
-set_input_delay {*}$outside -max 790 [get_ports dep_ready]
-set_input_delay {*}$outside -min -10 [get_ports dep_ready]
+# Flat timing needs about 20 ps more each way on port-ready, for the on-chip
+# variation of the top's trunk to our clock pin, which the top's registers,
+# the budget's reference, do not share (clean-3: 79 ps between our capturing
+# registers' early clock and the reference's late one at the slow corner,
+# against 46 ps here; flat -17.4 ps setup and -8.5 ps hold while this level
+# met both). Budgets of 790 and -20 ps with the planned fan-out tree left
+# this level at -23.4 ps after its threshold swap (run tree-2; at 790 and
+# -10 ps, run tree-3, the clock tree stage came out the same), record
+# "Port-ready fan-out tree and the top's hold round": the budget stays as it
+# was, and the flat miss is open.
+set_input_delay {*}$outside -max 770 [get_ports dep_ready]
+set_input_delay {*}$outside -min 0 [get_ports dep_ready]
 set_output_delay {*}$outside -max 770 [get_ports {dep_valid dep_flow* dep_len*}]
 set_output_delay {*}$outside -min 0 [get_ports {dep_valid dep_flow* dep_len*}]
 

@@ -163,8 +163,8 @@ proc build_fanout_tree {port} {
   # Early loads: one stage, a buffer for the true ones and an inverter for
   # the inverted ones, each at their loads' centre, so that the port buffer
   # drives few cells. On the port buffer's own net, 26 early loads took its
-  # slew to 71.5 ps and the tree's driver stage to 97.9 ps (first try of run
-  # clean-4, at placement); behind a buffer, the earliest of them, the
+  # slew to 71.5 ps and the tree's driver stage to 97.9 ps (run tree-1, at
+  # placement); behind a buffer, the earliest of them, the
   # dsort count's decrement, stayed 13.2 ps short after the clock tree
   # stage's repair (trial).
   foreach polarity {0 1} {
