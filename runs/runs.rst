@@ -1143,3 +1143,91 @@ record of each run is named in the last column.
      - pass
      - -
      - Run clean-3: the current flow from a clean checkout, the swap guard's regression and the views' missing derates
+   * - topdv
+     - tsched_top
+     - 14a11f0
+     - clock tree stage on the derated views (fix-1's partition); stopped in routing
+     - -34.5 (dep0_ready)
+     - -136.4
+     - +5.1
+     - not run
+     - not run
+     - -
+     - Port-ready fan-out tree and the top's hold round
+   * - tree-1
+     - tsched_part
+     - c81b979
+     - clock tree stage; tree, budgets 790 / -20 ps; stopped
+     - -43.4
+     - 
+     - 
+     - not run
+     - not run
+     - -
+     - Port-ready fan-out tree and the top's hold round
+   * - tree-2
+     - tsched_part
+     - 12a6f1d
+     - final (not signed off); tree, budgets 790 / -20 ps
+     - -23.4 (flow, after the swap)
+     - 
+     - 
+     - 0
+     - 0
+     - -
+     - Port-ready fan-out tree and the top's hold round
+   * - tree-3
+     - tsched_part
+     - 66853eb
+     - clock tree stage, as tree-2 with -10 ps; stopped
+     - -5.3
+     - -180.7
+     - +7.8
+     - not run
+     - not run
+     - -
+     - Port-ready fan-out tree and the top's hold round
+   * - hold-round trial
+     - tsched_top
+     - c81b979
+     - third repair round on clean-3's routed top, flow extraction
+     - +4.8
+     - 0.0
+     - +2.1 (fast)
+     - -
+     - 0
+     - -
+     - Port-ready fan-out tree and the top's hold round
+   * - flat-tree-2
+     - flat
+     - 502f247 check
+     - clean-3's top netlist with tree-2's partition
+     - -10.5 (slow)
+     - -1,154.4
+     - -6.9 (fast; port-ready +16.7)
+     - -
+     - -
+     - -
+     - Port-ready fan-out tree and the top's hold round
+   * - tree-4
+     - tsched_part
+     - 502f247
+     - clock tree stage with FANOUT_TREES=1 and c98baa7's budgets; stopped in routing
+     - -1.6
+     - -6.2
+     - +7.1
+     - not run
+     - not run
+     - -
+     - Port-ready fan-out tree and the top's hold round
+   * - check-1
+     - tsched_part
+     - 502f247
+     - final, default flow (not signed off); the same netlist as fix-1
+     - +4.6 (flow)
+     - 
+     - +8.6 (flow)
+     - 0
+     - 0
+     - -
+     - Port-ready fan-out tree and the top's hold round

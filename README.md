@@ -41,6 +41,22 @@ the checks of the partition's build, ECO and hand-off views (`flow/view_checks.t
 built on these views**: the next `make` rebuilds the whole top, and on clean-3's margins it would read about
 -18 ps of setup on `dep_ready`, which the top's repair then sees.
 
+Later work (record "Port-ready fan-out tree and the top's hold round"; nothing in it was signed off, and the
+figures above still stand):
+
+* The top built on the derated views (fix-1's partition, commit 14a11f0) read `dep0_ready` 34.5 ps short of
+  setup at the slow corner after its clock tree stage (run topdv, stopped during routing): the top cannot
+  mend that path, which is the port pin, one buffer and the partition's pin.
+* A planned fan-out tree for the partition's `dep_ready` (`flow/fanout_tree.tcl`) with budgets widened by
+  20 ps for the top trunk's variation: the partition ended at -23.4 ps (run tree-2, commit 12a6f1d), but in
+  flat timing with clean-3's top the port-ready inputs went from -17.4 to -10.5 ps of setup and from -8.5 to
+  +16.7 ps of hold. The default flow keeps the partition of c98baa7 (same constraints; the tree only with
+  `make FANOUT_TREES=1`); run check-1 built it at commit 502f247 and got fix-1's netlist again. On the budgets of c98baa7 the tree read -3.3 ps at placement against -18.8 ps
+  (run tree-4), which was stopped in routing when the session landed.
+* A hold round on the top's routed database after the last full routing (`eco(hold_rounds)`, commit
+  c81b979): on clean-3's top it mended the -6.9 ps endpoint with one buffer and routed clean (flow
+  extraction: hold +2.1 ps, setup +4.8 ps). It is in the flow; no top has been built through it yet.
+
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
@@ -83,12 +99,15 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
   levels OPEN.
 * Flat timing fails at both corners on the port-ready inputs (-17.4 ps setup slow, -8.5 ps hold fast on
   clean-3's layout): the window of `dep_ready` is short by about 26 ps. The views' missing derates hid it
-  from the top's repair; commit 14a11f0 adds them, and the top has not been built on them.
-* The top's hold miss of -6.9 ps (clean-3) after the last full routing: the flow has no stage that adds a
-  hold buffer with incremental routing on the routed database, and the threshold swap found no SLVT cell
-  to slow down.
-* Commits c98baa7 (swap guard), 26dc051 (flat reference) and 14a11f0 (derated views) have not run through
-  one `make signoff` from a clean checkout; c98baa7's partitions were rebuilt in fix-1, the top was not.
+  from the top's repair; commit 14a11f0 adds them, and on them the top reads the miss (-34.5 ps at its clock
+  tree stage, run topdv) but cannot mend it. The planned fan-out tree closes the hold side in flat timing
+  (+16.7 ps) and leaves setup at -10.5 ps; it is not the default flow, since its partition missed its own
+  setup (tree-2).
+* The top's hold miss of -6.9 ps (clean-3) after the last full routing: the flow now has a hold round with
+  incremental routing (c81b979), tried on clean-3's top only; no top has been built or signed off through it.
+* Commits c98baa7 (swap guard), 26dc051 (flat reference), 14a11f0 (derated views) and c81b979 (hold round)
+  have not run through one `make signoff` from a clean checkout; c98baa7's partitions were rebuilt in fix-1,
+  the top was not.
 * The top's routed result does not repeat between runs at the same inputs and thread count (the
   partition's does: clean-2 reproduced release-1's partition figure for figure); cause not traced.
 * The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
