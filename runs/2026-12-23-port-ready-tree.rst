@@ -73,8 +73,10 @@ hand in a scratch folder, at 4 threads unless said.
      - the partition with the tree and the budgets of c98baa7 (770 / 0 ps)
      - placement -3.3 ps (TNS -3.3; fix-1 -18.8 / -309.0); clock tree stage
        +0.04 ps after setup repair, -1.6 ps (TNS -6.2) after its 128 hold
-       buffers, hold +7.1 ps (fix-1 -0.4 ps, 128 buffers, +7.1 ps); stopped
-       in detailed routing when the session landed
+       buffers, hold +7.1 ps (fix-1 -0.4 ps, 128 buffers, +7.1 ps); routed
+       in 38.6 min with 0 violations, extracted -1.1 ps setup (TNS -1.1)
+       and -3.5 ps hold (fix-1 at that step: -6.8 ps, TNS -17.1, +7.6 ps);
+       stopped in its repair round when the session landed
 
 The tree, on fix-1's stitched placement (slow corner, ideal clocks at
 placement, propagated clocks and placement parasitics after the tree stage;
@@ -185,8 +187,10 @@ Causes and decisions
 * Tree-4 puts the tree on the budgets of c98baa7, where global placement
   runs as in fix-1 (its placement matched fix-1's up to the tree): its tree
   stage came out as fix-1's, with the same 128 hold buffers, and its
-  placement read -3.3 ps where fix-1 read -18.8 ps. It was not routed before
-  the session landed; from flat-tree-2's offset it would read about 7 ps worse
+  placement read -3.3 ps where fix-1 read -18.8 ps. Routed, it read -1.1 ps
+  of setup and -3.5 ps of hold before its repair round (fix-1: -6.8 and
+  +7.6 ps), and was stopped in that round when the session landed; from
+  flat-tree-2's offset it would read about 7 ps worse
   in flat timing than alone, against 17 ps now. It is the next run to finish.
 * Decision: the default flow is the partition of commit c98baa7 again (the
   SDC's commands are the same, the tree only with ``FANOUT_TREES=1``), since

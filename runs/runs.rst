@@ -1212,12 +1212,12 @@ record of each run is named in the last column.
    * - tree-4
      - tsched_part
      - 502f247
-     - clock tree stage with FANOUT_TREES=1 and c98baa7's budgets; stopped in routing
-     - -1.6
-     - -6.2
-     - +7.1
-     - not run
-     - not run
+     - routed with FANOUT_TREES=1 and c98baa7's budgets, extracted before the repair round; stopped in that round
+     - -1.1
+     - -1.1
+     - -3.5
+     - 0
+     - 0
      - -
      - Port-ready fan-out tree and the top's hold round
    * - check-1

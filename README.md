@@ -51,8 +51,8 @@ figures above still stand):
   20 ps for the top trunk's variation: the partition ended at -23.4 ps (run tree-2, commit 12a6f1d), but in
   flat timing with clean-3's top the port-ready inputs went from -17.4 to -10.5 ps of setup and from -8.5 to
   +16.7 ps of hold. The default flow keeps the partition of c98baa7 (same constraints; the tree only with
-  `make FANOUT_TREES=1`); run check-1 built it at commit 502f247 and got fix-1's netlist again. On the budgets of c98baa7 the tree read -3.3 ps at placement against -18.8 ps
-  (run tree-4), which was stopped in routing when the session landed.
+  `make FANOUT_TREES=1`); run check-1 built it at commit 502f247 and got fix-1's netlist again. On the budgets of c98baa7 the tree read -3.3 ps at placement against -18.8 ps, and -1.1 ps
+  once routed against -6.8 ps (run tree-4, stopped in its repair round when the session landed).
 * A hold round on the top's routed database after the last full routing (`eco(hold_rounds)`, commit
   c81b979): on clean-3's top it mended the -6.9 ps endpoint with one buffer and routed clean (flow
   extraction: hold +2.1 ps, setup +4.8 ps). It is in the flow; no top has been built through it yet.
