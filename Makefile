@@ -77,10 +77,12 @@ $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
 
 # Placement: scan swap, global placement, chain stitching, repair and legalization
 # REGIONS=1 places the top's port queues and channels in regions of their own
-# first, the alternative that the top's placement record compares; FANOUT_TREES=1
-# builds the partition's planned port-ready tree (flow/fanout_tree.tcl), the
-# alternative that the record of the port-ready tree compares
-FANOUT_TREES ?= 0
+# first, the alternative that the top's placement record compares. FANOUT_TREES=1
+# (the default) builds the partition's planned port-ready tree
+# (flow/fanout_tree.tcl); run tree-4 of the record "Port-ready fan-out tree and
+# the top's hold round" placed at -3.3 ps and routed at -1.1 ps with it, against
+# fix-1's -18.8 and -6.8 ps without. FANOUT_TREES=0 builds fix-1's partition
+FANOUT_TREES ?= 1
 $(BUILD)/%/stamps/place: $(BUILD)/%/2_floorplan.odb flow/common.tcl flow/%.cfg.tcl \
     flow/place.tcl flow/fanout_tree.tcl flow/regions.py $(CONSTRAINTS_DIR)/%.func.sdc $(SCAN) FORCE
 	$(call stamp,scan chains $(SCAN_CHAINS_$*) from $(SCAN_FIRST_$*) regions $(REGIONS) fanout trees $(FANOUT_TREES))

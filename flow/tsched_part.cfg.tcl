@@ -45,9 +45,9 @@ set place(signal_layers) {M2 M6}
 set place(clock_layers) {M4 M6}
 
 # Planned fan-out tree for port-ready, whose 2,121 loads global placement
-# buffered unevenly (flow/fanout_tree.tcl), with FANOUT_TREES=1 on make's
-# command line only: the alternative that the record "Port-ready fan-out tree
-# and the top's hold round" compares, not kept. Every load four stages from the
+# buffered unevenly (flow/fanout_tree.tcl), when make's FANOUT_TREES is 1 (its
+# default since run tree-4 of the record "Port-ready fan-out tree and the top's
+# hold round"; 0 builds fix-1's partition). Every load four stages from the
 # pin, 20 loads a leaf buffer, 8 leaf buffers a branch buffer; loads required
 # within 120 ps of the port buffer's output get one stage, and those within
 # 70 ps stay on its net
