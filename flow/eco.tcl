@@ -338,63 +338,6 @@ foreach inst [$block getInsts] {
     lappend rerouted_nets $net
   }
 }
-# Take the wires off the signal nets of the cells beside each changed cell too.
-# A new or resized neighbour can leave a kept wire's pin without an access point,
-# and the router then stops with DRT-1231 (run clean-4's partition stopped on
-# three scan pins in three attempts). Clock nets keep their wires.
-set neighbour_margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set changed_spans [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend changed_spans [$box yMin] [list [$box xMin] [$box xMax]]
-}
-set neighbours 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[[$inst getMaster] isBlock]
-      || !([dict exists $masters $name] && [dict get $masters $name] == [[$inst getMaster] getName])} {
-    continue
-  }
-  set box [$inst getBBox]
-  set beside 0
-  foreach row_y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    if {![dict exists $changed_spans $row_y]} {
-      continue
-    }
-    foreach span [dict get $changed_spans $row_y] {
-      if {[$box xMax] + $neighbour_margin >= [lindex $span 0] && [$box xMin] - $neighbour_margin <= [lindex $span 1]} {
-        set beside 1
-        break
-      }
-    }
-    if {$beside} {
-      break
-    }
-  }
-  if {!$beside} {
-    continue
-  }
-  incr neighbours
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire != "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-    lappend rerouted_nets $net
-  }
-}
-puts "Took the wires off the signal nets of $neighbours cells beside the changed ones"
-
 # Where the level asks for it, take the wires off every signal net and route the
 # whole level again on its guides, rather than only what changed
 # (in the rounds of eco(reroute_all_rounds), every round where it is not set)
@@ -444,7 +387,7 @@ for {set attempt 1} {1} {incr attempt} {
   if {!$failed} {
     break
   }
-  if {$attempt == 5 || [llength $pins] == 0} {
+  if {$attempt == 3 || [llength $pins] == 0} {
     error $message
   }
   foreach {match pin} $pins {

@@ -10,6 +10,14 @@ set eco(hold_margin) 10
 # wires as routed; sign-off read 2 ps less than the flow's extraction
 set eco(vt_margin) 10
 
+# Route the whole partition again on its guides after the repair. With the
+# port-ready tree in place, routing only what changed stopped with DRT-1231 on
+# the scan pins of unchanged flops whose nets kept their wires, a new pin in
+# each of three attempts (run clean-4, commit 4d165ea); taking off the wires of
+# the cells beside each changed cell as well left the router at 970 violations
+# after its 64th iteration (commit 55f40f2)
+set eco(reroute_all) 1
+
 # Clock sinks over this slew at the slow corner get a buffer of their own
 set eco(clock_slew) 60
 set eco(clock_split_buffer) BUFx8_ASAP7_75t_L
