@@ -1231,3 +1231,58 @@ record of each run is named in the last column.
      - 0
      - -
      - Port-ready fan-out tree and the top's hold round
+   * - clean-4
+     - tsched_part
+     - 4d165ea
+     - ``make THREADS=8 signoff`` from a clean checkout; stopped in the partition's repair round with DRT-1231 (three attempts)
+     - -1.1 (routed, before the round)
+     - -1.1
+     - -3.5
+     - 0
+     - 0 (route); stopped in the round
+     - 5,727.9 (cells)
+     - Run clean-4: the port-ready tree by default, the partition's full reroute and the late sorter clock
+   * - clean-4 full reroute
+     - tsched_part
+     - 7a7a26e
+     - final, after the round's full reroute and the threshold swap; signoff-part-12 FAIL on setup
+     - -2.1 (sign-off; flow -0.7)
+     - -
+     - +9.8
+     - 0
+     - 0
+     - 5,727.9 (cells)
+     - Run clean-4: the port-ready tree by default, the partition's full reroute and the late sorter clock
+   * - clean-4 top
+     - tsched_top
+     - 7a7a26e
+     - clock tree stage on clean-4's derated views; stopped during routing
+     - -10.3 (``dep0_ready``)
+     - -39.9
+     - +8.0
+     - not run
+     - not run
+     - -
+     - Run clean-4: the port-ready tree by default, the partition's full reroute and the late sorter clock
+   * - late-1
+     - tsched_part
+     - 9915ada's cts.tcl
+     - clock tree stage on clean-4's placement, 4 threads, one buffer ahead of the sorter's clock gate
+     - +2.2 (flow)
+     - 0.0
+     - +7.1
+     - not run
+     - not run
+     - -
+     - Run clean-4: the port-ready tree by default, the partition's full reroute and the late sorter clock
+   * - late-2
+     - tsched_part
+     - 9915ada
+     - final with the late sorter clock; signoff-part-13 OPEN on mutants only; the top on it read -39.5 ps on ``dep3_ready`` at its clock tree stage, so the late clock was taken out (a2f97db)
+     - +13.8 (sign-off)
+     - -
+     - +7.9
+     - 0
+     - 0
+     - 5,723.3 (cells)
+     - Run clean-4: the port-ready tree by default, the partition's full reroute and the late sorter clock

@@ -21,6 +21,10 @@ checkout, the swap guard's regression and the views' missing derates"). Earlier 
 e81765f) are in the record "The top's last repair round: leaf split, SRAM lead, slow partition inputs and
 hold".
 
+The default flow has changed since these runs: it now builds the partition with the planned port-ready tree
+and a full reroute in its repair round (commit 7a7a26e and later), whose own figures are under "Later work"
+below. No top has been built to the end on that partition.
+
 * Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-11, fix-1, c98baa7): setup +2.6 ps,
   hold +8.6 ps, release-1's figures. At 991a523 (clean-3, signoff-part-10) it failed setup by 0.5 ps: the
   threshold swap's hold guard of baaa617 took the partition's own hold slack as its floor; c98baa7 fixes it.
@@ -41,21 +45,24 @@ the checks of the partition's build, ECO and hand-off views (`flow/view_checks.t
 built on these views**: the next `make` rebuilds the whole top, and on clean-3's margins it would read about
 -18 ps of setup on `dep_ready`, which the top's repair then sees.
 
-Later work (record "Port-ready fan-out tree and the top's hold round"; nothing in it was signed off, and the
-figures above still stand):
+Later work, none of it signed off at the top (records "Port-ready fan-out tree and the top's hold round" and
+"Run clean-4: the port-ready tree by default, the partition's full reroute and the late sorter clock"):
 
-* The top built on the derated views (fix-1's partition, commit 14a11f0) read `dep0_ready` 34.5 ps short of
-  setup at the slow corner after its clock tree stage (run topdv, stopped during routing): the top cannot
-  mend that path, which is the port pin, one buffer and the partition's pin.
-* A planned fan-out tree for the partition's `dep_ready` (`flow/fanout_tree.tcl`) with budgets widened by
-  20 ps for the top trunk's variation: the partition ended at -23.4 ps (run tree-2, commit 12a6f1d), but in
-  flat timing with clean-3's top the port-ready inputs went from -17.4 to -10.5 ps of setup and from -8.5 to
-  +16.7 ps of hold. The default flow keeps the partition of c98baa7 (same constraints; the tree only with
-  `make FANOUT_TREES=1`); run check-1 built it at commit 502f247 and got fix-1's netlist again. On the budgets of c98baa7 the tree read -3.3 ps at placement against -18.8 ps, and -1.1 ps
-  once routed against -6.8 ps (run tree-4, stopped in its repair round when the session landed).
-* A hold round on the top's routed database after the last full routing (`eco(hold_rounds)`, commit
-  c81b979): on clean-3's top it mended the -6.9 ps endpoint with one buffer and routed clean (flow
-  extraction: hold +2.1 ps, setup +4.8 ps). It is in the flow; no top has been built through it yet.
+* The planned fan-out tree for the partition's `dep_ready` (`flow/fanout_tree.tcl`) is the default flow since
+  commit 4d165ea (`FANOUT_TREES=0` builds fix-1's partition). On its partition the top read `dep0_ready` to
+  `dep3_ready` -10.0 to -10.3 ps of setup at its clock tree stage on the derated views (run clean-4, commit
+  7a7a26e), against -34.5 ps on fix-1's partition (run topdv). That top was not routed.
+* With the tree, the partition's repair round could not route incrementally (DRT-1231 on unchanged flops' scan
+  pins, three attempts), so the round now routes the whole partition again (7a7a26e). That partition fails its
+  sign-off by 2.1 ps at the slow corner, from `scan_en` to an eligibility bank's clock gate (signoff-part-12);
+  hold +9.8 ps.
+* Clocking the deadline sorter's registers 18 ps late (run late-2, 9915ada) signed off the partition's timing
+  (signoff-part-13: setup +13.8 ps, hold +7.9 ps, open on mutants), but the top's tree follows the partition's
+  port registers' latency, so the top read -39.5 ps on `dep_ready`. Commit a2f97db takes it out.
+* A hold round on the top's routed database after the last full routing (`eco(hold_rounds)`, commit c81b979)
+  mended clean-3's -6.9 ps endpoint in a trial; no top has been built through it.
+* `make signoff` at commit 4d165ea (run clean-4) stopped in the partition's repair round; no clean-checkout run
+  of a later commit exists.
 
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
@@ -94,15 +101,16 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 
 ### Open items
 
+* The partition's default flow (7a7a26e and later) misses setup by 2.1 ps on `scan_en` into a clock gate
+  (signoff-part-12), which fix-1's partition met.
 * The partition's mutants: five survive in both revisions, one more than the bar allows, and one more
   control mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments. This keeps both
   levels OPEN.
 * Flat timing fails at both corners on the port-ready inputs (-17.4 ps setup slow, -8.5 ps hold fast on
   clean-3's layout): the window of `dep_ready` is short by about 26 ps. The views' missing derates hid it
   from the top's repair; commit 14a11f0 adds them, and on them the top reads the miss (-34.5 ps at its clock
-  tree stage, run topdv) but cannot mend it. The planned fan-out tree closes the hold side in flat timing
-  (+16.7 ps) and leaves setup at -10.5 ps; it is not the default flow, since its partition missed its own
-  setup (tree-2).
+  tree stage, run topdv) but cannot mend it. The planned fan-out tree, now the default, closes the hold side in flat timing
+  (+16.7 ps with tree-2's partition) and takes the top's own reading from -34.5 to -10.3 ps (clean-4).
 * The top's hold miss of -6.9 ps (clean-3) after the last full routing: the flow now has a hold round with
   incremental routing (c81b979), tried on clean-3's top only; no top has been built or signed off through it.
 * Commits c98baa7 (swap guard), 26dc051 (flat reference), 14a11f0 (derated views) and c81b979 (hold round)
