@@ -91,27 +91,42 @@ proc net_loads {net} {
   return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
 }
 
-# Mean port-register arrival of the partitions, from their clock pins and the
-# port registers' own latency in the partition's view
-proc partition_port_arrival {corner} {
+# Clock arrival at a pin midway between early and late, as sign-off's port
+# budgets and the flat check measure a register's clock (/opt/signoff/sdc.tcl),
+# and as the registers' mean that the SDC's helper gives after read_constraints
+proc mid_arrival {pin_name corner} {
+  global cts
+  set at_pin [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
+  if {![dict exists $at_pin $cts(trunk) $corner]} {
+    utl::error FLW 116 "No arrival of $cts(trunk) at $pin_name at the $corner corner"
+  }
+  return [sta::time_sta_ui [dict get $at_pin $cts(trunk) $corner]]
+}
+
+# Port-register arrival of each partition, from its clock pin and the port
+# registers' own latency in the partition's view, both midway between early
+# and late: the late figures against the registers' midway mean put the
+# partitions' port registers about 30 ps early at this stage (run clean-4),
+# which the routed level's trunk trim then had to make up
+proc partition_port_arrivals {corner} {
   global partition_clocks partition_latency
-  set property [expr {$corner == "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
-  set arrivals {}
+  set arrivals [dict create]
   dict for {name pins} $partition_clocks {
     set pin [lindex $pins 0 0]
-    set arrival [get_property [get_pins $name/[[$pin getMTerm] getName]] $property]
-    lappend arrivals [expr {$arrival + $partition_latency($corner)}]
+    dict set arrivals $name [expr {[mid_arrival $name/[[$pin getMTerm] getName] $corner] + $partition_latency($corner)}]
   }
   return $arrivals
+}
+proc partition_port_arrival {corner} {
+  return [dict values [partition_port_arrivals $corner]]
 }
 
 proc sram_arrival {corner} {
   global sram_clocks
-  set property [expr {$corner == "fast" ? "arrival_min_rise" : "arrival_max_rise"}]
   set arrivals {}
   dict for {name pins} $sram_clocks {
     set pin [lindex $pins 0 0]
-    lappend arrivals [get_property [get_pins $name/[[$pin getMTerm] getName]] $property]
+    lappend arrivals [mid_arrival $name/[[$pin getMTerm] getName] $corner]
   }
   return $arrivals
 }
@@ -120,9 +135,9 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Read the partitions' port-register latency
+# Read the partitions' port-register latency, midway between early and late
 foreach corner {slow fast} {
-  set file [open $::env(BLOCK_VIEWS)/[lindex $kit(blocks) 0]_$corner.latency]
+  set file [open $::env(BLOCK_VIEWS)/[lindex $kit(blocks) 0]_${corner}_mid.latency]
   set partition_latency($corner) [string trim [read $file]]
   close $file
 }
@@ -165,13 +180,7 @@ set register_loads [lmap iterm [net_loads $root_net] {expr {$iterm == $trunk_roo
 set register_net $root_net
 set register_pad_x [expr {$port_x + 2.0}]
 set register_pad_y [expr {$port_y - 6.0}]
-set partition_net $trunk_root
-set partition_loads [net_loads $trunk_root]
-set partition_pad_x $port_x
-set partition_pad_y [expr {$port_y - 6.0}]
 if {[info exists cts(register_tap)] && $cts(register_tap) == "spine"} {
-  set partition_net $spine_net
-  set partition_loads [net_loads $spine_net]
   foreach iterm $register_loads {
     $iterm disconnect
     $iterm connect $spine_net
@@ -179,8 +188,6 @@ if {[info exists cts(register_tap)] && $cts(register_tap) == "spine"} {
   set register_net $spine_net
   set register_pad_x [expr {$centre + 2.0}]
   set register_pad_y [expr {$spine_y + 2.0}]
-  set partition_pad_x [expr {$centre - 2.0}]
-  set partition_pad_y [expr {$spine_y + 2.0}]
   puts "Hung the registers' tree ([llength $register_loads] pins) from the trunk's spine"
 }
 
@@ -227,19 +234,23 @@ read_constraints 1
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival $cts(trunk) slow]
 
-# Delay the partitions' side of the trunk, from its root or from the spine,
-# until the partitions' port registers reach the registers' mean, or the
-# registers' tree where the trunk arrives late; then delay each SRAM branch
-# until its SRAMs lead by the set time
+# Delay each partition's clock pin, behind the branch to its SRAMs, until its
+# port registers reach the registers' mean, or the registers' tree where the
+# partitions arrive late; then delay each SRAM branch until its SRAMs lead by
+# the set time. All arrivals are midway between early and late.
 set step [expr {$cts(trunk_pad_delay) / 2.0}]
-set root_pads 0
-while {[mean [partition_port_arrival slow]] < $register_mean - $step && $root_pads < $cts(trunk_pad_limit)} {
-  set partition_net [trunk_pad trunk_root_pad_$root_pads $partition_net $partition_pad_x $partition_pad_y \
-    $partition_loads]
-  incr root_pads
-  estimate_parasitics -placement
+dict for {name pins} $partition_clocks {
+  set pin [lindex $pins 0 0]
+  set pads 0
+  while {[dict get [partition_port_arrivals slow] $name] < $register_mean - $step && $pads < $cts(trunk_pad_limit)} {
+    lassign [$pin getAvgXY] found x y
+    trunk_pad ${name}_clock_pad_$pads [$pin getNet] [expr {$x / $units}] [expr {$y / $units + 2.0}] [list $pin]
+    incr pads
+    estimate_parasitics -placement
+  }
+  puts [format "Padded the clock pin of %s with %d buffers: port registers at %.1f ps against the registers' %.1f ps" \
+    $name $pads [dict get [partition_port_arrivals slow] $name] $register_mean]
 }
-puts "Padded the trunk's partition side with $root_pads buffers"
 set tree_pads 0
 while {[mean [partition_port_arrival slow]] > $register_mean + $step && $tree_pads < $cts(trunk_pad_limit)} {
   set register_net [trunk_pad register_tree_pad_$tree_pads $register_net $register_pad_x $register_pad_y \
@@ -257,7 +268,7 @@ dict for {partition branch} $sram_branches {
   while {$pads < $cts(trunk_pad_limit)} {
     set name [lindex [dict get $pairs $partition] 0 0]
     set pin [lindex [dict get $sram_clocks $name] 0 0]
-    set arrival [get_property [get_pins $name/[[$pin getMTerm] getName]] arrival_max_rise]
+    set arrival [mid_arrival $name/[[$pin getMTerm] getName] slow]
     if {$arrival >= $target - $step} {
       break
     }

@@ -179,6 +179,82 @@ if {[info exists cts(balance_clock)]} {
   estimate_parasitics -placement
 }
 
+# Clock the sinks of each named clock gate late by a planned amount, with
+# buffers ahead of the gate (cts(late_gates): gate, ps after the registers'
+# mean at the slow corner). The deadline sorter's entries take dep_ready late in
+# the cycle, while their paths to other registers have room.
+proc gate_sinks {gate} {
+  set sinks {}
+  set nets [list [[[ord::get_db_block] findInst $gate] findITerm GCLK]]
+  set nets [list [[lindex $nets 0] getNet]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        # Skip the tree's dummy loads, whose outputs reach nothing
+        set driving 0
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+            set driving 1
+          }
+        }
+        if {$driving} {
+          lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+proc mean_pin_arrival {pins} {
+  set wanted [dict create]
+  foreach pin $pins {
+    dict set wanted [string map {\\ {}} $pin] 1
+  }
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $wanted [string map {\\ {}} [get_full_name $pin]]]} {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  if {$count != [llength $pins]} {
+    utl::error FLW 114 "Found $count of [llength $pins] clock gate sinks among the registers"
+  }
+  return [expr {$total / $count}]
+}
+if {[info exists cts(late_gates)]} {
+  foreach {gate target} $cts(late_gates) {
+    set sinks [gate_sinks $gate]
+    set gate_inst [$block findInst $gate]
+    lassign [$gate_inst getLocation] x y
+    set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+    set added 0
+    while {1} {
+      set lag [expr {[mean_pin_arrival $sinks] - [mean_clock_arrival clk slow]}]
+      puts [format "Sinks of %s trail the registers' mean by %.1f ps" $gate $lag]
+      if {$lag >= $target - $cts(late_gate_step) / 2.0 || $added >= $cts(late_gate_limit)} {
+        break
+      }
+      insert_buffer -buffer_cell $cts(late_gate_buffer) -load_pins [list $gate/CLK] -location $location \
+        -buffer_name [string map {. _} $gate]_late_$added -net_name [string map {. _} $gate]_late_net_$added
+      incr added
+      estimate_parasitics -placement
+    }
+    puts "Added $added buffers ahead of $gate for its [llength $sinks] sinks"
+  }
+  read_constraints 1
+  estimate_parasitics -placement
+}
+
 # Legalize the tree's buffers
 detailed_placement
 estimate_parasitics -placement
