@@ -96,6 +96,8 @@ proc net_loads {net} {
 # and as the registers' mean that the SDC's helper gives after read_constraints
 proc mid_arrival {pin_name corner} {
   global cts
+  # Bring the timing up to date, since the walk below reads stored paths
+  sta::worst_slack_cmd max
   set at_pin [::clock_arrival::at_vertex [lindex [[get_pins $pin_name] vertices] 0] rise 1]
   if {![dict exists $at_pin $cts(trunk) $corner]} {
     utl::error FLW 116 "No arrival of $cts(trunk) at $pin_name at the $corner corner"
