@@ -219,8 +219,12 @@ stop at the partition.
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - Constraints of each mode, as the level is signed off with them
    * - ``tsched_part_CORNER.latency``
-     - Mean clock latency in ps from the partition's ``clk`` pin to its port
-       registers at that corner
+     - Mean clock latency in ps from the partition's ``clk`` pin to its
+       registers at that corner, late (``tsched_part_CORNER.latency``) and
+       midway between early and late (``tsched_part_CORNER_mid.latency``). The
+       partition's port budgets count from its registers' mean, so a parent
+       that clocks the partition's registers' mean at its own registers' mean
+       gives the partition the budgets that it was signed off with.
 
 Each timing model is written in an OpenROAD session of its own, with only that
 corner loaded, because with several corners loaded the fast model takes the

@@ -497,13 +497,18 @@ partition, so that every partition clock pin sees the same wire length (about
 330 um) and the same buffers. The tree builder clocks the top's own registers
 from the middle of the spine, so that the registers and the partitions share the
 trunk's first stages, on which the 5% variation then cancels. Port budgets are
-counted from the mean clock arrival at the top level's registers. The partition
-flops on port paths (departure, port-ready and credit) are clocked within 30 ps
-of that mean, so the trunk drives each partition clock pin early by the
-partition's own insertion delay to those flops, which the partition's timing
-views give (254 ps at the slow corner and 155 ps at the fast corner, timed on
-its extracted wires). Where the trunk is slower than that, the registers' tree
-is delayed at its root instead. On the routed top, where the router's choice of
+counted from the mean clock arrival at the top level's registers, and the
+partition's own port budgets from the mean arrival at the partition's registers.
+The trunk therefore drives each partition clock pin early by the partition's
+mean insertion delay to its registers, which the partition's timing views give
+midway between early and late, as port budgets measure a register's clock
+(247.7 ps at the slow corner and 149.7 ps at the fast corner, timed on its
+extracted wires). The deadline sorter's registers, which take port-ready late in
+the cycle and launch the departure outputs, are clocked after the partition's
+mean on purpose (15.3 ps at the slow corner and 10.1 ps at the fast one), so the
+partition flops on port paths (departure, port-ready and credit) stay within
+30 ps of the top's mean. Where the trunk is slower than that, the registers'
+tree is delayed at its root instead. On the routed top, where the router's choice of
 layers moves each branch by up to about 20 ps, pad buffers ahead of the
 partitions' clock pins or the registers' tree bring the partitions back to the
 registers' mean.

@@ -1,33 +1,33 @@
 name,figure,value
 tsched_part,bench_departures_per_kcycle,1000
 tsched_part,bench_insert_cycles,9
-tsched_part,cell_area_um2,5718.73
+tsched_part,cell_area_um2,5723.26
 tsched_part,core_area_um2,14490.2
 tsched_part,die_area_um2,15017.4
 tsched_part,excepted_endpoints,0
 tsched_part,exceptions,1
-tsched_part,hold_slack_ns,0.00857
+tsched_part,hold_slack_ns,0.00788
 tsched_part,period_ns,1.111
-tsched_part,power_mw,38.7522
-tsched_part,setup_slack_ns,0.002621
+tsched_part,power_mw,38.7497
+tsched_part,setup_slack_ns,0.013846
 tsched_part,synth_cells,41807
 tsched_part,timed_endpoints,27344
-tsched_part,wire_length_um,217763
+tsched_part,wire_length_um,218067
 tsched_part_eco,bench_departures_per_kcycle,1000
 tsched_part_eco,bench_insert_cycles,9
-tsched_part_eco,cell_area_um2,5732.04
+tsched_part_eco,cell_area_um2,5736.52
 tsched_part_eco,core_area_um2,14490.2
 tsched_part_eco,die_area_um2,15017.4
 tsched_part_eco,eco_cells,372
 tsched_part_eco,excepted_endpoints,0
 tsched_part_eco,exceptions,1
-tsched_part_eco,hold_slack_ns,0.001559
+tsched_part_eco,hold_slack_ns,0.001148
 tsched_part_eco,period_ns,1.111
-tsched_part_eco,power_mw,38.4114
-tsched_part_eco,setup_slack_ns,0.002293
+tsched_part_eco,power_mw,38.4086
+tsched_part_eco,setup_slack_ns,0.010899
 tsched_part_eco,synth_cells,40482
 tsched_part_eco,timed_endpoints,27344
-tsched_part_eco,wire_length_um,223502
+tsched_part_eco,wire_length_um,223812
 tsched_top,bench_departures_per_kcycle,1000
 tsched_top,bench_insert_cycles,9
 tsched_top,cell_area_um2,4583

@@ -43,7 +43,7 @@ except = [
   "_42263_", "_42262_", "_42261_", "_42260_", "_42259_", "_42279_", "_42278_", "_42277_", "_42274_",
   "_42272_", "_42271_", "_42269_", "_42268_", "_42290_", "_42289_", "_42288_", "_42287_", "_42285_",
   "_42284_", "_42282_", "_42281_", "_42302_", "_42301_", "_42104_", "_41698_", "_42300_", "_42299_",
-  "clone7161", "_42298_", "_42297_", "_42296_", "_42294_", "_42293_", "_42292_", "_42291_", "_42316_",
+  "clone7110", "_42298_", "_42297_", "_42296_", "_42294_", "_42293_", "_42292_", "_42291_", "_42316_",
   "_42315_", "_42314_", "_42313_", "_42168_", "_42311_", "_42310_", "_42309_", "_42308_", "_42307_",
   "_42306_", "_42305_", "_42304_", "_42153_", "_42452_", "_42451_", "_42450_", "_42328_", "_42327_",
   "_42326_", "_42325_", "_42324_", "_42323_", "_42322_", "place5138", "_42319_", "_42106_", "_42318_",
