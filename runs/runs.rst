@@ -1286,3 +1286,14 @@ record of each run is named in the last column.
      - 0
      - 5,723.3 (cells)
      - Run clean-4: the port-ready tree by default, the partition's full reroute and the late sorter clock
+   * - mean-1
+     - tsched_top
+     - b6fbd31
+     - final on late-2's partition, trunk balanced to the partition's registers' mean; signoff-top-13 OPEN on hold -1.8 ps (``dep1_ready``) and levels; flat timing slow pass, fast hold -3.6 ps
+     - +9.2 (sign-off)
+     - -
+     - -1.8
+     - 0
+     - 0
+     - 4,575.2 (cells)
+     - Run mean-1: the late sorter clock, with the top balanced to the partition's registers' mean

@@ -30,18 +30,18 @@ tsched_part_eco,timed_endpoints,27344
 tsched_part_eco,wire_length_um,223812
 tsched_top,bench_departures_per_kcycle,1000
 tsched_top,bench_insert_cycles,9
-tsched_top,cell_area_um2,4583
+tsched_top,cell_area_um2,4575.25
 tsched_top,core_area_um2,134165
 tsched_top,die_area_um2,135919
 tsched_top,excepted_endpoints,0
 tsched_top,exceptions,1
-tsched_top,hold_slack_ns,-0.006938
+tsched_top,hold_slack_ns,-0.001823
 tsched_top,period_ns,1.111
-tsched_top,power_mw,224.601
-tsched_top,setup_slack_ns,0.004787
+tsched_top,power_mw,224.654
+tsched_top,setup_slack_ns,0.009186
 tsched_top,synth_cells,28089
 tsched_top,timed_endpoints,29428
-tsched_top,wire_length_um,411317
+tsched_top,wire_length_um,411618
 tsched_top_eco,bench_departures_per_kcycle,1000
 tsched_top_eco,bench_insert_cycles,9
 tsched_top_eco,cell_area_um2,4583

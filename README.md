@@ -8,68 +8,49 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed top level of run clean-3 (commit 991a523) after its two repair rounds and threshold swap: partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_clean3.png)
+![Routed top level of run mean-1 (commit b6fbd31) after its two repair rounds, threshold swap and hold round: partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_mean1.png)
 
 ## Status
 
 The design is **not signed off** at either level, in either revision. No level is SIGNOFF PASS.
 
-The figures below come from run **clean-3**, `make THREADS=8 signoff` from a clean checkout of commit
-**991a523** on a new machine, and from run **fix-1**, which rebuilt the partition and the ECO partition at
-commit **c98baa7** from a copy of clean-3's build (record "Run clean-3: the current flow from a clean
-checkout, the swap guard's regression and the views' missing derates"). Earlier figures (clean-2 at
-e81765f) are in the record "The top's last repair round: leaf split, SRAM lead, slow partition inputs and
-hold".
+The figures below come from run **mean-1** (record "Run mean-1: the late sorter clock, with the top balanced to
+the partition's registers' mean"): the partition of run late-2 (built at commit 9915ada, whose partition
+stages have the same inputs at commit b6fbd31), its views written again at 4b740e9, the ECO partition and the
+top built on it at **b6fbd31**, and their sign-off runs signoff-part-14 (37ec5f5), signoff-part-eco-9 and
+signoff-top-13 (b6fbd31). The ECO top was not rebuilt on this base; its last figures are clean-3's
+(991a523). None of these levels comes from one `make signoff` on a clean checkout.
 
-The default flow has changed since these runs: it now builds the partition with the planned port-ready tree
-and a full reroute in its repair round (commit 7a7a26e and later), whose own figures are under "Later work"
-below. No top has been built to the end on that partition.
+* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-14): setup +13.8 ps, hold +7.9 ps, port
+  skew 25.9 ps, IR drop 0.90%. The deadline sorter is clocked about 15 ps after the partition's registers'
+  mean (`cts(late_gates)`), where `dep_ready` reaches it late in the cycle.
+* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-9): setup +10.9 ps, hold +1.1 ps, 372
+  cells added, 294 removed.
+* Base top: SIGNOFF OPEN (signoff-top-13, mean-1, b6fbd31) on two rows: hold -1.8 ps at the fast corner at
+  two endpoints, `dep1_ready` into `u_port1/dep_ready` (the repair rounds' hold mend leaves them for their setup
+  room), and levels (the partition's mutants). Setup +9.2 ps, clock slew 50.9 ps at the typical corner, port
+  skew 38.2 ps, IR drop 1.50%, DRC, LVS, routing and clocks pass. Clean-3's hold miss at a crossbar flop does
+  not recur.
+* ECO top: not rebuilt on mean-1's top; signoff-top-eco-6 (clean-3) read clean-3's hold miss of -6.9 ps.
+* Flat timing: the slow corner passes (setup +10.1 ps, hold +22.7 ps; clean-3: setup -17.4 ps); the fast
+  corner fails on hold, -3.6 ps from `dep1_ready` into u_port1's deadline sorter (clean-3: -8.5 ps). The
+  port-ready window is open by about 6.5 ps at the top and sits too early at the fast corner, where the
+  partitions' clock pins trail the top's registers' mean by 13 to 20 ps.
 
-* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-11, fix-1, c98baa7): setup +2.6 ps,
-  hold +8.6 ps, release-1's figures. At 991a523 (clean-3, signoff-part-10) it failed setup by 0.5 ps: the
-  threshold swap's hold guard of baaa617 took the partition's own hold slack as its floor; c98baa7 fixes it.
-* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-7, fix-1, c98baa7): setup +2.3 ps,
-  hold +1.6 ps, 372 cells added, clean-2's figures; at 991a523 setup -0.8 ps.
-* Base top (signoff-top-12, clean-3, 991a523): SIGNOFF FAIL on one hold endpoint, -6.9 ps at the fast corner
-  (a crossbar payload flop, after the second repair round's routing); setup +4.8 ps, clock slew 56.6 ps at
-  the typical corner, port skew 41.3 ps, worst slew 281 ps, IR drop 1.38%/1.50%, DRC, LVS and routing pass;
-  open on levels. The top was built on the partition of 991a523 (setup -0.5 ps); it was not built at c98baa7.
-* ECO top (signoff-top-eco-6): the same hold miss; frozen check, DRC and LVS pass; open on levels.
-* Flat timing fails at both corners: with the budgets counted from the top level's registers (commit 26dc051)
-  setup -17.4 ps at the slow corner and hold -8.5 ps at the fast corner, both on the port-ready inputs.
-
-Cause found in this round: the partition's timing views carried no derate in their setup and hold checks
-(write_timing_model leaves the constraints' derates out), 14.4 to 23.0 ps at the slow corner, so the top's
-repair and sign-off saw about 21 ps more margin into the partitions than flat timing. Commit 14a11f0 derates
-the checks of the partition's build, ECO and hand-off views (`flow/view_checks.tcl`). **The top has not been
-built on these views**: the next `make` rebuilds the whole top, and on clean-3's margins it would read about
--18 ps of setup on `dep_ready`, which the top's repair then sees.
-
-Later work, none of it signed off at the top (records "Port-ready fan-out tree and the top's hold round" and
-"Run clean-4: the port-ready tree by default, the partition's full reroute and the late sorter clock"):
-
-* The planned fan-out tree for the partition's `dep_ready` (`flow/fanout_tree.tcl`) is the default flow since
-  commit 4d165ea (`FANOUT_TREES=0` builds fix-1's partition). On its partition the top read `dep0_ready` to
-  `dep3_ready` -10.0 to -10.3 ps of setup at its clock tree stage on the derated views (run clean-4, commit
-  7a7a26e), against -34.5 ps on fix-1's partition (run topdv). That top was not routed.
-* With the tree, the partition's repair round could not route incrementally (DRT-1231 on unchanged flops' scan
-  pins, three attempts), so the round now routes the whole partition again (7a7a26e). That partition fails its
-  sign-off by 2.1 ps at the slow corner, from `scan_en` to an eligibility bank's clock gate (signoff-part-12);
-  hold +9.8 ps.
-* Clocking the deadline sorter's registers 18 ps late (run late-2, 9915ada) signed off the partition's timing
-  (signoff-part-13: setup +13.8 ps, hold +7.9 ps, open on mutants), but the top's tree follows the partition's
-  port registers' latency, so the top read -39.5 ps on `dep_ready`. Commit a2f97db takes it out.
-* A hold round on the top's routed database after the last full routing (`eco(hold_rounds)`, commit c81b979)
-  mended clean-3's -6.9 ps endpoint in a trial; no top has been built through it.
-* `make signoff` at commit 4d165ea (run clean-4) stopped in the partition's repair round; no clean-checkout run
-  of a later commit exists.
+What changed in this round: the top's clock trunk balanced its registers to the partition's port registers,
+all of them under the deadline sorter's clock gate, while the partition's port budgets count from the mean of
+all its registers; and it compared late arrivals with the SDC helper's midway mean, which put the partitions
+about 30 ps early at the tree stage. Commit 4b740e9 balances to the partition's registers' mean, midway
+between early and late, pads each partition's clock pin behind its SRAM branch, and brings back the late
+sorter clock of 9915ada. The top's reading of `dep_ready` at its clock tree stage went from -10.3 ps
+(clean-4) to +1.8 ps.
 
 The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 Timing from `signoff` is on extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at
 the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off runs recorded
-(`--record`): signoff-part-11 and signoff-part-eco-7 (fix-1, c98baa7), signoff-top-12 and signoff-top-eco-6
+(`--record`): signoff-part-14, signoff-part-eco-9 and signoff-top-13 (mean-1), signoff-top-eco-6
 (clean-3, 991a523). Rows of the table name their run; clean-2 rows are at e81765f.
 
 | target | specification | base revision | ECO revision | source (clean-2 unless named) |
@@ -79,40 +60,36 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 | enqueue to insertion without contention | at most 11 cycles | 9 | 9 | bench workload |
 | coverage of lines and branches | 90% | top 100% and 100%, partition 100% and 100% | pass at both levels | signoff coverage |
 | mutants caught, all and control | 85% and 70% | top 100% and 100%; partition 83.3% (open) and 100% | partition 83.3% (open) and 95% | signoff mutants |
-| partition setup, slow corner | 0 ps or better | +2.6 ps (`dep_ready`) | +2.3 ps (`dep_ready`); ECO paths +19.2 ps | signoff-part-9, signoff-part-eco-5, the ECO stage |
-| partition hold, fast corner | 0 ps or better | +8.6 ps | +1.6 ps | signoff-part-9, signoff-part-eco-5 |
-| partition IR drop | 1% | VDD 0.90%, VSS 0.86% | pass | signoff-part-9, signoff-part-eco-5 |
-| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-9, signoff-part-eco-5 |
-| ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-5 goals, the ECO stage |
-| top setup and hold, partitions by their views (views without derated checks) | 0 ps or better | setup +4.8 ps, hold -6.9 ps at one endpoint (fails; clean-2: +11.5 and +0.9 ps) | setup +4.8 ps, hold -6.9 ps | signoff-top-12, signoff-top-eco-6 (clean-3) |
-| top slew | Liberty's 320 ps | pass (worst 281 ps) | pass | signoff-top-12, signoff-top-eco-6 (clean-3) |
-| top IR drop, from bumps | 2% | VDD 1.38%, VSS 1.50% | pass | signoff-top-12, signoff-top-eco-6 (clean-3) |
-| top clock slew at the pins, typical | 60 ps | 56.6 ps (pass) | pass | signoff-top-12, signoff-top-eco-6 (clean-3) |
-| top port skew of its port registers | 55.6 ps | 41.3 ps | pass | signoff-top-12, signoff-top-eco-6 (clean-3) |
-| flat timing across the hierarchy | setup and hold met | both corners fail on clean-3's layout: with the budgets from the top level's registers (26dc051) setup -17.4 ps (slow) and hold -8.5 ps (fast), both on the port-ready inputs; with 991a523's check -25.5 and -6.9 ps | not run | flat-top-clean-3b, flat-top-clean-3 |
-| departure and port-ready registers against the top's mean clock | within 30 ps | slow -10.5 to +20.1 ps; fast +6.2 to +36.8 ps, up to 6.8 ps beyond (open; the check notes these figures and does not judge them) | not run | `make check-flat-timing` |
-| top flow-table SRAMs' clock lead over the registers' mean | 100 ps, to within 20 | 93.8 to 107.0 ps at the slow corner (pass, clean-3) | not run | `make check-flat-timing` |
-| flow-state SRAM to eligible time | 80 ps for the ECO | +87.1 ps | +115.1 ps | `make check-eco-room`, the ECO stage |
+| partition setup, slow corner | 0 ps or better | +13.8 ps | +10.9 ps; ECO paths +10.9 ps in the flow | signoff-part-14, signoff-part-eco-9 (mean-1), the ECO stage |
+| partition hold, fast corner | 0 ps or better | +7.9 ps | +1.1 ps | signoff-part-14, signoff-part-eco-9 (mean-1) |
+| partition IR drop | 1% | 0.90% | pass | signoff-part-14, signoff-part-eco-9 (mean-1) |
+| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-14, signoff-part-eco-9 (mean-1) |
+| ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-9 goals, the ECO stage (mean-1) |
+| top setup and hold, partitions by their derated views | 0 ps or better | setup +9.2 ps, hold -1.8 ps at two `dep1_ready` endpoints (open) | not rebuilt (clean-3: setup +4.8 ps, hold -6.9 ps) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
+| top slew | Liberty's 320 ps | pass | not rebuilt (clean-3: pass) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
+| top IR drop, from bumps | 2% | 1.50% | not rebuilt (clean-3: pass) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
+| top clock slew at the pins, typical | 60 ps | 50.9 ps (pass) | not rebuilt (clean-3: pass) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
+| top port skew of its port registers | 55.6 ps | 38.2 ps | not rebuilt (clean-3: pass) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
+| flat timing across the hierarchy | setup and hold met | slow corner passes (setup +10.1 ps, hold +22.7 ps); fast corner fails on hold, -3.6 ps from `dep1_ready` (clean-3: -17.4 ps setup, -8.5 ps hold) | not run | `make check-flat-timing` on mean-1 |
+| departure and port-ready registers against the top's mean clock | within 30 ps | slow -17.7 to +20.4 ps; fast +11.1 to +33.3 ps, up to 3.3 ps beyond (open; the check notes these figures and does not judge them) | not run | `make check-flat-timing` on mean-1 |
+| top flow-table SRAMs' clock lead over the registers' mean | 100 ps, to within 20 | 90.4 to 107.6 ps at the slow corner (pass) | not run | `make check-flat-timing` on mean-1 |
+| flow-state SRAM to eligible time | 80 ps for the ECO | +85.1 ps, 333.2 um^2 free beside the SRAMs | +116.1 ps | `make check-eco-room`, the ECO stage (mean-1) |
 | SLVT share | at most 25% | partition 6.1%, top 1.6% | not measured | `make check-layout-figures` |
 | scan chains | at most 1,000 flops | the shift check passes at both levels | passes on both ECO netlists | `make check-scan-*` |
 | four-state reset | no control output unknown | pass | pass on the ECO RTL and netlist | `make check-xprop`, `check-xprop-eco` |
-| power | | partition 38.75 mW, top with its partitions 224.6 mW | partition 38.41 mW, top 223.2 mW | signoff power |
-| top detailed routing | | 86.7 min at 8 threads, 0 violations; the repair rounds' full reroutes 45.0 and 43.1 min, 0 violations; trial eco-top-16's second round with its 57 repeaters 54.4 min at 6 threads | frozen top | clean-2, eco-top-16 |
+| power | | partition 38.75 mW, top with its partitions 224.7 mW | partition 38.41 mW | signoff power (mean-1) |
+| top detailed routing | | 91.7 min at 8 threads, 0 violations; the repair rounds' full reroutes in rounds of 57.7 and 48.6 min, 0 violations (mean-1) | frozen top | mean-1 |
 
 ### Open items
 
-* The partition's default flow (7a7a26e and later) misses setup by 2.1 ps on `scan_en` into a clock gate
-  (signoff-part-12), which fix-1's partition met.
+* The top's hold miss of -1.8 ps on `dep1_ready` (signoff-top-13) and flat timing's -3.6 ps at the fast corner on
+  the same inputs: the port-ready window is open (flat setup +10.1 ps at the slow corner), but the hold mend
+  keeps 25 to 30 ps of setup room and the partitions' clock pins trail the top's mean at the fast corner by 13
+  to 20 ps. Next: let the last hold round mend these inputs within their setup slack, and balance the trunk at
+  both corners.
 * The partition's mutants: five survive in both revisions, one more than the bar allows, and one more
   control mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments. This keeps both
   levels OPEN.
-* Flat timing fails at both corners on the port-ready inputs (-17.4 ps setup slow, -8.5 ps hold fast on
-  clean-3's layout): the window of `dep_ready` is short by about 26 ps. The views' missing derates hid it
-  from the top's repair; commit 14a11f0 adds them, and on them the top reads the miss (-34.5 ps at its clock
-  tree stage, run topdv) but cannot mend it. The planned fan-out tree, now the default, closes the hold side in flat timing
-  (+16.7 ps with tree-2's partition) and takes the top's own reading from -34.5 to -10.3 ps (clean-4).
-* The top's hold miss of -6.9 ps (clean-3) after the last full routing: the flow now has a hold round with
-  incremental routing (c81b979), tried on clean-3's top only; no top has been built or signed off through it.
 * Commits c98baa7 (swap guard), 26dc051 (flat reference), 14a11f0 (derated views) and c81b979 (hold round)
   have not run through one `make signoff` from a clean checkout; c98baa7's partitions were rebuilt in fix-1,
   the top was not.
@@ -125,8 +102,9 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 * Six top scan outputs (`scan_out[24]` to `[29]`) switch with up to 830 ps of transition in the flow's
   extraction: their port buffers sit beside the chains' last flops, 200 to 400 um from the west-edge pins.
   Sign-off sets no limit at ports; the fix is at placement.
-* The tree stage sets the SRAM branches on the SRAM's late arrival against the registers' midway mean; the
-  routed trim corrects the lead (94.1 to 107.5 ps on eco-top-16) but the tree stage itself was not changed.
+* The partition's tree stage measures the late sorter clock's lag late against the registers' midway mean
+  (`cts(late_gates)` in `flow/cts.tcl`), about 20 ps off; its target of 35 ps is set on that estimate. Not
+  changed, since it would rebuild the partition.
 * The design review's cases V1 (late order aliasing) and V3 (grant order) need RTL changes; their directed
   benches fail (`make check-review`).
 * Cell counts are above the plan: the partition has 37,339 logic cells against about 28,000.
