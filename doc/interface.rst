@@ -60,7 +60,7 @@ counted from the mean clock arrival at the top level's registers. In the
      - in
      - north
      - ``clk``
-     - 500 ps. Length in bytes
+     - 500 ps. Length in bytes. Every value, 0 included, is accepted
    * - ``crd0_ret`` to ``crd3_ret``
      - 1
      - out
@@ -180,10 +180,12 @@ Enqueue channels
 
 A channel transfers a request at every edge at which ``enq_valid`` and
 ``enq_ready`` are both high, and it can do so every cycle. ``enq_ready`` is a
-registered function of the channel's two-entry skid buffer and never depends on
-``enq_valid`` of the same cycle. A channel may carry any flow, and each request
-goes to the port given by its flow[10:9]. The arrival time of a request is the
-``tbase`` value sampled one edge before its handshake.
+flop and never depends on ``enq_valid`` of the same cycle. Outside a core
+reset, ``enq_ready`` is high when the channel's two-entry skid buffer holds
+fewer than two requests. ``enq_valid`` may fall again before its handshake. A
+channel may carry any flow, and each request goes to the port given by its
+flow[10:9]. The arrival time of a request is the ``tbase`` value sampled one
+edge before its handshake.
 
 Each enqueue must spend one of the manager's credits for the port of its flow
 (see Credits in the Torrent-SCHED specification). The block does not check the
@@ -204,8 +206,10 @@ both high, at most one a cycle. ``depN_flow`` and ``depN_len`` belong to the
 packet that departs at that edge. While ``depN_ready`` is low, the port may
 change ``depN_flow`` and ``depN_len`` without a departure, when an entry with an
 earlier deadline takes the front of the deadline sorter. ``depN_valid`` stays
-high while the deadline sorter holds a packet. The departure order is given in the sections
-Deadline sorter and Late entries of the Torrent-SCHED specification.
+high while the deadline sorter holds a packet. The departure order is given in
+the sections Deadline sorter and Late entries of the Torrent-SCHED
+specification. Packets of one flow that are in the block at the same time may
+depart in any order.
 
 Time base
 =========
@@ -226,6 +230,8 @@ data. It serves one access at a time.
 * A response is held until it is accepted. No new access is taken before then.
 * The readies are flops, so an access is taken at the earliest one cycle after
   its valid is seen. The number of cycles to a response is not specified.
+* A register write takes effect at one core cycle between the address
+  handshake and the response, in each flow-table copy separately.
 * An unaligned or unmapped address gives SLVERR, with ``s_axil_rdata`` 0 for a
   read. A write to it has no effect.
 * A write to a read-only register is ignored and answered OKAY.
@@ -248,7 +254,7 @@ Register map
    * - 0x0000
      - ``ID``
      - RO
-     - 0x75C4010A
+     - 0x75C40108
      - [31:16] 0x75C4, [15:8] revision 0x01, [7:0] ``ENTRIES_PER_BANK``
    * - 0x0004
      - ``CONTROL``
@@ -265,7 +271,7 @@ Register map
      - RO
      - 0
      - [5:0] entries in the eligibility sorter, [12:8] entries in the deadline
-       sorter
+       sorter. An entry in the migration register counts in neither field.
    * - 0x0104 + 0x20p
      - ``PORT_ERROR_p``
      - W1C
@@ -295,10 +301,10 @@ Register map
      - [27:0] inverse rate, [31:28] delay class, as in the section Flow IDs and
        the flow table of the Torrent-SCHED specification
 
-The ``ID`` value gives ``ENTRIES_PER_BANK``, which is 8 (0x75C4_0108). Every
-other address is unmapped. Flow-table entries keep their value through both
-resets and are unknown at power-up. A status or counter read returns the value
-of one core cycle between the address handshake and the response.
+The ``ID`` value gives ``ENTRIES_PER_BANK``, which is 8. Every other address is
+unmapped. Flow-table entries keep their value through both resets and are
+unknown at power-up. A status or counter read returns the value of one core
+cycle between the address handshake and the response.
 
 Requests that meet
 ==================
@@ -313,16 +319,18 @@ resource, and says so where the order is free.
    * - Case
      - Outcome
    * - A flow-table write against enqueues of that flow
-     - An enqueue whose handshake comes after the write response uses the new
-       entry. An enqueue that is in a skid buffer or in the lookup stages while
-       the write is in progress may use the old or the new entry, and each
-       channel's copy may change at a different time. The other three entries
-       of the 128-bit word keep their values.
+     - An enqueue whose handshake comes at or after the edge at which
+       ``s_axil_bvalid`` rises uses the new entry. An enqueue that is in a skid
+       buffer or in the lookup stages while the write is in progress may use the
+       old or the new entry, and each channel's copy may change at a different
+       time. The other three entries of the 128-bit word keep their values.
    * - A ``BOUND_k`` write against enqueues of class k
      - The same rule as for the flow table. A request in the lookup may combine
        the old entry with the new bound or the reverse.
-   * - A flow-table read against enqueues on channel 0
-     - Both complete. The read holds channel 0's skid buffer for one cycle.
+   * - A flow-table read or write against enqueues
+     - Both complete. A read holds channel 0's skid buffer for one cycle, and a
+       write holds every channel's skid buffer for two. The cycles of the hold
+       within the access are free, and the copies may hold in different cycles.
    * - A flow-table write while a flow has packets in the block
      - The stored next-eligible time is kept, so the new rate applies from the
        increment of the next packet.
@@ -339,16 +347,19 @@ resource, and says so where the order is free.
        is free, and the result must match one of the two orders.
    * - Equal keys in the eligibility sorter, equal deadlines in the deadline
        sorter
-     - Insertion order.
+     - Equal keys within one bank, and equal deadlines, keep insertion order.
+       Between bank heads with equal keys the lower bank goes first.
    * - Several bank heads eligible in one cycle
      - A late head goes before any head that is not late. Among the rest, the
-       head with the earliest key migrates, and a tie goes to the lower bank.
-       The others wait for later cycles.
+       head with the earliest key migrates. The others wait for later cycles.
    * - An insertion and a migration in one bank in one cycle
      - Both take place.
    * - An entry becomes eligible, or late, in the cycle in which a new eligible,
        or late, entry is inserted
-     - The new entry goes behind it.
+     - A new entry that is eligible at once takes its place by key among the
+       entries that become eligible at its insertion, behind those with an
+       equal key. A new late entry goes behind an entry that becomes late in
+       the same cycle.
    * - A migration while the deadline sorter is full
      - It waits. A migration starts only when the registered deadline-sorter
        count plus the occupied migration register is below 24, so it starts
@@ -391,7 +402,8 @@ more. No port accepts a transfer while the logic behind it is in reset.
      - ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` stay low
        while ``rst_n`` is low and for one more core cycle, so the access waits
        and is then served normally. An access taken at the edge at which the
-       core enters reset, or pending in the core, ends with SLVERR.
+       core enters reset, or at the next ``aclk`` edge when the reset begins
+       between two ``aclk`` edges, or pending in the core, ends with SLVERR.
    * - A flow-table write that ends with SLVERR because of a core reset
      - It may have been written into some copies and not into others. Write
        the entry again.

@@ -238,7 +238,8 @@ a cycle. The validity counts then see every quarter boundary, the sorters' flags
 which follow now by up to two cycles, stay within the spare part of the compare
 window, and a packet's arrival is less than 12 x 2^12 ticks behind now at its
 write-back. In real time the time base advances by about one tick in 3.6 cycles.
-Larger steps than real time are meant only for a testbench that skips idle time.
+Any step up to 2^12 ticks is allowed in every cycle, with packets in the block
+or without.
 
 Eligibility unit
 ================
@@ -315,17 +316,18 @@ A new entry goes to the bank with the fewest entries, by registered occupancy,
 and a tie goes to the lowest bank. It is eligible at once when its key is not
 later than now. Within a bank the eligible entries come first, in the order in
 which they became eligible, and the waiting entries follow, sorted by key. A new
-eligible entry goes behind every eligible one. A new waiting entry goes in front
-of the first waiting entry whose key is strictly later, so equal keys keep
-insertion order.
+eligible entry goes behind every entry that was already eligible. A new waiting
+entry goes in front of the first waiting entry whose key is strictly later, so
+equal keys keep insertion order.
 
 Every cycle, each waiting entry whose key is not later than the sorter's now
 becomes eligible, with one comparator per entry. Since the waiting entries are
 sorted, these are always the front of the waiting part. The comparators work a
-cycle ahead against the next value of now and the flags are stored, so a new
-eligible entry goes behind an entry that becomes eligible in the same cycle. The
-flags are kept in flip-flops on the free-running clock, and the bank's clock
-gate opens only for an insertion or a removal.
+cycle ahead against the next value of now and the flags are stored. A new entry
+that is eligible at once takes its place by key among the entries that become
+eligible at its insertion, behind those with an equal key. The flags are kept in
+flip-flops on the free-running clock, and the bank's clock gate opens only for
+an insertion or a removal.
 
 Each cycle, when the deadline sorter will have room, the eligible bank head with
 the earliest key moves into the migration register. When any eligible head is
@@ -363,8 +365,10 @@ Credits
 The traffic manager holds ``SLOTS`` credits per port after reset (read
 ``ENTRIES_PER_BANK`` from the identification register) and spends one on every
 enqueue. The block returns one credit, a pulse on ``crd_ret`` of the port, for
-each entry that migrates out of the eligibility sorter. The 32 credits cover the
-nine cycles of insertion and the credit return with room to spare.
+each entry that migrates out of the eligibility sorter. The pulse comes in the
+second cycle after the entry moves into the migration register, since the top
+registers it again at its pin. The 32 credits cover
+the nine cycles of insertion and the credit return with room to spare.
 
 The block does not count credits. A request that reaches a full eligibility
 sorter is dropped, its port's ``NO_CREDIT`` error bit is set, and no credit is
@@ -394,13 +398,14 @@ Limits and special cases
 Saturation floor
 ----------------
 
-The increment is saturated at 2^18 - 1 ticks (1.05 ms), so that NE stays inside
-the compare window. A saturated increment has a zero fraction, sets the port's
-``SATURATED`` error bit and counts in its saturation counter. This sets the
-lowest rate that is regulated exactly for each packet length. At 1,500 bytes it
-is 12,000 bits / (262,143 x 4 ns) = 11.4 Mb/s. A slower flow of that length is
-released at 11.4 Mb/s. Up to 256 bytes no inverse rate saturates the increment,
-so the lowest rate there is the 1.95 Mb/s that the inverse rate can express.
+An increment of 2^18 ticks or more is replaced by 2^18 - 1 (1.05 ms) with a
+zero fraction, so that NE stays inside the compare window. A saturated
+increment sets the port's ``SATURATED`` error bit and counts in its saturation
+counter. This sets the lowest rate that is regulated exactly for each packet
+length. At 1,500 bytes it is 12,000 bits / (262,143 x 4 ns) = 11.4 Mb/s. A
+slower flow of that length is released at 11.4 Mb/s. Up to 256 bytes no inverse
+rate saturates the increment, so the lowest rate there is the 1.95 Mb/s that the
+inverse rate can express.
 
 .. list-table::
    :header-rows: 1
@@ -460,7 +465,7 @@ Dropped requests
 A request that finds all ``SLOTS`` entries full, by registered count, is
 dropped as described under Credits. Requests of a legal manager are never
 dropped, because a returned credit always follows the migration that freed its
-slot.
+slot. A dropped request still writes its flow's NE back and counts a saturation.
 
 Resets
 ======
@@ -709,8 +714,13 @@ a buffer tree of three or four stages. No path from ``dep_ready`` to a flop may
 take more than one multiplexer. The multiply-compare path of the eligibility unit
 ends at the flow-state SRAM pins and keeps about 80 ps of slack for the ECO.
 
-Flops and the clock tree use LVT cells. SLVT cells are used only where a path
-needs them, at most 25% of the cells.
+Cells are LVT except in the following places, which use SLVT. Synthesis takes
+SLVT logic cells where its delay target needs them. After routing, the repair
+stage swaps the cells of the worst setup paths to SLVT, their capturing flops
+included. At the top it also swaps clock buffers to SLVT for clock balance, hold
+and clock slew, and the drivers of pins close to the slew limit. The functional
+ECO gives SLVT to its new cells on paths with little setup slack. SLVT cells are
+at most 25% of the cells.
 
 Size budgets
 ============
