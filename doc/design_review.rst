@@ -106,10 +106,11 @@ The directed bench of an open case fails until its fix is made.
        response answers the next read. Answering SLVERR during a core reset
        also accepts transfers while the logic is in reset.
      - high
-     - A core-reset flag stretched to two core cycles holds the AXI readies
-       low and ends a pending access with SLVERR. After ``aresetn`` the slave
-       stays not ready until the old acknowledge has dropped.
-     - ``reset_core``, ``reset_axi``
+     - A core-reset flag stretched to two core cycles, together with ``rst_n``
+       itself, holds the AXI readies low and ends a pending access with
+       SLVERR. After ``aresetn`` the slave stays not ready until the old
+       acknowledge has dropped.
+     - ``reset_core``, ``reset_axi``, ``reset_edge``
    * - S5
      - Port 0's sorter is full and one enqueue is sent without a credit. The
        plan drops it and returns a credit, so the next legal request is
@@ -175,12 +176,12 @@ The directed bench of an open case fails until its fix is made.
        became late 2.6 ms earlier. A late head that migrates also goes behind
        deadline entries that became late after it.
      - medium
-     - Open. Late entries need an order that does not age, for example a stamp
-       taken when the late flag is set and compared in both sorters, which is
-       an RTL change. Until then the rule of the specification's Late entries
-       section, that late entries leave in the order in which they became late,
-       does not hold.
-     - ``late_order`` and ``late_join`` (directed benches)
+     - Late entries take a place in a late order that counts cycles and does
+       not age, kept as order bits between the bank heads and a 3-bit group
+       count in each deadline-sorter entry (specification, Late entries).
+     - ``late_order``, and the directed benches ``late_order`` and
+       ``late_join``; ``late_join`` expects the late head to depart first,
+       which the room rule does not allow (it departs fourth), and fails
    * - V2
      - ECO revision. A flow whose increment saturates sends two packets at tick
        a, which leaves NE = a + 524,286. Its class bound is then raised to
@@ -199,7 +200,7 @@ The directed bench of an open case fails until its fix is made.
      - The time base steps 2^12 ticks a cycle. Two packets of a flow whose
        increment saturates leave NE = a0 + 524,286. While channels 0, 2 and 3
        load port 0, a third packet waits on channel 0 and a fourth arrives
-       2^13 ticks later on the idle channel 1, which the round robin grants
+       2^13 ticks later on the idle channel 1, which the round robin granted
        first. The fourth is clamped and moves NE more than 2^19 past the third
        packet's arrival, so the third is eligible at once instead of 1.05 ms
        later. In real time a reorder of 2 ticks is enough. Under the same load
@@ -207,10 +208,11 @@ The directed bench of an open case fails until its fix is made.
        the stated lag of less than 12 x 2^12 ticks at the write-back does not
        hold.
      - medium
-     - Open. Each port grants its skid heads oldest first by arrival, which is
-       an RTL change, and the specification states a bound on the skid wait
-       and gives the lag at the write-back from it.
-     - ``grant_order`` (directed bench)
+     - Each port grants its skid heads oldest first by handshake, which is
+       arrival order, and the specification bounds the skid wait (E2 at most
+       13 edges after E1), the queue exit (E6 at most 17 edges after E1) and
+       the lag at the write-back (at most 20 x 2^12 ticks).
+     - ``grant_order``, and the directed bench ``grant_order``
    * - V4
      - At 11 entries per bank, which the requirements accept, a partition has
        6,111 flops, 1,019 a chain in its six chains, over the 1,000 allowed.

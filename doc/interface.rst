@@ -336,15 +336,17 @@ resource, and says so where the order is free.
        increment of the next packet.
    * - Several enqueues for one port in one cycle
      - Each port's queue takes up to four requests a cycle while it has free
-       slots, granted round robin among the channels. Requests granted in one
-       cycle enter the queue in the order of a round-robin pointer, which you
-       may treat as free.
+       slots, in the order of their handshakes, and requests that entered at
+       the same edge go lowest channel first. When there are fewer free slots
+       than requests, the oldest requests take them and the others wait in
+       their skid buffers. A request also waits while an older request for the
+       same port waits behind another request or in a channel held by a
+       flow-table access. The requests leave the queue in the same order.
    * - Two enqueues of one flow inside the read-to-write window of its state
        (three requests)
      - The result is exactly that of processing the two requests one after the
-       other, in the order in which they leave the port's queue. On one channel
-       that is the handshake order. Across channels in the same cycle the order
-       is free, and the result must match one of the two orders.
+       other, in the order in which they leave the port's queue, which is the
+       handshake order, with the lower channel first in the same cycle.
    * - Equal keys in the eligibility sorter, equal deadlines in the deadline
        sorter
      - Equal keys within one bank, and equal deadlines, keep insertion order.
@@ -358,8 +360,8 @@ resource, and says so where the order is free.
        or late, entry is inserted
      - A new entry that is eligible at once takes its place by key among the
        entries that become eligible at its insertion, behind those with an
-       equal key. A new late entry goes behind an entry that becomes late in
-       the same cycle.
+       equal key. A new late entry goes by its place in the late order (see
+       Late entries in the Torrent-SCHED specification).
    * - A migration while the deadline sorter is full
      - It waits. A migration starts only when the registered deadline-sorter
        count plus the occupied migration register is below 24, so it starts

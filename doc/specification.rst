@@ -165,6 +165,26 @@ E6, and the free-slot count is registered. Eight slots cover that loop at one
 request per cycle per port. A skid head that finds no free slot waits in the
 skid, so the lookup stages never stall.
 
+Each port's queue grants the skid heads oldest first, in the order of their
+handshakes, and requests that entered at the same edge go lowest channel first.
+The time base never goes back, so this is also the order of arrival, and each
+port's requests leave its queue in that order. A head also waits while an older
+request for its port sits behind another head or in a channel held by a
+flow-table access.
+
+Under contention a request waits at most 12 cycles beyond the first in its skid
+buffer, so E2 comes at most 13 edges after E1, and the partition loads it (E6)
+at most 17 edges after E1. Take a request H whose handshake is at edge h. At
+most seven skid entries are older than H, one in its own channel and two in each
+other channel. Until H is granted, the oldest of these and H is a head and is
+granted unless its port's queue has no free slot or its channel is held. A queue
+has no free slot only after eight grants of older requests in the four cycles
+before, so at most three such cycles count. Flow-table accesses come at least 14
+cycles apart and hold a channel for at most two cycles, which gives
+7 + 3 + 2 = 12. A request is read from its queue no earlier than 4 cycles after
+its grant and one cycle after the request ahead of it, which gives 17. All four
+channels loading one idle port reach this bound.
+
 Flow IDs and the flow table
 ===========================
 
@@ -236,8 +256,8 @@ the cycle in which the compare is made.
 The time base must never go back, and it must advance by at most 2^12 ticks in
 a cycle. The validity counts then see every quarter boundary, the sorters' flags,
 which follow now by up to two cycles, stay within the spare part of the compare
-window, and a packet's arrival is less than 12 x 2^12 ticks behind now at its
-write-back. In real time the time base advances by about one tick in 3.6 cycles.
+window, and a packet's arrival is at most 20 x 2^12 ticks (81,920) behind now
+at its write-back, which comes at most 19 edges after E1 (see Pipeline). In real time the time base advances by about one tick in 3.6 cycles.
 Any step up to 2^12 ticks is allowed in every cycle, with packets in the block
 or without.
 
@@ -309,8 +329,8 @@ Eligibility sorter
 ==================
 
 The sorter has four banks of ``ENTRIES_PER_BANK`` shift-register entries. An
-entry holds the key, an eligible flag, D, a late flag, flow[8:0], the length and
-a valid bit.
+entry holds the key, an eligible flag, D, a late flag, a shared flag, flow[8:0],
+the length and a valid bit.
 
 A new entry goes to the bank with the fewest entries, by registered occupancy,
 and a tie goes to the lowest bank. It is eligible at once when its key is not
@@ -331,19 +351,20 @@ an insertion or a removal.
 
 Each cycle, when the deadline sorter will have room, the eligible bank head with
 the earliest key moves into the migration register. When any eligible head is
-late, only the late heads take part. The heads are compared in a fixed tree
-(bank 0 against 1, 2 against 3, then the two winners), and a tie goes to the
-lower bank. The late heads go first because keys that waited through a long
-port-ready stall can alias in the modulo compare, and a fresh head would then
-win every compare against them. The room rule uses registered values only. A migration
-starts when the deadline-sorter count plus the occupied migration register is
+late, only the late heads take part, and the head with the earliest place in
+the late order wins (see Late entries). Keys decide only between late heads of
+the same place. The heads are compared in a fixed tree (bank 0 against 1, 2
+against 3, then the two winners), and a tie goes to the lower bank. Late heads
+go first, and by place rather than by key, because keys that waited through a
+long port-ready stall can alias in the modulo compare. The room rule uses
+registered values only. A migration starts when the deadline-sorter count plus the occupied migration register is
 below 24. An insertion and a migration may use the same bank in one cycle.
 
 Deadline sorter
 ===============
 
-The deadline sorter has 24 entries of D, a late flag, flow[8:0], the length and
-a valid bit. Entry 0 drives ``dep_valid``, ``dep_flow`` and ``dep_len``
+The deadline sorter has 24 entries of D, a late flag, a 3-bit group count (see
+Late entries), flow[8:0], the length and a valid bit. Entry 0 drives ``dep_valid``, ``dep_flow`` and ``dep_len``
 directly. Apart from late entries (see Late entries below), the entries are
 ordered by D, and equal deadlines keep insertion order. A new entry goes in
 front of the first entry whose deadline is strictly later.
@@ -389,7 +410,10 @@ directions, with no synchronizers.
 
 The core side also presents a flag, a ``clk`` flop, that is high while
 ``rst_n`` is sampled low and for one more cycle. Stretched to two core cycles,
-it is always seen by an ``aclk`` edge. The register map and the access rules are
+it is always seen by an ``aclk`` edge. The slave decides a new transfer on
+``rst_n`` itself as well as on the flag, because the flag rises only at the edge
+that samples ``rst_n`` low, too late for a ready flop clocked at that edge. This
+too is a synchronous path of one core cycle. The register map and the access rules are
 in the Torrent-SCHED interface document.
 
 Limits and special cases
@@ -452,12 +476,47 @@ the window and sort behind fresh traffic.
 
 In the eligibility sorter, every entry that was eligible in the cycle before
 and whose D is earlier than the sorter's now - 2^17 gets its late flag, and the
-flag migrates with the entry. In the
-deadline sorter every entry whose D is earlier than now - 2^17 becomes late,
-with one comparator per entry. The late entries form the front of the deadline
-sorter, in the order in which they became late, and the rest follow by D. A new
-late entry goes behind every late one, including those that become late in the
-same cycle.
+flag migrates with the entry. In the deadline sorter every entry whose D is
+earlier than now - 2^17 becomes late, with one comparator per entry. The late
+entries form the front of the deadline sorter in the order of their places in
+the late order, and the rest follow by D.
+
+Every late entry takes a place in the late order, counted in cycles:
+
+* A deadline-sorter entry takes its place in the first cycle in which its
+  stored late flag is set.
+* A bank head takes its place in the first cycle in which it is late at the
+  head of its bank.
+* An entry that is already late when the head in front of it takes its place
+  shares that place. The head and the entries that share its place form a
+  group, which leaves the bank in order.
+* Any other late entry of a bank takes its place when it reaches the head.
+
+A place is thus the cycle in which the entry became late, except for an entry
+that became late behind a head that was not yet late, or after its head took
+its place, which takes the later place of the head. A migrating late entry goes
+into the deadline sorter behind every late entry of an earlier or equal place
+and ahead of every late entry of a later place, including those that become
+late in the same cycle. Entries that become late in the deadline sorter in the
+same cycle keep their order by D.
+
+The order uses no timestamp, so it does not age during a stall. Each bank keeps
+a placed flag for its head, and the sorter keeps one bit for each ordered pair
+of banks, set when one head took its place in an earlier cycle than the other.
+When a deadline-sorter entry becomes late it records in its group count the
+number of late bank heads. The groups that those heads lead all have earlier
+places than the entry and migrate ahead of every entry with a later place. The
+migration register marks the last entry of each group, and every count above
+zero drops by one when such an entry is inserted. A migrating late entry
+therefore goes ahead of exactly the late entries whose count is above zero. A
+count never exceeds the four banks, so 3 bits hold it for any number of entries
+per bank.
+
+A late entry that waits in the eligibility sorter cannot pass the entry that
+the port already shows. When ``dep_ready`` rises and stays high on a full
+deadline sorter, a late bank head with an earlier place than every
+deadline-sorter entry departs fourth, since three entries leave while it waits
+for room and passes the migration register.
 
 Dropped requests
 ----------------
@@ -479,8 +538,12 @@ error bits. The flow-table and flow-state SRAMs keep their contents. While
 ``rst_n`` is low no enqueue is accepted, no departure is valid and no credit is
 returned. The manager starts again from ``SLOTS`` credits per port, whatever
 pulses were outstanding. ``enq_ready`` is high in the first cycle after the first
-edge that samples ``rst_n`` high. The register port refuses accesses while the
-stretched flag is high and ends a pending access with an error.
+edge that samples ``rst_n`` high. The register port takes no new access from
+the first cycle in which ``rst_n`` is low until the stretched flag falls, one
+core cycle after ``rst_n`` is sampled high again, and then serves the waiting
+access normally. A ready that is already high when ``rst_n`` falls cannot be
+withdrawn, so the access it completes ends with an error, as does an access
+pending in the core.
 
 A register-port reset (``aresetn`` low) resets the AXI4-Lite slave only, and
 traffic goes on. After it the slave stays not ready until the core has dropped
@@ -802,7 +865,7 @@ parallel with the SRAM read, and only the E compare input changes on the path
 from the SRAM. It was planned at about 100 gates and at most four flops. The
 corrected rule needs no new flop and about 240 cells before placement (the
 subtractor and three compares), within the limit below. With the step rule for the time base, A
-stays less than 2^17 + 12 x 2^12 ticks behind now at the write-back, which is still
+stays less than 2^17 + 20 x 2^12 ticks behind now at the write-back, which is still
 inside the validity-count argument above.
 
 The ECO is a script on the frozen base database. The partition pins, the macro

@@ -155,12 +155,12 @@ NE - now < 2^19 and waiting keys in the eligibility sorter lie in
 key plus its bound in both revisions, so the deadline sorter sees the same span
 of deadlines, and the late flags work as before.
 
-The validity counts work as before. A request's arrival lies less than
-12 x 2^12 ticks behind now at its write-back, so NE, which is not earlier than
-A, lies less than 12 x 2^12 + 65,535 = 114,687 ticks behind now. That is less
+The validity counts work as before. A request's arrival lies at most
+20 x 2^12 ticks behind now at its write-back, so NE, which is not earlier than
+A, lies at most 20 x 2^12 + 65,535 = 147,455 ticks behind now. That is less
 than 2^18, so a written count is 1 to 4. A count reaches 0 when now enters the
 quarter after next of NE, at least 2^18 ticks after NE. Any later request has
-an A less than 114,687 ticks behind now, which is then later than NE, so E
+an A at most 147,455 ticks behind now, which is then later than NE, so E
 would be A with or without the state. Dropping the state changes no result.
 Both arguments hold as long as the arrival lies less than 2^18 - 2^16 = 196,608
 ticks behind now at the write-back.

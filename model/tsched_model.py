@@ -158,7 +158,7 @@ class EligibilitySorter:
             return False
         room = [index for index in range(BANKS) if len(self.banks[index]) < self.depth]
         bank = self.banks[min(room, key=lambda index: (len(self.banks[index]), index))]
-        entry = {"packet": packet, "eligible": not_later(packet.key, now), "late": False}
+        entry = {"packet": packet, "eligible": not_later(packet.key, now), "late": False, "late_since": None}
         if entry["eligible"]:
             position = sum(1 for other in bank if other["eligible"])
         else:
@@ -170,21 +170,27 @@ class EligibilitySorter:
         bank.insert(position, entry)
         return True
 
-    def update(self, now):
-        # Mark entries eligible and late in place
+    def update(self, now, cycle):
+        # Mark entries eligible and late in place, noting the cycle in which each became late
         late_limit = (now - LATE_MARGIN) & TIME_MASK
         for bank in self.banks:
             for entry in bank:
                 if not entry["eligible"] and not_later(entry["packet"].key, now):
                     entry["eligible"] = True
-                elif entry["eligible"] and earlier(entry["packet"].deadline, late_limit):
+                elif entry["eligible"] and not entry["late"] and earlier(entry["packet"].deadline, late_limit):
                     entry["late"] = True
+                    entry["late_since"] = cycle
 
     def migrate(self):
-        """Remove and return the eligible bank head with the earliest key, late heads first."""
+        """Remove and return the eligible bank head with the earliest key, late heads first.
+
+        Among late heads only those that became late first take part.
+        """
         heads = [bank[0] if bank and bank[0]["eligible"] else None for bank in self.banks]
-        if any(head is not None and head["late"] for head in heads):
-            heads = [head if head is not None and head["late"] else None for head in heads]
+        late = [head["late_since"] for head in heads if head is not None and head["late"]]
+        if late:
+            heads = [head if head is not None and head["late"] and head["late_since"] == min(late) else None
+                     for head in heads]
 
         def pick(low, high):
             if heads[high] is None:
@@ -210,8 +216,10 @@ class DeadlineSorter:
         self.entries = []
 
     def insert(self, entry):
+        # Place a late entry behind every entry that became late no later than it
         if entry["late"]:
-            position = sum(1 for other in self.entries if other["late"])
+            position = sum(1 for other in self.entries
+                           if other["late"] and other["late_since"] <= entry["late_since"])
         else:
             position = len(self.entries)
             for index, other in enumerate(self.entries):
@@ -220,7 +228,7 @@ class DeadlineSorter:
                     break
         self.entries.insert(position, entry)
 
-    def update(self, now):
+    def update(self, now, cycle):
         # Mark late entries, keeping them a prefix
         late_limit = (now - LATE_MARGIN) & TIME_MASK
         turning = [entry for entry in self.entries
@@ -228,6 +236,7 @@ class DeadlineSorter:
         for entry in turning:
             self.entries.remove(entry)
             entry["late"] = True
+            entry["late_since"] = cycle
             self.insert(entry)
 
 
@@ -239,17 +248,29 @@ class Port:
         self.dsort = DeadlineSorter()
         self.departed = []
         self.credits_returned = 0
+        self.cycles = 0
+        self.migrating = None
+
+    def count(self):
+        """Return the packets held in both sorters and the migration register."""
+        return self.esort.count() + len(self.dsort.entries) + (self.migrating is not None)
 
     def cycle(self, now, ready, incoming=None):
-        """Step one cycle: age, depart, migrate, then insert."""
-        self.esort.update(now)
-        self.dsort.update(now)
+        """Step one cycle: age, depart, insert the migration register, migrate, then insert a request."""
+        self.cycles += 1
+        self.esort.update(now, self.cycles)
+        self.dsort.update(now, self.cycles)
+
+        # Decide the migration on the counts at the start of the cycle
+        room = len(self.dsort.entries) + (self.migrating is not None) < DSORT_ENTRIES
         if ready and self.dsort.entries:
             self.departed.append(self.dsort.entries.pop(0)["packet"])
-        if len(self.dsort.entries) < DSORT_ENTRIES:
-            entry = self.esort.migrate()
-            if entry is not None:
-                self.dsort.insert(entry)
+        if self.migrating is not None:
+            self.dsort.insert(self.migrating)
+            self.migrating = None
+        if room:
+            self.migrating = self.esort.migrate()
+            if self.migrating is not None:
                 self.credits_returned += 1
         if incoming is not None:
             if not self.esort.insert(incoming, now):

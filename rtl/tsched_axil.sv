@@ -28,7 +28,8 @@ module tsched_axil (
   input  logic        response_ack,
   input  logic        response_error,
   input  logic [31:0] response_data,
-  input  logic        core_in_reset
+  input  logic        core_in_reset,
+  input  logic        access_blocked
 );
 
   localparam logic [1:0] RESPONSE_OKAY = 2'b00;
@@ -50,7 +51,7 @@ module tsched_axil (
   // previous edge and the ready pulse lasts one cycle. AXI keeps a valid high
   // until its handshake, so the pulse always completes the transfer.
   assign busy = s_axil_arready | s_axil_awready | request_valid | s_axil_bvalid | s_axil_rvalid;
-  assign start_allowed = ~busy & ~core_in_reset & ~response_ack;
+  assign start_allowed = ~busy & ~access_blocked & ~response_ack;
   assign start_read = start_allowed & s_axil_arvalid;
   assign start_write = start_allowed & ~s_axil_arvalid & s_axil_awvalid & s_axil_wvalid;
 
@@ -60,8 +61,9 @@ module tsched_axil (
   assign request_done = request_valid & (response_ack | core_in_reset);
 
   // Answer directly when the core went into reset
-  // A ready flop cannot fall in the cycle in which the core enters reset, so a
-  // transfer taken at that edge is refused here and never reaches the core.
+  // A ready that rose before a reset starting between two aclk edges is still
+  // high at the next one, so a transfer taken there is refused here and never
+  // reaches the core.
   assign answer_error = core_in_reset | response_error;
   assign read_answer = (read_accepted & core_in_reset) | (request_done & ~request_write);
   assign write_answer = (write_accepted & core_in_reset) | (request_done & request_write);

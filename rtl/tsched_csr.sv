@@ -15,6 +15,7 @@ module tsched_csr
   output logic         response_error,
   output logic [31:0]  response_data,
   output logic         core_in_reset,
+  output logic         access_blocked,
   output logic [287:0] bounds,
   output logic         table_start,
   output logic         table_write,
@@ -88,6 +89,12 @@ module tsched_csr
     reset_last_cycle <= ~rst_n;
     core_in_reset <= ~rst_n | reset_last_cycle;
   end
+
+  // Refuse new register accesses from the cycle in which rst_n is low
+  // The flag only rises at the edge that samples rst_n low, too late for a ready
+  // flop clocked at that edge. rst_n is synchronous to clk, and aclk edges fall on
+  // clk edges, so this is a one-cycle path into the aclk flops.
+  assign access_blocked = ~rst_n | core_in_reset;
 
   // Take a new request
   // A request left over from before a reset is still high for at most one

@@ -7,9 +7,11 @@ module tsched_dsort
   input  logic                 rst_n,
   input  logic                 test_enable,
   input  logic [TIME_BITS-1:0] late_limit,
+  input  logic [AHEAD_BITS-1:0] late_heads,
   input  logic                 in_valid,
   input  logic [TIME_BITS-1:0] in_deadline,
   input  logic                 in_late,
+  input  logic                 in_last,
   input  logic [PORT_FLOW_BITS-1:0]           in_flow,
   input  logic [LENGTH_BITS-1:0]          in_len,
   output logic                 dep_valid,
@@ -26,7 +28,8 @@ module tsched_dsort
   localparam int DEADLINE_LSB = 0;
   localparam int FLOW_LSB = DEADLINE_LSB + TIME_BITS;
   localparam int LEN_LSB = FLOW_LSB + PORT_FLOW_BITS;
-  localparam int LATE_BIT = LEN_LSB + LENGTH_BITS;
+  localparam int AHEAD_LSB = LEN_LSB + LENGTH_BITS;
+  localparam int LATE_BIT = AHEAD_LSB + AHEAD_BITS;
   localparam int VALID_BIT = LATE_BIT + 1;
   localparam int ENTRY_BITS = VALID_BIT + 1;
 
@@ -49,7 +52,9 @@ module tsched_dsort
   logic [ENTRIES-1:0]    valid;
   logic [ENTRIES-1:0]    late;
   logic [ENTRIES-1:0][TIME_BITS-1:0] deadline;
+  logic [ENTRIES-1:0][AHEAD_BITS-1:0] ahead;
   logic [ENTRIES-1:0]    late_next;
+  logic [ENTRIES-1:0]    passed;
   logic [ENTRIES-1:0]    behind;
   logic [ENTRIES-1:0]    behind_previous;
   logic [ENTRIES-1:0]    behind_next;
@@ -71,28 +76,44 @@ module tsched_dsort
       valid[i] = stored[VALID_BIT];
       late[i] = stored[LATE_BIT];
       deadline[i] = stored[DEADLINE_LSB +: TIME_BITS];
+      ahead[i] = stored[AHEAD_LSB +: AHEAD_BITS];
     end
   end
 
-  // Update late flags
-  // updated[i+1] holds entry i, with an empty entry at each end of the array.
+  // Update late flags and counts
+  // An entry that becomes late records the number of late bank heads. Each of them and
+  // the entries that share its place took their places before this entry, and they
+  // migrate ahead of every later one. The last entry of each such group takes one off
+  // the count. updated[i+1] holds entry i, with an empty entry at each end of the array.
   always_comb begin
     updated[0] = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       late_next[i] = late[i] | earlier(deadline[i], late_limit);
+      passed[i] = in_valid & in_late & in_last & (|ahead[i]);
       refreshed = entry[i];
       refreshed[LATE_BIT] = late_next[i];
+      if (late[i]) begin
+        refreshed[AHEAD_LSB +: AHEAD_BITS] = ahead[i] - AHEAD_BITS'(passed[i]);
+      end else begin
+        refreshed[AHEAD_LSB +: AHEAD_BITS] = late_heads;
+      end
       updated[i+1] = refreshed;
     end
     updated[ENTRIES+1] = '0;
   end
 
   // Place the new entry
-  // A late entry goes behind every late one. Any other entry also goes behind on-time
-  // entries whose deadline is not later than its own, so equal deadlines keep arrival order.
+  // A late entry goes behind the late entries whose count is zero and ahead of the rest,
+  // including those that become late in this cycle. Any other entry goes behind every
+  // late one and behind on-time entries whose deadline is not later than its own, so
+  // equal deadlines keep arrival order.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      behind[i] = valid[i] & (late_next[i] | (!in_late & !earlier(in_deadline, deadline[i])));
+      if (in_late) begin
+        behind[i] = valid[i] & late[i] & !(|ahead[i]);
+      end else begin
+        behind[i] = valid[i] & (late_next[i] | !earlier(in_deadline, deadline[i]));
+      end
     end
     behind_previous = {behind[ENTRIES-2:0], 1'b1};
     behind_next = {1'b0, behind[ENTRIES-1:1]};
@@ -105,6 +126,7 @@ module tsched_dsort
     new_entry[DEADLINE_LSB +: TIME_BITS] = in_deadline;
     new_entry[FLOW_LSB +: PORT_FLOW_BITS] = in_flow;
     new_entry[LEN_LSB +: LENGTH_BITS] = in_len;
+    new_entry[AHEAD_LSB +: AHEAD_BITS] = '0;
     new_entry[LATE_BIT] = in_late;
     new_entry[VALID_BIT] = 1'b1;
   end

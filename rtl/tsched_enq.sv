@@ -20,6 +20,11 @@ module tsched_enq
   input  logic                            reserve_grant,
   input  logic [2:0]                      reserve_slot,
 
+  // Skid contents for the crossbar's age order
+  output logic                            head_waiting,
+  output logic                            back_waiting,
+  output logic [1:0]                      back_port,
+
   // Request to the crossbar queue
   output logic                            request_valid,
   output logic [1:0]                      request_port,
@@ -148,6 +153,11 @@ module tsched_enq
   // Ask for a queue slot
   assign reserve_valid = head_valid & ~skid_hold;
   assign reserve_port = head_flow[10:9];
+
+  // Show both skid entries to the crossbar
+  assign head_waiting = head_valid;
+  assign back_waiting = back_valid;
+  assign back_port = back_flow[10:9];
 
   // Sequence the flow-table access
   always_ff @(posedge clk) begin

@@ -18,12 +18,14 @@ module tsched_esort
   output logic                 migrate_valid,
   output logic [TIME_BITS-1:0] migrate_deadline,
   output logic                 migrate_late,
+  output logic                 migrate_last,
   output logic [PORT_FLOW_BITS-1:0]           migrate_flow,
   output logic [LENGTH_BITS-1:0]          migrate_len,
   output logic                 credit,
   output logic                 inserted,
   output logic                 dropped,
-  output logic [5:0]           count
+  output logic [5:0]           count,
+  output logic [AHEAD_BITS-1:0] late_heads
 );
 
   localparam int LAST = ENTRIES_PER_BANK - 1;
@@ -40,6 +42,14 @@ module tsched_esort
   logic [BANKS-1:0]            bank_remove;
   logic [BANKS-1:0]            head_ready;
   logic [BANKS-1:0]            head_late;
+  logic [BANKS-1:0]            late_head;
+  logic [BANKS-1:0]            placed;
+  logic [BANKS-1:0]            placing;
+  logic [BANKS-1:0]            next_shares;
+  logic [BANKS*BANKS-1:0]      placed_first;
+  logic [BANKS*BANKS-1:0]      placed_first_next;
+  logic [BANKS*BANKS-1:0]      by_place;
+  logic                        any_late;
   logic [BANKS-1:0]            candidate;
   logic [BANKS-1:0][TIME_BITS-1:0] head_key;
   logic [BANKS-1:0][TIME_BITS-1:0] head_deadline;
@@ -62,6 +72,7 @@ module tsched_esort
   logic                        start;
   logic [TIME_BITS-1:0]        chosen_deadline;
   logic                        chosen_late;
+  logic                        chosen_last;
   logic [PORT_FLOW_BITS-1:0]                  chosen_flow;
   logic [LENGTH_BITS-1:0]                 chosen_len;
 
@@ -107,11 +118,54 @@ module tsched_esort
   // Restrict the choice to late heads when there are any
   // Keys of heads that waited through a long stall can alias in the modulo compare, so a
   // late head must win before keys are compared, or fresh heads could hold it back.
-  assign candidate = head_ready & (head_late | {BANKS{!(|(head_ready & head_late))}});
+  assign late_head = head_ready & head_late;
+  assign any_late = |late_head;
+  assign candidate = head_ready & (head_late | {BANKS{!any_late}});
+
+  // Place each new late head in the late order
+  // A head takes its place in the first cycle in which it is late at the head, unless it
+  // shares the place of the head it follows. Bit x * BANKS + y of placed_first is set
+  // when head x took its place in an earlier cycle than head y.
+  assign placing = late_head & ~placed;
+
+  always_comb begin
+    placed_first_next = '0;
+    for (int x = 0; x < BANKS; x++) begin
+      for (int y = 0; y < BANKS; y++) begin
+        if (x != y && placing[y] && !placing[x]) begin
+          placed_first_next[x*BANKS+y] = placed[x];
+        end else if (x != y && !placing[x]) begin
+          placed_first_next[x*BANKS+y] = placed_first[x*BANKS+y];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      placed <= '0;
+      placed_first <= '0;
+    end else begin
+      placed <= late_head & (~bank_remove | next_shares);
+      placed_first <= placed_first_next;
+    end
+  end
+
+  // Count the late heads for entries that become late in the deadline sorter
+  always_comb begin
+    late_heads = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      late_heads = late_heads + AHEAD_BITS'(late_head[b]);
+    end
+  end
+
+  // Order late heads by place before key
+  // by_place comes from registered state, so it adds one gate after each key compare.
+  assign by_place = {(BANKS*BANKS){any_late}} & placed_first_next;
 
   // Pick the earliest candidate head
   // All six key compares run in parallel; the second level only selects among them.
-  // A tie goes to the lower bank.
+  // Late heads compare keys only when their places are equal. A tie goes to the lower bank.
   always_comb begin
     logic earlier_1_0;
     logic earlier_3_2;
@@ -120,12 +174,12 @@ module tsched_esort
     logic earlier_3_0;
     logic earlier_3_1;
 
-    earlier_1_0 = earlier(head_key[1], head_key[0]);
-    earlier_3_2 = earlier(head_key[3], head_key[2]);
-    earlier_2_0 = earlier(head_key[2], head_key[0]);
-    earlier_2_1 = earlier(head_key[2], head_key[1]);
-    earlier_3_0 = earlier(head_key[3], head_key[0]);
-    earlier_3_1 = earlier(head_key[3], head_key[1]);
+    earlier_1_0 = by_place[1*BANKS+0] | (!by_place[0*BANKS+1] & earlier(head_key[1], head_key[0]));
+    earlier_3_2 = by_place[3*BANKS+2] | (!by_place[2*BANKS+3] & earlier(head_key[3], head_key[2]));
+    earlier_2_0 = by_place[2*BANKS+0] | (!by_place[0*BANKS+2] & earlier(head_key[2], head_key[0]));
+    earlier_2_1 = by_place[2*BANKS+1] | (!by_place[1*BANKS+2] & earlier(head_key[2], head_key[1]));
+    earlier_3_0 = by_place[3*BANKS+0] | (!by_place[0*BANKS+3] & earlier(head_key[3], head_key[0]));
+    earlier_3_1 = by_place[3*BANKS+1] | (!by_place[1*BANKS+3] & earlier(head_key[3], head_key[1]));
 
     low_ready = candidate[0] | candidate[1];
     high_ready = candidate[2] | candidate[3];
@@ -151,11 +205,13 @@ module tsched_esort
   always_comb begin
     chosen_deadline = '0;
     chosen_late = 1'b0;
+    chosen_last = 1'b0;
     chosen_flow = '0;
     chosen_len = '0;
     for (int b = 0; b < BANKS; b++) begin
       chosen_deadline = chosen_deadline | ({TIME_BITS{bank_remove[b]}} & head_deadline[b]);
       chosen_late = chosen_late | (bank_remove[b] & head_late[b]);
+      chosen_last = chosen_last | (bank_remove[b] & !next_shares[b]);
       chosen_flow = chosen_flow | ({PORT_FLOW_BITS{bank_remove[b]}} & head_flow[b]);
       chosen_len = chosen_len | ({LENGTH_BITS{bank_remove[b]}} & head_len[b]);
     end
@@ -177,10 +233,12 @@ module tsched_esort
       .insert_flow     (insert_flow),
       .insert_len      (insert_len),
       .remove          (bank_remove[b]),
+      .placing         (placing[b]),
       .head_ready      (head_ready[b]),
       .head_key        (head_key[b]),
       .head_deadline   (head_deadline[b]),
       .head_late       (head_late[b]),
+      .next_shares     (next_shares[b]),
       .head_flow       (head_flow[b]),
       .head_len        (head_len[b]),
       .occupied        (occupied[b])
@@ -192,6 +250,7 @@ module tsched_esort
     if (start) begin
       migrate_deadline <= chosen_deadline;
       migrate_late <= chosen_late;
+      migrate_last <= chosen_last;
       migrate_flow <= chosen_flow;
       migrate_len <= chosen_len;
     end

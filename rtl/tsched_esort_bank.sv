@@ -16,10 +16,12 @@ module tsched_esort_bank
   input  logic [PORT_FLOW_BITS-1:0]   insert_flow,
   input  logic [LENGTH_BITS-1:0]      insert_len,
   input  logic                        remove,
+  input  logic                        placing,
   output logic                        head_ready,
   output logic [TIME_BITS-1:0]        head_key,
   output logic [TIME_BITS-1:0]        head_deadline,
   output logic                        head_late,
+  output logic                        next_shares,
   output logic [PORT_FLOW_BITS-1:0]   head_flow,
   output logic [LENGTH_BITS-1:0]      head_len,
   output logic [ENTRIES_PER_BANK-1:0] occupied
@@ -57,6 +59,9 @@ module tsched_esort_bank
   logic [ENTRIES+1:0]    late_updated;
   logic [ENTRIES-1:0]    eligible_next;
   logic [ENTRIES-1:0]    late_next;
+  logic [ENTRIES-1:0]    shared;
+  logic [ENTRIES+1:0]    shared_updated;
+  logic [ENTRIES-1:0]    shared_next;
   logic [ENTRIES-1:0]    behind;
   logic [ENTRIES-1:0]    behind_previous;
   logic [ENTRIES-1:0]    behind_next;
@@ -97,6 +102,17 @@ module tsched_esort_bank
     shifted[ENTRIES+1] = '0;
     eligible_updated[ENTRIES+1] = 1'b0;
     late_updated[ENTRIES+1] = 1'b0;
+  end
+
+  // Mark the entries that share the head's place in the late order
+  // When the head takes its place, every entry that is already late is marked to share
+  // it. The marks are set again when a head that does not share takes its own place.
+  always_comb begin
+    shared_updated[0] = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      shared_updated[i+1] = placing ? late[i] : shared[i];
+    end
+    shared_updated[ENTRIES+1] = 1'b0;
   end
 
   // Place the new entry
@@ -151,6 +167,9 @@ module tsched_esort_bank
       late_next[i] = (take_previous[i] & late_updated[i])
                    | (take_own[i] & late_updated[i+1])
                    | (take_next[i] & late_updated[i+2]);
+      shared_next[i] = (take_previous[i] & shared_updated[i])
+                     | (take_own[i] & shared_updated[i+1])
+                     | (take_next[i] & shared_updated[i+2]);
     end
   end
 
@@ -177,9 +196,11 @@ module tsched_esort_bank
     if (!rst_n) begin
       eligible <= '0;
       late <= '0;
+      shared <= '0;
     end else begin
       eligible <= eligible_next;
       late <= late_next;
+      shared <= shared_next;
     end
   end
 
@@ -188,6 +209,7 @@ module tsched_esort_bank
   assign head_key = entry[0][KEY_LSB +: TIME_BITS];
   assign head_deadline = entry[0][DEADLINE_LSB +: TIME_BITS];
   assign head_late = late[0];
+  assign next_shares = valid[1] & late[1] & shared_updated[2];
   assign head_flow = entry[0][FLOW_LSB +: PORT_FLOW_BITS];
   assign head_len = entry[0][LEN_LSB +: LENGTH_BITS];
   assign occupied = valid;

@@ -80,8 +80,10 @@ module tsched_part
   logic        migrate_valid;
   logic [19:0] migrate_deadline;
   logic        migrate_late;
+  logic        migrate_last;
   logic [8:0]  migrate_flow;
   logic [13:0] migrate_len;
+  logic [2:0]  late_heads;
 
   tsched_esort u_esort (
     .clk              (clk),
@@ -99,12 +101,14 @@ module tsched_part
     .migrate_valid    (migrate_valid),
     .migrate_deadline (migrate_deadline),
     .migrate_late     (migrate_late),
+    .migrate_last     (migrate_last),
     .migrate_flow     (migrate_flow),
     .migrate_len      (migrate_len),
     .credit           (crd_ret),
     .inserted         (event_insert),
     .dropped          (event_drop),
-    .count            (esort_count)
+    .count            (esort_count),
+    .late_heads       (late_heads)
   );
 
   // Deadline sorter
@@ -113,9 +117,11 @@ module tsched_part
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .late_limit  (late_limit),
+    .late_heads  (late_heads),
     .in_valid    (migrate_valid),
     .in_deadline (migrate_deadline),
     .in_late     (migrate_late),
+    .in_last     (migrate_last),
     .in_flow     (migrate_flow),
     .in_len      (migrate_len),
     .dep_valid   (dep_valid),

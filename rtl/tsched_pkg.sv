@@ -7,6 +7,7 @@ package tsched_pkg;
   localparam int BANKS = 4;
   localparam int SLOTS = BANKS * ENTRIES_PER_BANK;
   localparam int DSORT_ENTRIES = 24;
+  localparam int AHEAD_BITS = $clog2(BANKS + 1);
 
   // Timestamps
   localparam int TIME_BITS = 20;

@@ -93,6 +93,9 @@ module tsched_top
   logic [CHANNELS*2-1:0]                reserve_port;
   logic [CHANNELS-1:0]                  reserve_grant;
   logic [CHANNELS*SLOT_BITS-1:0]        reserve_slot;
+  logic [CHANNELS-1:0]                  head_waiting;
+  logic [CHANNELS-1:0]                  back_waiting;
+  logic [CHANNELS*2-1:0]                back_port;
   logic [CHANNELS-1:0]                  request_valid;
   logic [CHANNELS*2-1:0]                request_port;
   logic [CHANNELS*SLOT_BITS-1:0]        request_slot;
@@ -110,6 +113,7 @@ module tsched_top
   logic                                 response_error;
   logic [31:0]                          response_data;
   logic                                 core_in_reset;
+  logic                                 access_blocked;
   logic [CLASSES*BOUND_BITS-1:0]        bounds;
   logic                                 table_start;
   logic                                 table_write;
@@ -179,6 +183,9 @@ module tsched_top
       .reserve_port    (reserve_port[channel*2 +: 2]),
       .reserve_grant   (reserve_grant[channel]),
       .reserve_slot    (reserve_slot[channel*SLOT_BITS +: SLOT_BITS]),
+      .head_waiting    (head_waiting[channel]),
+      .back_waiting    (back_waiting[channel]),
+      .back_port       (back_port[channel*2 +: 2]),
       .request_valid   (request_valid[channel]),
       .request_port    (request_port[channel*2 +: 2]),
       .request_slot    (request_slot[channel*SLOT_BITS +: SLOT_BITS]),
@@ -209,6 +216,9 @@ module tsched_top
     .reserve_port  (reserve_port),
     .reserve_grant (reserve_grant),
     .reserve_slot  (reserve_slot),
+    .head_waiting  (head_waiting),
+    .back_waiting  (back_waiting),
+    .back_port     (back_port),
     .write_valid   (request_valid),
     .write_port    (request_port),
     .write_slot    (request_slot),
@@ -246,7 +256,8 @@ module tsched_top
     .response_ack    (response_ack),
     .response_error  (response_error),
     .response_data   (response_data),
-    .core_in_reset   (core_in_reset)
+    .core_in_reset   (core_in_reset),
+    .access_blocked  (access_blocked)
   );
 
   tsched_csr u_csr (
@@ -262,6 +273,7 @@ module tsched_top
     .response_error  (response_error),
     .response_data   (response_data),
     .core_in_reset   (core_in_reset),
+    .access_blocked  (access_blocked),
     .bounds          (bounds),
     .table_start     (table_start),
     .table_write     (table_write),

@@ -16,6 +16,12 @@ module tsched_xbar_queue
   output logic [CHANNELS-1:0]                   reserve_grant,
   output logic [CHANNELS*QUEUE_SLOT_BITS-1:0]   reserve_slot,
 
+  // Skid entries for this port and their age order
+  input  logic [CHANNELS-1:0]                   head_waiting,
+  input  logic [CHANNELS-1:0]                   back_waiting,
+  input  logic [CHANNELS*CHANNELS-1:0]          head_order,
+  input  logic [CHANNELS*CHANNELS-1:0]          back_order,
+
   // Writes from the channels
   input  logic [CHANNELS-1:0]                   write_enable,
   input  logic [CHANNELS*QUEUE_SLOT_BITS-1:0]   write_slot,
@@ -30,53 +36,50 @@ module tsched_xbar_queue
   logic [QUEUE_SLOT_BITS:0]                     free_count;
   logic [QUEUE_SLOT_BITS-1:0]                   tail;
   logic [QUEUE_SLOT_BITS-1:0]                   head;
-  logic [1:0]                                   pointer;
   logic [QUEUE_ENTRIES-1:0]                     entry_full;
   logic [QUEUE_ENTRIES*REQUEST_BITS-1:0]        entry_payload;
 
   // Reservation
-  logic [CHANNELS*2-1:0]                       position;
+  logic [CHANNELS-1:0]                          blocked;
   logic [CHANNELS*2-1:0]                        rank;
   logic [2:0]                                   grant_count;
-  logic [1:0]                                   pointer_next;
 
   // Entry writes
   logic [QUEUE_ENTRIES-1:0]                     write_hit;
   logic [CHANNELS*REQUEST_BITS-1:0]             lane_value;
   logic [QUEUE_ENTRIES-1:0]                     entry_clock;
 
-  // Rank the requests in round-robin order
+  // Rank each request by the older requests
+  // A request waits while an older entry for this port cannot ask, because it
+  // sits behind another head or its channel is held by a flow-table access. The
+  // granted requests then always form the oldest part, in slot order.
   always_comb begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      position[channel*2 +: 2] = channel[1:0] - pointer;
-    end
-    for (int channel = 0; channel < CHANNELS; channel++) begin
       rank[channel*2 +: 2] = 2'd0;
+      blocked[channel] = 1'b0;
       for (int other = 0; other < CHANNELS; other++) begin
-        if (reserve_request[other] && position[other*2 +: 2] < position[channel*2 +: 2]) begin
-          rank[channel*2 +: 2] = rank[channel*2 +: 2] + 2'd1;
+        if (other != channel) begin
+          if (reserve_request[other] && head_order[other*CHANNELS+channel]) begin
+            rank[channel*2 +: 2] = rank[channel*2 +: 2] + 2'd1;
+          end
+          if (head_waiting[other] && !reserve_request[other] && head_order[other*CHANNELS+channel]) begin
+            blocked[channel] = 1'b1;
+          end
+          if (back_waiting[other] && back_order[other*CHANNELS+channel]) begin
+            blocked[channel] = 1'b1;
+          end
         end
       end
     end
   end
 
-  // Grant as many requests as there are free slots
+  // Grant the oldest requests, as many as there are free slots
   always_comb begin
     grant_count = 3'd0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      reserve_grant[channel] = reserve_request[channel] && ({2'b00, rank[channel*2 +: 2]} < free_count);
+      reserve_grant[channel] = reserve_request[channel] && !blocked[channel] && ({2'b00, rank[channel*2 +: 2]} < free_count);
       reserve_slot[channel*QUEUE_SLOT_BITS +: QUEUE_SLOT_BITS] = tail + QUEUE_SLOT_BITS'(rank[channel*2 +: 2]);
       grant_count = grant_count + {2'b00, reserve_grant[channel]};
-    end
-  end
-
-  // Move the pointer past the last granted channel
-  always_comb begin
-    pointer_next = pointer;
-    for (int step = 0; step < CHANNELS; step++) begin
-      if (reserve_grant[pointer + step[1:0]]) begin
-        pointer_next = pointer + step[1:0] + 2'd1;
-      end
     end
   end
 
@@ -90,12 +93,10 @@ module tsched_xbar_queue
       free_count <= (QUEUE_SLOT_BITS+1)'(QUEUE_ENTRIES);
       tail <= '0;
       head <= '0;
-      pointer <= 2'd0;
     end else begin
       free_count <= free_count - {1'b0, grant_count} + {{QUEUE_SLOT_BITS{1'b0}}, out_valid};
       tail <= tail + grant_count[QUEUE_SLOT_BITS-1:0];
       head <= head + {{(QUEUE_SLOT_BITS-1){1'b0}}, out_valid};
-      pointer <= pointer_next;
     end
   end
 

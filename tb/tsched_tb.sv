@@ -631,8 +631,14 @@ module tsched_tb;
     aclk_started = 1'b1;
   end
 
-  // Keep the core reset of the last clk edges for the AXI check
+  // Keep the core reset of the last clk edges for the AXI checks
+  // A ready seen at an edge was driven through the cycle before it, so it must be low when
+  // either of the two edges before sampled rst_n low.
   always @(posedge clk) begin
+    if (core_reset_seen[1:0] != 2'b11 && (s_axil_awready === 1'b1 || s_axil_wready === 1'b1
+        || s_axil_arready === 1'b1)) begin
+      fail("AXI ready high while rst_n is low or in the core cycle after");
+    end
     core_reset_seen = {core_reset_seen[2:0], rst_n};
   end
 
@@ -1384,6 +1390,290 @@ module tsched_tb;
     $display("reset_axi_pending: 8 writes cut by aresetn");
   endtask
 
+  // Reset the core from the aclk edge at which an idle slave would raise its ready
+  task automatic test_reset_edge();
+    logic [31:0] identification;
+    longint taken;
+    identification = {24'h75C401, 8'(entries_per_bank)};
+    for (int length = 1; length <= 3; length++) begin
+      for (int access = 0; access < 2; access++) begin
+        repeat (4) @(posedge aclk);
+        $display("reset_edge: %s against a core reset of %0d cycle(s)", access == 0 ? "read of ID" : "write of BOUND_0",
+                 length);
+
+        // Raise the valid after one aclk edge and start the reset at the next one
+        fork
+          begin
+            if (access == 0) read_expect(16'h0000, identification, '1, 0);
+            else write_expect(16'h0040, 32'h55, 4'hF, 0);
+          end
+          begin
+            @(posedge aclk);
+            @(negedge clk);
+            pulse_core_reset(length);
+          end
+        join
+        if (access == 1) read_expect(16'h0040, 32'h55, '1, 0);
+        taken = (access == 0 ? read_accept_edge : write_accept_edge) - (reset_end_edge - length);
+        $display("reset_edge: taken %0d cycles after the reset began and answered OKAY", taken);
+      end
+    end
+  endtask
+
+  // Position of a packet in the departure log of a port
+  function automatic int departure_position(input int port, input int packet);
+    for (int index = 0; index < departure_log_count[port]; index++) begin
+      if (departure_log[port][index] == packet) return index;
+    end
+    return -1;
+  endfunction
+
+  // Wait until a port has logged a number of departures
+  task automatic wait_departures(input int port, input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (departure_log_count[port] < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) fail($sformatf("port %0d: %0d of %0d departures", port, departure_log_count[port], count));
+    end
+  endtask
+
+  // Fill port 0's deadline sorter while its port-ready is low
+  task automatic fill_deadline_sorter(input int first_flow, input int length);
+    for (int index = 0; index < 24; index++) begin
+      enqueue(index % 4, first_flow + index, length + index, 1'b0, -1, 0, 0, 1'b0);
+    end
+    repeat (30) @(posedge clk);
+    read_expect(16'h0100, 32'(24 << 8), '1, 0);
+  endtask
+
+  // Late bank heads and late deadline entries after long port-ready stalls
+  task automatic test_late_order();
+    int first_late;
+    int second_late;
+    int joining;
+    int first_position;
+    int second_position;
+    @(negedge clk);
+    dep_ready[0] = 1'b0;
+    time_held = 1'b1;
+
+    // Start from the next wrap of the time base when a test ran before
+    if (tbase > 100) time_to(0);
+
+    // Write unregulated flows of port 0 in classes 0 and 1
+    for (int flow = 1; flow <= 3; flow++) write_expect(16'h8000 + 16'(flow * 4), 32'h0, 4'hF, 0);
+    for (int index = 0; index < 24; index++) begin
+      write_expect(16'h8000 + 16'((256 + index) * 4), 32'h0, 4'hF, 0);
+      write_expect(16'h8000 + 16'((320 + index) * 4), 32'h1000_0000, 4'hF, 0);
+    end
+
+    // Hold two bound-0 packets behind a full deadline sorter, 655,360 ticks apart
+    time_to(100);
+    fill_deadline_sorter(256, 100);
+    time_to(1000);
+    enqueue(0, 1, 64, 1'b0, -1, 0, 0, 1'b0);
+    first_late = packet_count - 1;
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'((24 << 8) | 1), '1, 0);
+    time_to(656360);
+    enqueue(1, 2, 64, 1'b0, -1, 0, 0, 1'b0);
+    second_late = packet_count - 1;
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'((24 << 8) | 2), '1, 0);
+    time_to(800000);
+    $display("late_order: flows 1 and 2 (deadlines 1,000 and 656,360) wait late in banks 0 and 1 at tick 800,000");
+
+    // Release the port, and the packet that became late first must leave first
+    departure_log_count[0] = 0;
+    @(negedge clk);
+    dep_ready[0] = 1'b1;
+    wait_departures(0, 26, 500);
+    first_position = departure_position(0, first_late);
+    second_position = departure_position(0, second_late);
+    $display("late_order: flow 1 departs as number %0d and flow 2 as number %0d of 26", first_position + 1,
+             second_position + 1);
+    if (second_position < first_position) fail("late_order: flow 2, late 2.6 ms after flow 1, departed first");
+    drain(2000);
+
+    // Fill the deadline sorter with entries that become late 0.4 ms after a bound-0 packet
+    write_expect(16'h0044, 32'd100000, 4'hF, 0);
+    @(negedge clk);
+    dep_ready[0] = 1'b0;
+    time_to(810000);
+    fill_deadline_sorter(320, 200);
+    time_to(810900);
+    enqueue(2, 3, 64, 1'b0, -1, 0, 0, 1'b0);
+    joining = packet_count - 1;
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'((24 << 8) | 1), '1, 0);
+    time_to((810000 + 300000) % 1048576);
+    $display("late_order: flow 3 (deadline 810,900) waits behind 24 deadline entries that became late after it");
+
+    // Let the front entry depart alone, and the late head must then take the front
+    departure_log_count[0] = 0;
+    @(negedge clk);
+    dep_ready[0] = 1'b1;
+    @(negedge clk);
+    dep_ready[0] = 1'b0;
+    repeat (20) @(posedge clk);
+    if (departure_log_count[0] != 1) begin
+      fail($sformatf("late_order: %0d departures in one ready cycle", departure_log_count[0]));
+    end
+    $display("late_order: after one departure the port shows flow %0d length %0d", dep_flow[0], dep_len[0]);
+    if (!(dep_valid[0] && dep_flow[0] == 9'd3 && dep_len[0] == 14'd64)) begin
+      fail("late_order: flow 3 did not go ahead of deadline entries that became late after it");
+    end
+    @(negedge clk);
+    dep_ready[0] = 1'b1;
+    wait_departures(0, 25, 500);
+    if (departure_position(0, joining) != 1) fail("late_order: flow 3 was not the second departure");
+    drain(2000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
+  // Last packet of a flow
+  function automatic int last_packet(input int flow);
+    for (int index = packet_count - 1; index >= 0; index--) begin
+      if (packet_port[index] == flow >> 9 && packet_flow[index] == (flow & 511)) return index;
+    end
+    return -1;
+  endfunction
+
+  // Time base one edge before a packet's handshake, and three edges before an edge
+  function automatic longint arrival_of(input int packet);
+    return absolute_history[int'((packet_edge[packet] - 1) % HISTORY)];
+  endfunction
+
+  function automatic longint lagged_time(input longint edge_number);
+    return absolute_history[int'((edge_number - 3) % HISTORY)];
+  endfunction
+
+  // Two requests of a clamped flow that could reach port 0 against their arrival order
+  task automatic test_grant_order();
+    int first;
+    int third;
+    int fourth;
+    longint third_arrival;
+    longint fourth_arrival;
+    longint third_edge;
+    longint fourth_edge;
+    int waited;
+
+    // Write a flow whose increment saturates, and unregulated load flows
+    write_expect(16'h8000 + 16'(11'h1F0 * 4), 32'h0FFF_FFFF, 4'hF, 0);
+    for (int index = 0; index < 12; index++) write_expect(16'h8000 + 16'((384 + index) * 4), 32'h0, 4'hF, 0);
+
+    for (int delay = 1; delay <= 4; delay++) begin
+      // Step the time base by 2^12 every cycle
+      time_held = 1'b1;
+      @(negedge clk);
+      time_target = time_absolute + 64'd4096 * 800;
+
+      // Leave NE two saturated increments after the first arrival
+      // Give each packet of the flow its own length, since departures are matched by flow and length.
+      enqueue(0, 11'h1F0, 16383, 1'b0, -1, 0, 0, 1'b0);
+      first = last_packet(11'h1F0);
+      enqueue(0, 11'h1F0, 16382, 1'b0, -1, 0, 0, 1'b0);
+
+      // Queue the third packet behind channel 0's load and the fourth on idle channel 1
+      fork
+        begin
+          for (int index = 0; index < 4; index++) enqueue(0, 384 + index, 64, 1'b0, -1, 0, 0, 1'b0);
+          enqueue(0, 11'h1F0, 16381, 1'b0, -1, 0, 0, 1'b0);
+          third = last_packet(11'h1F0);
+          repeat (delay - 1) @(negedge clk);
+          enqueue(1, 11'h1F0, 16380, 1'b0, -1, 0, 0, 1'b0);
+          fourth = last_packet(11'h1F0);
+        end
+        begin
+          for (int index = 0; index < 15; index++) enqueue(2, 388 + index % 4, 64, 1'b0, -1, 0, 0, 1'b0);
+        end
+        begin
+          for (int index = 0; index < 15; index++) enqueue(3, 392 + index % 4, 64, 1'b0, -1, 0, 0, 1'b0);
+        end
+      join
+      if (packet_edge[fourth] != packet_edge[third] + delay) begin
+        fail($sformatf("grant_order: fourth packet taken %0d cycles after the third, not %0d",
+                       packet_edge[fourth] - packet_edge[third], delay));
+      end
+
+      // Expect each of the two to be clamped to its arrival plus 2^18 - 1
+      third_arrival = arrival_of(third);
+      fourth_arrival = arrival_of(fourth);
+      if (third_arrival - arrival_of(first) > 262142) fail("grant_order: third packet arrived too late for the clamp");
+      if (packet_key_absolute[third] != third_arrival + 262143
+          || packet_key_absolute[fourth] != fourth_arrival + 262143) begin
+        fail("grant_order: the bench's model does not clamp the third and fourth packets");
+      end
+      $display("grant_order: delay %0d, third packet arrives at %0d and fourth at %0d, each eligible 262,143 later",
+               delay, third_arrival, fourth_arrival);
+
+      // Wait for both departures
+      third_edge = -1;
+      fourth_edge = -1;
+      waited = 0;
+      while (third_edge < 0 || fourth_edge < 0) begin
+        @(negedge clk);
+        if (third_edge < 0 && packet_state[third] == 1) third_edge = cycle - 1;
+        if (fourth_edge < 0 && packet_state[fourth] == 1) fourth_edge = cycle - 1;
+        waited++;
+        if (waited > 2000) fail("grant_order: third or fourth packet never departed");
+      end
+      $display("grant_order: delay %0d, third departs at time base %0d and fourth at %0d", delay,
+               lagged_time(third_edge), lagged_time(fourth_edge));
+      if (lagged_time(third_edge) < third_arrival + 262143) fail("grant_order: third packet left before its time");
+      if (lagged_time(fourth_edge) < fourth_arrival + 262143) fail("grant_order: fourth packet left before its time");
+
+      // Check the counts and errors, then clear the flow state with a core reset
+      drain(2000);
+      check_counts(1'b1);
+      check_errors();
+      pulse_core_reset(4);
+      repeat (4) @(posedge clk);
+    end
+  endtask
+
+  // Select a test by comparisons, since a case on a string fails at run time in Icarus 13
+  task automatic run_test(input string name);
+    if (name == "workload") test_workload();
+    else if (name == "hotspot") test_hotspot();
+    else if (name == "reset_core") test_reset_core();
+    else if (name == "reset_axi") test_reset_axi();
+    else if (name == "config") test_config();
+    else if (name == "reset_axi_pending") test_reset_axi_pending();
+    else if (name == "reset_edge") test_reset_edge();
+    else if (name == "late_order") test_late_order();
+    else if (name == "grant_order") test_grant_order();
+    else if (name == "idle" || name == "rate" || name == "stall" || name == "credit" || name == "order"
+             || name == "window") run_case(name);
+    else fail({"unknown test ", name});
+    $display("run %s done at cycle %0d", name, cycle);
+  endtask
+
+  // Run the tests of a comma-separated list in turn
+  // Reset the core between two tests, so that each starts with no packet, bound or flow state in the block.
+  task automatic run_tests(input string names);
+    int start;
+    start = 0;
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ",") begin
+        if (start > 0) begin
+          @(negedge clk);
+          dep_ready = 4'hF;
+          time_held = 1'b0;
+          time_target = time_absolute;
+          pulse_core_reset(4);
+          repeat (4) @(posedge clk);
+        end
+        run_test(names.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+  endtask
+
   initial begin
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -1401,17 +1691,7 @@ module tsched_tb;
     repeat (4) @(posedge clk);
     read_identification();
 
-    // Select the run by comparisons, since a case on a string fails at run time in Icarus 13
-    if (test_name == "workload") test_workload();
-    else if (test_name == "hotspot") test_hotspot();
-    else if (test_name == "reset_core") test_reset_core();
-    else if (test_name == "reset_axi") test_reset_axi();
-    else if (test_name == "config") test_config();
-    else if (test_name == "reset_axi_pending") test_reset_axi_pending();
-    else if (test_name == "idle" || test_name == "rate" || test_name == "stall" || test_name == "credit"
-             || test_name == "order" || test_name == "window") run_case(test_name);
-    else fail({"unknown test ", test_name});
-    $display("run %s done at cycle %0d", test_name, cycle);
+    run_tests(test_name);
     $display("BENCH PASS");
     $finish;
   end

@@ -160,7 +160,7 @@ def simulate_held(batches, release_time):
         model.cycle(now & TIME_MASK, False)
     for _ in range(20):
         model.cycle(now & TIME_MASK, False)
-    while model.esort.count() or model.dsort.entries:
+    while model.count():
         model.cycle(now & TIME_MASK, True)
     return model.departed
 
@@ -540,7 +540,7 @@ def simulate_order(packets, spacing, release_time):
     now = release_time & TIME_MASK
     for _ in range(40):
         model.cycle(now, False)
-    while model.esort.count() or model.dsort.entries:
+    while model.count():
         model.cycle(now, True)
     return model.departed
 
@@ -644,7 +644,7 @@ def simulate_steps(steps):
             marked = len(model.departed)
         for _ in range(30):
             model.cycle(now & TIME_MASK, ready)
-    while model.esort.count() or model.dsort.entries:
+    while model.count():
         model.cycle(now & TIME_MASK, True)
     return model.departed[marked:]
 
@@ -787,14 +787,18 @@ def stall_case():
         model.cycle(packet.arrival, False, packet)
         for _ in range(4):
             model.cycle(packet.arrival, False)
-    for tick in range(start + 32, stall_end + 1, 1 << 16):
-        model.cycle(tick & TIME_MASK, False)
-    model.cycle(stall_end & TIME_MASK, False)
+
+    # Step the time base as the testbench does
+    # Late entries leave in the order in which they became late, so the cycle of each step counts.
+    now = start + len(held) - 1
+    while now < stall_end:
+        now = min(now + (1 << 12), stall_end)
+        model.cycle(now & TIME_MASK, False)
     for packet in fresh:
         model.cycle(stall_end & TIME_MASK, False, packet)
     for _ in range(20):
         model.cycle(stall_end & TIME_MASK, False)
-    while model.dsort.entries or model.esort.count():
+    while model.count():
         model.cycle(stall_end & TIME_MASK, True)
     case.emit("mark", 2)
     case.set_ready(2, 1)

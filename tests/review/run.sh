@@ -8,7 +8,7 @@ rtl_dir=rtl
 benches="late_order late_join grant_order table_read reset_request"
 
 # These show open design review cases and fail until those are fixed
-listed_misses="late_order late_join grant_order"
+listed_misses="late_join"
 
 while [ $# -gt 0 ]; do
     case $1 in
