@@ -61,8 +61,9 @@ set status_outputs [get_ports {crd_ret esort_count* dsort_count* event_*}]
 set_output_delay {*}$outside -max 600 $status_outputs
 set_output_delay {*}$outside -min 0 $status_outputs
 
-# Reset straight from the top pin: the top's 100 ps port budget plus up to
-# 500 ps for the top's buffer tree, leaving 480 ps for our reset tree
+# Reset straight from the top pin: the top's 500 ps port budget plus 100 ps
+# for the top's buffer tree, leaving 478 ps for our reset tree. At 750 ps the
+# partition missed by 96 ps at 2,537 reset endpoints after its tree stage
 set_input_delay {*}$outside -max 600 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 

@@ -60,9 +60,9 @@ set_output_delay {*}$outside -min 0 $departure_outputs
 set_input_delay {*}$outside -max 440 [get_ports tbase*]
 set_input_delay {*}$outside -min 0 [get_ports tbase*]
 
-# Core reset from a flop of the core clock outside, early in the cycle, since
-# its buffer tree spans the die and each partition's own tree follows
-set_input_delay {*}$outside -max 100 [get_ports rst_n]
+# Core reset at the interface's 500 ps budget. Its tree across the die to the
+# partitions' pins has 100 ps, since each partition's own tree follows
+set_input_delay {*}$outside -max 500 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan enable, timed at the core clock for capture, early in the cycle for the

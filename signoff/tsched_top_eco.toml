@@ -65,7 +65,7 @@ reason = "scan flops are swapped in and stitched after synthesis; the RTL declar
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.1]
+input_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = "scan_en"
