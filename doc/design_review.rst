@@ -210,8 +210,8 @@ The directed bench of an open case fails until its fix is made.
      - medium
      - Each port grants its skid heads oldest first by handshake, which is
        arrival order, and the specification bounds the skid wait (E2 at most
-       13 edges after E1), the queue exit (E6 at most 17 edges after E1) and
-       the lag at the write-back (at most 20 x 2^12 ticks).
+       17 edges after E1), the queue exit (E6 at most 21 edges after E1) and
+       the lag at the write-back (at most 24 x 2^12 ticks).
      - ``grant_order``, and the directed bench ``grant_order``
    * - V4
      - At 11 entries per bank, which the requirements accept, a partition has

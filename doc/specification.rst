@@ -172,18 +172,20 @@ port's requests leave its queue in that order. A head also waits while an older
 request for its port sits behind another head or in a channel held by a
 flow-table access.
 
-Under contention a request waits at most 12 cycles beyond the first in its skid
-buffer, so E2 comes at most 13 edges after E1, and the partition loads it (E6)
-at most 17 edges after E1. Take a request H whose handshake is at edge h. At
+Under contention a request waits at most 16 cycles beyond the first in its skid
+buffer, so E2 comes at most 17 edges after E1, and the partition loads it (E6)
+at most 21 edges after E1. Take a request H whose handshake is at edge h. At
 most seven skid entries are older than H, one in its own channel and two in each
 other channel. Until H is granted, the oldest of these and H is a head and is
 granted unless its port's queue has no free slot or its channel is held. A queue
 has no free slot only after eight grants of older requests in the four cycles
-before, so at most three such cycles count. Flow-table accesses come at least 14
-cycles apart and hold a channel for at most two cycles, which gives
-7 + 3 + 2 = 12. A request is read from its queue no earlier than 4 cycles after
-its grant and one cycle after the request ahead of it, which gives 17. All four
-channels loading one idle port reach this bound.
+before, so at most three such cycles count. Flow-table accesses hold a channel
+for at most two cycles and come at least 14 cycles apart, or 6 after an
+``aresetn`` pulse that withdraws one, so at most three fall in the wait, which
+gives 7 + 3 + 6 = 16. A request is read from its queue no earlier than 4 cycles
+after its grant and one cycle after the request ahead of it, which gives 21.
+Without a flow-table access in the wait the bounds are 13 and 17 edges, which
+all four channels loading one idle port reach.
 
 Flow IDs and the flow table
 ===========================
@@ -256,8 +258,9 @@ the cycle in which the compare is made.
 The time base must never go back, and it must advance by at most 2^12 ticks in
 a cycle. The validity counts then see every quarter boundary, the sorters' flags,
 which follow now by up to two cycles, stay within the spare part of the compare
-window, and a packet's arrival is at most 20 x 2^12 ticks (81,920) behind now
-at its write-back, which comes at most 19 edges after E1 (see Pipeline). In real time the time base advances by about one tick in 3.6 cycles.
+window, and a packet's arrival is at most 24 x 2^12 ticks (98,304) behind now
+at its write-back, since E10 comes at most 25 edges after E1 (see Pipeline) and
+now there is ``tbase`` sampled two edges earlier. In real time the time base advances by about one tick in 3.6 cycles.
 Any step up to 2^12 ticks is allowed in every cycle, with packets in the block
 or without.
 
@@ -487,14 +490,17 @@ Every late entry takes a place in the late order, counted in cycles:
   stored late flag is set.
 * A bank head takes its place in the first cycle in which it is late at the
   head of its bank.
-* An entry that is already late when the head in front of it takes its place
-  shares that place. The head and the entries that share its place form a
-  group, which leaves the bank in order.
+* The late entries directly behind a head when it takes its place, with no
+  entry that is not late between them and the head, share that place. The
+  head and these entries form a group, which leaves the bank in order.
 * Any other late entry of a bank takes its place when it reaches the head.
 
-A place is thus the cycle in which the entry became late, except for an entry
-that became late behind a head that was not yet late, or after its head took
-its place, which takes the later place of the head. A migrating late entry goes
+A place counts from the late flag of the unit that holds the entry, so it is
+later than the cycle in which the entry became late for an entry that became
+late behind a head that was not yet late, behind an entry that is not late, or
+after its head took its place, and for an entry whose flag was not yet set when
+it entered the migration register, which takes its place in the deadline
+sorter. An entry with a later deadline can then leave first. A migrating late entry goes
 into the deadline sorter behind every late entry of an earlier or equal place
 and ahead of every late entry of a later place, including those that become
 late in the same cycle. Entries that become late in the deadline sorter in the
@@ -598,11 +604,11 @@ The flow has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
 
 Full scan is inserted after synthesis by swapping every flop for an ``SDFH``
 scan flop. Chains hold at most 1,000 flops and never mix clocks. A partition has
-5,319 flops at 8 entries per bank (32 eligibility entries of 66 bits, 24
-deadline entries of 45 bits, 1,536 validity-count bits and the pipeline) in six
-chains. Each further entry per bank adds 264 flops, so six chains hold up to 10
-entries per bank (5,847 flops, 975 a chain). At 11 a partition would have 6,111
-flops, 1,019 a chain, and would need a seventh chain. The top has about 5,100
+5,440 flops at 8 entries per bank (32 eligibility entries of 67 bits, 24
+deadline entries of 48 bits, 1,536 validity-count bits and the pipeline) in six
+chains. Each further entry per bank adds 268 flops, so six chains hold up to 10
+entries per bank (5,976 flops, 996 a chain). At 11 a partition would have 6,244
+flops, 1,041 a chain, and would need a seventh chain. The top has about 5,100
 ``clk`` flops in six chains and 92 ``aclk`` flops in one chain. The RTL declares
 the scan ports, so they stay fixed through the ECO.
 
@@ -626,9 +632,11 @@ synthesis.
 Partition
 ---------
 
-A partition holds 41,807 standard cells after synthesis (37,339 logic cells,
-4,182 buffers and 286 tie cells) and four ``fakeregfile_128x64`` SRAMs of
-8.36 x 33.6 um (281 um^2 each, 1,124 um^2 in all). Its 5,319 flops become
+The partition was sized on a synthesis of 41,807 standard cells (37,339 logic
+cells, 4,182 buffers and 286 tie cells) and four ``fakeregfile_128x64`` SRAMs of
+8.36 x 33.6 um (281 um^2 each, 1,124 um^2 in all). The late order has since
+brought it to 40,817 cells and 5,440 flops (synthesis at commit a160a1d). The
+sizing's 5,319 flops become
 ``SDFHx1`` scan flops of 0.36 um^2 and need 1,939 um^2. The other 36,488 cells
 average 0.10 um^2 and need 3,712 um^2, so the cells need 5,651 um^2. At 47%
 starting utilization, counting the SRAMs, the core needs
@@ -807,7 +815,7 @@ Size budgets
      - 174,370 logic cells (run signoff-top-2)
    * - Flops per partition
      - about 5,000
-     - 5,319
+     - 5,440 (synthesis at commit a160a1d)
    * - Longest scan chain
      - at most 1,000 flops
      - 887 in the partition, 844 at the top
@@ -865,7 +873,7 @@ parallel with the SRAM read, and only the E compare input changes on the path
 from the SRAM. It was planned at about 100 gates and at most four flops. The
 corrected rule needs no new flop and about 240 cells before placement (the
 subtractor and three compares), within the limit below. With the step rule for the time base, A
-stays less than 2^17 + 20 x 2^12 ticks behind now at the write-back, which is still
+stays less than 2^17 + 24 x 2^12 ticks behind now at the write-back, which is still
 inside the validity-count argument above.
 
 The ECO is a script on the frozen base database. The partition pins, the macro

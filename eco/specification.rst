@@ -133,8 +133,8 @@ was written by an earlier request of the flow, whose arrival was not later than
 t, so NE < t + 2^19. The count is still valid, so now has not entered the
 quarter after next of NE, and NE > now - 2^19 >= t - 2^19. NE therefore lies
 within 2^19 of the arrival on either side, and step 2 decides exactly, as in
-the base revision. Case V3 of the design review, which is open, breaks the
-order of arrivals that this takes, in both revisions alike.
+the base revision. Each port's queue keeps the order of arrivals that this
+takes (Torrent-SCHED specification, Pipeline).
 
 Step 3 is reached only when NE is not later than t, so 0 <= t - NE < 2^19. Then
 A - NE = (t - NE) - floor(bound / 4) lies in [-65,535, 2^19), which is inside
@@ -156,11 +156,11 @@ key plus its bound in both revisions, so the deadline sorter sees the same span
 of deadlines, and the late flags work as before.
 
 The validity counts work as before. A request's arrival lies at most
-20 x 2^12 ticks behind now at its write-back, so NE, which is not earlier than
-A, lies at most 20 x 2^12 + 65,535 = 147,455 ticks behind now. That is less
+24 x 2^12 ticks behind now at its write-back, so NE, which is not earlier than
+A, lies at most 24 x 2^12 + 65,535 = 163,839 ticks behind now. That is less
 than 2^18, so a written count is 1 to 4. A count reaches 0 when now enters the
 quarter after next of NE, at least 2^18 ticks after NE. Any later request has
-an A at most 147,455 ticks behind now, which is then later than NE, so E
+an A at most 163,839 ticks behind now, which is then later than NE, so E
 would be A with or without the state. Dropping the state changes no result.
 Both arguments hold as long as the arrival lies less than 2^18 - 2^16 = 196,608
 ticks behind now at the write-back.
