@@ -56,7 +56,7 @@
       "+test=credit +revision=eco",
       "+test=order +revision=eco",
       "+test=window +revision=eco",
-      "+test=reset_axi_pending,reset_edge,late_order,grant_order +revision=eco"
+      "+test=reset_axi_pending,reset_edge,late_order,grant_order,late_group +revision=eco"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1534,6 +1534,103 @@ module tsched_tb;
     check_errors();
   endtask
 
+  // Late order of a bank group and of an entry that became late behind it
+  // Port 0's sorter fills its banks in turn, so packet k of the 32 sits in bank k % 4 at
+  // position k / 4. The bounds make bank 3's first seven late together, then bank 3's last,
+  // then the heads of banks 0 and 1, each in its own step of the time base.
+  task automatic test_late_group();
+    int filler [24];
+    int sorted [32];
+    int expected [10];
+    int bound [5];
+    int packet;
+    @(negedge clk);
+    dep_ready[0] = 1'b0;
+    time_held = 1'b1;
+    departure_log_count[0] = 0;
+
+    // Start from the next wrap of the time base when a test ran before
+    if (tbase > 100) time_to(0);
+
+    // Write bounds and unregulated flows
+    bound[0] = 0;
+    bound[1] = 30000;
+    bound[2] = 240000;
+    bound[3] = 80000;
+    bound[4] = 122000;
+    for (int class_index = 0; class_index < 5; class_index++) begin
+      write_expect(16'h0040 + 16'(class_index * 4), 32'(bound[class_index]), 4'hF, 0);
+    end
+    for (int index = 0; index < 24; index++) write_expect(16'h8000 + 16'((200 + index) * 4), 32'h2000_0000, 4'hF, 0);
+    for (int index = 0; index < 32; index++) begin
+      logic [3:0] delay_class;
+      if (index == 0) delay_class = 4'd3;
+      else if (index == 1) delay_class = 4'd4;
+      else if (index == 31) delay_class = 4'd1;
+      else if (index % 4 == 3) delay_class = 4'd0;
+      else delay_class = 4'd2;
+      write_expect(16'h8000 + 16'((232 + index) * 4), {delay_class, 28'd0}, 4'hF, 0);
+    end
+
+    // Fill the deadline sorter, then every slot of the eligibility sorter from one channel
+    time_to(100);
+    fill_deadline_sorter(200, 100);
+    for (int index = 0; index < 24; index++) filler[index] = last_packet(200 + index);
+    time_to(1000);
+    for (int index = 0; index < 32; index++) begin
+      enqueue(0, 232 + index, 300 + index, 1'b0, -1, 0, 0, 1'b0);
+      sorted[index] = packet_count - 1;
+    end
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'((24 << 8) | 32), '1, 0);
+    $display("late_group: 24 deadline entries and 32 bank entries held at tick 1,000");
+
+    // Step the time base so that each set of entries becomes late in its own step
+    time_to(140000);
+    $display("late_group: bank 3 head and the six entries behind it are late by tick 140,000");
+    time_to(180000);
+    $display("late_group: bank 3 last entry is late by tick 180,000");
+    time_to(220000);
+    $display("late_group: bank 0 head is late by tick 220,000");
+    time_to(260000);
+    $display("late_group: bank 1 head is late by tick 260,000");
+    time_to(265000);
+    if (departure_log_count[0] != 0) fail("late_group: a packet departed while dep0_ready was low");
+
+    // Expect the group, then the heads that took later places, then bank 3's last entry
+    for (int index = 0; index < 7; index++) expected[index] = sorted[4 * index + 3];
+    expected[7] = sorted[0];
+    expected[8] = sorted[1];
+    expected[9] = sorted[31];
+
+    // Release the port and check the order of every departure
+    departure_log_count[0] = 0;
+    @(negedge clk);
+    dep_ready[0] = 1'b1;
+    wait_departures(0, 56, 1000);
+    for (int position = 0; position < 56; position++) begin
+      packet = departure_log[0][position];
+      if (position < 3 || (position >= 13 && position < 34)) begin
+        bit found;
+        found = 1'b0;
+        for (int index = 0; index < 24; index++) if (filler[index] == packet) found = 1'b1;
+        if (!found) begin
+          fail($sformatf("late_group: departure %0d is flow %0d, expected a deadline-sorter entry", position + 1,
+                         packet_flow[packet]));
+        end
+      end else if (position >= 3 && position < 13) begin
+        if (packet != expected[position - 3]) begin
+          fail($sformatf("late_group: departure %0d is flow %0d, expected flow %0d", position + 1,
+                         packet_flow[packet], packet_flow[expected[position - 3]]));
+        end
+      end
+    end
+    $display("late_group: departures 4 to 13 are bank 3's group, the heads of banks 0 and 1, then bank 3's last entry");
+    drain(2000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
   // Last packet of a flow
   function automatic int last_packet(input int flow);
     for (int index = packet_count - 1; index >= 0; index--) begin
@@ -1646,6 +1743,7 @@ module tsched_tb;
     else if (name == "reset_axi_pending") test_reset_axi_pending();
     else if (name == "reset_edge") test_reset_edge();
     else if (name == "late_order") test_late_order();
+    else if (name == "late_group") test_late_group();
     else if (name == "grant_order") test_grant_order();
     else if (name == "idle" || name == "rate" || name == "stall" || name == "credit" || name == "order"
              || name == "window") run_case(name);
