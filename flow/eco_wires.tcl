@@ -7,9 +7,7 @@
 # register 14.8 ps earlier than sign-off's, and the flow read the port-ready
 # inputs 14.7 ps better than sign-off did (trial eco-top-12: +14.0 ps against
 # -0.7 ps at u_port3/dep_ready). A level that sets eco(constraints_after_wires)
-# reads the wires first, as sign-off does; the partition keeps the old order,
-# since its figures agree with sign-off's within 2 ps (release-1: 4.6 and 8.6 ps
-# against 2.6 and 8.6 ps) and a change to its repair rebuilds the whole top.
+# reads the wires first, as sign-off does; both levels do.
 # A session may load fewer corners (timing_corners)
 if {![info exists timing_corners]} {
   set timing_corners {slow fast}

@@ -10,6 +10,13 @@ set eco(hold_margin) 10
 # wires as routed; sign-off read 2 ps less than the flow's extraction
 set eco(vt_margin) 10
 
+# Time the routed partition as sign-off does: the extracted wires first, then
+# the SDC, whose port budgets pick their reference register from the delays
+# timed then (flow/eco_wires.tcl). In the old order the flow read the
+# port-ready inputs 15.5 ps better than sign-off (signoff-part-15 at 33b8df7:
+# -4.9 ps at u_dsort.ahead[58] against +10.6 ps in the flow)
+set eco(constraints_after_wires) 1
+
 # Route the whole partition again on its guides after the repair. With the
 # port-ready tree in place, routing only what changed stopped with DRT-1231 on
 # the scan pins of unchanged flops whose nets kept their wires, a new pin in
