@@ -273,7 +273,10 @@ if {$hold_round} {
   # Keep the second round to sizing and swaps. Its database holds global routes
   # only for the nets that the first round changed, and rebuffering another net
   # stops with RSZ-0074 (a route to 1 of 3 pins).
-  if {$round == 1} {
+  # A level may keep the first round to sizing and swaps as well
+  # (eco(setup_skip_buffering))
+  set skip_buffering [expr {[info exists eco(setup_skip_buffering)] && $eco(setup_skip_buffering)}]
+  if {$round == 1 && !$skip_buffering} {
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100
   } else {
     repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 -skip_buffering -skip_buffer_removal \

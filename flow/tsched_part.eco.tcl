@@ -17,6 +17,12 @@ set eco(vt_margin) 10
 # -4.9 ps at u_dsort.ahead[58] against +10.6 ps in the flow)
 set eco(constraints_after_wires) 1
 
+# Repair setup by sizing and swaps alone. Read as sign-off reads them, 109
+# endpoints were under the margin, most behind the port-ready tree, and
+# rebuffering that tree's nets from the routed guides stopped with RSZ-0074
+# (a route to 1 of 17 pins of dep_ready_tree_0_leaf_36, at 60c7a0b)
+set eco(setup_skip_buffering) 1
+
 # Route the whole partition again on its guides after the repair. With the
 # port-ready tree in place, routing only what changed stopped with DRT-1231 on
 # the scan pins of unchanged flops whose nets kept their wires, a new pin in
