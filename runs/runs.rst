@@ -1297,3 +1297,36 @@ record of each run is named in the last column.
      - 0
      - 4,575.2 (cells)
      - Run mean-1: the late sorter clock, with the top balanced to the partition's registers' mean
+   * - part-750
+     - tsched_part
+     - a160a1d
+     - routing's global stage with rst_n at 750 ps; 2,537 reset endpoints miss, stopped
+     - -96.0
+     - -54,882
+     - +10.0
+     - -
+     - -
+     - -
+     - Run mend-1: the mended reset hole, late order and grant order, with rst_n at 500 ps
+   * - mend-1
+     - tsched_part
+     - 1cd694a
+     - final on the RTL of a160a1d, repair timed as sign-off times it; signoff-part-16 FAIL on goals alone (die 15,138 um^2)
+     - +10.4 (sign-off)
+     - -
+     - +9.0
+     - 0
+     - 0
+     - 5,722.5 (cells)
+     - Run mend-1: the mended reset hole, late order and grant order, with rst_n at 500 ps
+   * - mend-1 top-2
+     - tsched_top
+     - 1cd694a
+     - clock tree stage on mend-1's partition; rst_n to the partitions' pins -72.1 to -121.7 ps; stopped in routing
+     - -121.7
+     - -357.9
+     - -5.2
+     - -
+     - -
+     - -
+     - Run mend-1: the mended reset hole, late order and grant order, with rst_n at 500 ps

@@ -1,18 +1,18 @@
 name,figure,value
 tsched_part,bench_departures_per_kcycle,1000
 tsched_part,bench_insert_cycles,9
-tsched_part,cell_area_um2,5723.26
-tsched_part,core_area_um2,14490.2
-tsched_part,die_area_um2,15017.4
+tsched_part,cell_area_um2,5722.5
+tsched_part,core_area_um2,14608
+tsched_part,die_area_um2,15137.5
 tsched_part,excepted_endpoints,0
 tsched_part,exceptions,1
-tsched_part,hold_slack_ns,0.00788
+tsched_part,hold_slack_ns,0.008967
 tsched_part,period_ns,1.111
-tsched_part,power_mw,38.7497
-tsched_part,setup_slack_ns,0.013846
-tsched_part,synth_cells,41807
-tsched_part,timed_endpoints,27344
-tsched_part,wire_length_um,218067
+tsched_part,power_mw,38.8269
+tsched_part,setup_slack_ns,0.010387
+tsched_part,synth_cells,40813
+tsched_part,timed_endpoints,27949
+tsched_part,wire_length_um,206446
 tsched_part_eco,bench_departures_per_kcycle,1000
 tsched_part_eco,bench_insert_cycles,9
 tsched_part_eco,cell_area_um2,5736.52

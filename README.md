@@ -8,106 +8,89 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed top level of run mean-1 (commit b6fbd31) after its two repair rounds, threshold swap and hold round: partitions (dark, south), flow-table SRAMs (dark, north), crossbar flops green, enqueue channel flops purple, register port flops cyan](runs/pictures/tsched_top_mean1.png)
+![Routed partition of run mend-1 (commit 1cd694a) after its repair: flow-state SRAMs dark in the north, eligibility unit flops blue, eligibility sorter orange, deadline sorter red](runs/pictures/tsched_part_mend1.png)
 
 ## Status
 
 The design is **not signed off** at either level, in either revision. No level is SIGNOFF PASS.
 
-The figures below come from run **mean-1** (record "Run mean-1: the late sorter clock, with the top balanced to
-the partition's registers' mean"): the partition of run late-2 (built at commit 9915ada, whose partition
-stages have the same inputs at commit b6fbd31), its views written again at 4b740e9, the ECO partition and the
-top built on it at **b6fbd31**, and their sign-off runs signoff-part-14 (37ec5f5), signoff-part-eco-9 and
-signoff-top-13 (b6fbd31). The ECO top was not rebuilt on this base; its last figures are clean-3's
-(991a523). None of these levels comes from one `make signoff` on a clean checkout.
+The RTL changed at commit a160a1d (issue 26): the register port no longer takes an access at the aclk
+edge that starts a core reset, late entries leave in a late order that does not age (design review V1),
+and each port's queue grants its skid heads oldest first (design review V3). `rst_n` is timed at the
+interface's 500 ps at the top (e817850). The figures below come from run **mend-1** (record "Run mend-1:
+the mended reset hole, late order and grant order, with rst_n at 500 ps"), built on a new machine from
+empty build folders. The top was not routed on this RTL yet, so the top's and the ECO top's figures,
+flat timing and the hand-off views are not available; run mean-1's figures (commit b6fbd31) describe the
+RTL before a160a1d and are kept only in their record.
 
-* Base partition: SIGNOFF OPEN on the mutants row only (signoff-part-14): setup +13.8 ps, hold +7.9 ps, port
-  skew 25.9 ps, IR drop 0.90%. The deadline sorter is clocked about 15 ps after the partition's registers'
-  mean (`cts(late_gates)`), where `dep_ready` reaches it late in the cycle.
-* ECO partition: SIGNOFF OPEN on the mutants row only (signoff-part-eco-9): setup +10.9 ps, hold +1.1 ps, 372
-  cells added, 294 removed.
-* Base top: SIGNOFF OPEN (signoff-top-13, mean-1, b6fbd31) on two rows: hold -1.8 ps at the fast corner at
-  two endpoints, `dep1_ready` into `u_port1/dep_ready` (the repair rounds' hold mend leaves them for their setup
-  room), and levels (the partition's mutants). Setup +9.2 ps, clock slew 50.9 ps at the typical corner, port
-  skew 38.2 ps, IR drop 1.50%, DRC, LVS, routing and clocks pass. Clean-3's hold miss at a crossbar flop does
-  not recur.
-* ECO top: not rebuilt on mean-1's top; signoff-top-eco-6 (clean-3) read clean-3's hold miss of -6.9 ps.
-* Flat timing: the slow corner passes (setup +10.1 ps, hold +22.7 ps; clean-3: setup -17.4 ps); the fast
-  corner fails on hold, -3.6 ps from `dep1_ready` into u_port1's deadline sorter (clean-3: -8.5 ps). The
-  port-ready window is open by about 6.5 ps at the top and sits too early at the fast corner, where the
-  partitions' clock pins trail the top's registers' mean by 13 to 20 ps.
+* Base partition (commit 1cd694a): SIGNOFF FAIL on one row, goals (signoff-part-16): the die is 15,138 um^2 against the goal's 15,100, since the floorplan is sized from the synthesized area at 47% utilization and the late order's flops took the core one row step larger than the specification's 132.84 x 109.08 um. Every other row passes, the mutants included (26 of 30): setup +10.4 ps, hold +9.0 ps, port skew 25.2 ps, clock slew 29.7 ps, IR drop 0.81%, DRC, LVS, equivalence, gate simulation and clocks pass. Setting the core to the specification's size, which holds the cells at 47.2%, needs a new partition build.
+* ECO partition: not rebuilt: its build on the new base was in its patch stage at this landing. Its frozen except list in `signoff/tsched_part_eco.toml` still names the old base's cells and must take the list that the patch stage prints.
+* Top: built to its clock tree stage on the final partition (top-2, 1cd694a); its routing was stopped
+  at this landing. `rst_n` misses by 72.1 to 121.7 ps at the partitions' `rst_n` pins at that
+  stage: after the interface's 500 ps, the top's tree to the outer partitions takes about 200 ps and
+  each partition keeps about 480 ps for its own tree and synchronous resets (its pin budget is 600 ps). A
+  partition built to 750 ps missed by 96 ps at 2,537 of its reset endpoints, so the budget stays 600 ps
+  and the miss is listed (`signoff/pending`, `tsched_top:slack`). The new path from `rst_n` to the AXI
+  readies meets at that stage (+20.1 ps). `dep0_ready` to `dep2_ready` read -4.4 to -5.2 ps of hold at the
+  fast corner there, as in run mean-1 before its repair rounds.
+* ECO top, flat timing, hand-off views: not rebuilt on this RTL.
 
-What changed in this round: the top's clock trunk balanced its registers to the partition's port registers,
-all of them under the deadline sorter's clock gate, while the partition's port budgets count from the mean of
-all its registers; and it compared late arrivals with the SDC helper's midway mean, which put the partitions
-about 30 ps early at the tree stage. Commit 4b740e9 balances to the partition's registers' mean, midway
-between early and late, pads each partition's clock pin behind its SRAM branch, and brings back the late
-sorter clock of 9915ada. The top's reading of `dep_ready` at its clock tree stage went from -10.3 ps
-(clean-4) to +1.8 ps.
-
-The RTL is frozen at commit 0d45f20: from there, an RTL change needs a reason from a report, a review or a
+The RTL is frozen at commit a160a1d: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
 
 Timing from `signoff` is on extracted parasitics, at the slow corner (SS, 0.63 V, 100 C) for setup and at
-the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off runs recorded
-(`--record`): signoff-part-14, signoff-part-eco-9 and signoff-top-13 (mean-1), signoff-top-eco-6
-(clean-3, 991a523). Rows of the table name their run; clean-2 rows are at e81765f.
+the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off runs recorded (`--record`).
 
-| target | specification | base revision | ECO revision | source (clean-2 unless named) |
+| target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at both levels | signoff bench, `make check-eco-revisions` |
+| testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at both levels | fn-part, fn-top, fn-part-eco (82bc74f), mutants runs at 33b8df7 |
 | sustained departures per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench workload |
 | enqueue to insertion without contention | at most 11 cycles | 9 | 9 | bench workload |
-| coverage of lines and branches | 90% | top 100% and 100%, partition 100% and 100% | pass at both levels | signoff coverage |
-| mutants caught, all and control | 85% and 70% | top 100% and 100%; partition 83.3% (open) and 100% | partition 83.3% (open) and 95% | signoff mutants |
-| partition setup, slow corner | 0 ps or better | +13.8 ps | +10.9 ps; ECO paths +10.9 ps in the flow | signoff-part-14, signoff-part-eco-9 (mean-1), the ECO stage |
-| partition hold, fast corner | 0 ps or better | +7.9 ps | +1.1 ps | signoff-part-14, signoff-part-eco-9 (mean-1) |
-| partition IR drop | 1% | 0.90% | pass | signoff-part-14, signoff-part-eco-9 (mean-1) |
-| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-14, signoff-part-eco-9 (mean-1) |
-| ECO cells added and moved per partition | at most 400 | | 372 added, 0 moved, 294 base cells removed | signoff-part-eco-9 goals, the ECO stage (mean-1) |
-| top setup and hold, partitions by their derated views | 0 ps or better | setup +9.2 ps, hold -1.8 ps at two `dep1_ready` endpoints (open) | not rebuilt (clean-3: setup +4.8 ps, hold -6.9 ps) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
-| top slew | Liberty's 320 ps | pass | not rebuilt (clean-3: pass) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
-| top IR drop, from bumps | 2% | 1.50% | not rebuilt (clean-3: pass) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
-| top clock slew at the pins, typical | 60 ps | 50.9 ps (pass) | not rebuilt (clean-3: pass) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
-| top port skew of its port registers | 55.6 ps | 38.2 ps | not rebuilt (clean-3: pass) | signoff-top-13 (mean-1), signoff-top-eco-6 (clean-3) |
-| flat timing across the hierarchy | setup and hold met | slow corner passes (setup +10.1 ps, hold +22.7 ps); fast corner fails on hold, -3.6 ps from `dep1_ready` (clean-3: -17.4 ps setup, -8.5 ps hold) | not run | `make check-flat-timing` on mean-1 |
-| departure and port-ready registers against the top's mean clock | within 30 ps | slow -17.7 to +20.4 ps; fast +11.1 to +33.3 ps, up to 3.3 ps beyond (open; the check notes these figures and does not judge them) | not run | `make check-flat-timing` on mean-1 |
-| top flow-table SRAMs' clock lead over the registers' mean | 100 ps, to within 20 | 90.4 to 107.6 ps at the slow corner (pass) | not run | `make check-flat-timing` on mean-1 |
-| flow-state SRAM to eligible time | 80 ps for the ECO | +85.1 ps, 333.2 um^2 free beside the SRAMs | +116.1 ps | `make check-eco-room`, the ECO stage (mean-1) |
-| SLVT share | at most 25% | partition 6.1%, top 1.6% | not measured | `make check-layout-figures` |
-| scan chains | at most 1,000 flops | the shift check passes at both levels | passes on both ECO netlists | `make check-scan-*` |
-| four-state reset | no control output unknown | pass | pass on the ECO RTL and netlist | `make check-xprop`, `check-xprop-eco` |
-| power | | partition 38.75 mW, top with its partitions 224.7 mW | partition 38.41 mW | signoff power (mean-1) |
-| top detailed routing | | 91.7 min at 8 threads, 0 violations; the repair rounds' full reroutes in rounds of 57.7 and 48.6 min, 0 violations (mean-1) | frozen top | mean-1 |
+| coverage of lines and branches | 90% | 100% and 100% at both levels | pass | fn-part, fn-top, fn-part-eco |
+| mutants caught, all and control | 85% and 70% | top pass; partition 26 of 30 (86.7%) and 20 of 20 | partition 26 of 30 and 19 of 20 | fn-top, mutants runs at 33b8df7 |
+| partition setup, slow corner | 0 ps or better | +10.4 ps | not rebuilt | signoff-part-16 (mend-1, 1cd694a) |
+| partition hold, fast corner | 0 ps or better | +9.0 ps | not rebuilt | signoff-part-16 (mend-1, 1cd694a) |
+| partition IR drop | 1% | 0.81% | not rebuilt | signoff-part-16 (mend-1, 1cd694a) |
+| partition DRC, LVS, equivalence, clocks | clean | pass | not rebuilt | signoff-part-16 (mend-1, 1cd694a) |
+| ECO cells added and moved per partition | at most 400 | | not rebuilt |  |
+| `rst_n` at the top, 500 ps budget | met | -72.1 to -121.7 ps at the partitions' pins at the tree stage (open) | not built | top-2 (1cd694a) |
+| top setup, hold, slew, IR drop, clock slew, port skew | as limited | not built on this RTL | not built | |
+| flat timing across the hierarchy | setup and hold met | not run on this RTL | not run | |
+| flow-state SRAM to eligible time | 80 ps for the ECO | +120.2 ps, 307.0 um^2 free beside the SRAMs (pass) | | `make check-eco-room` on mend-1's partition |
+| scan chains | at most 1,000 flops | 887 in the partition's longest chain before a160a1d; 5,440 flops in six chains now | | specification, Scan |
+| four-state reset | no control output unknown | pass | pass | CI rehearsal of c21da0c |
+| power | | partition 38.83 mW | | signoff-part-16 (mend-1, 1cd694a) |
 
 ### Open items
 
-* The top's hold miss of -1.8 ps on `dep1_ready` (signoff-top-13) and flat timing's -3.6 ps at the fast corner on
-  the same inputs: the port-ready window is open (flat setup +10.1 ps at the slow corner), but the hold mend
-  keeps 25 to 30 ps of setup room and the partitions' clock pins trail the top's mean at the fast corner by 13
-  to 20 ps. Next: let the last hold round mend these inputs within their setup slack, and balance the trunk at
-  both corners.
-* The partition's mutants: five survive in both revisions, one more than the bar allows, and one more
-  control mutant (102) survives in the ECO revision. `signoff/pending` gives the arguments. This keeps both
-  levels OPEN.
-* Commits c98baa7 (swap guard), 26dc051 (flat reference), 14a11f0 (derated views) and c81b979 (hold round)
-  have not run through one `make signoff` from a clean checkout; c98baa7's partitions were rebuilt in fix-1,
-  the top was not.
-* The top's routed result does not repeat between runs at the same inputs and thread count (the
-  partition's does: clean-2 reproduced release-1's partition figure for figure); cause not traced.
+* The partition's die is 15,138 um^2 against the goal of 15,100 (signoff-part-16): the floorplan takes its
+  size from the synthesized area, which the late order raised by one row step. Next: give the core the
+  specification's 132.84 x 109.08 um and build the partition again.
+
+* `rst_n` at 500 ps does not fit the reset tree across the die with each partition's own tree behind it
+  (about 200 ps plus 480 ps after the 500 ps); the miss is at the top's partition pins. Meeting it needs a
+  change of architecture (a registered reset ahead of the partitions changes the reset's timing at the
+  ports) or of the budget.
+* The top, the ECO top, flat timing, the bump map check and the hand-off views have not been built on the
+  RTL of a160a1d. The top's last figures (run mean-1, old RTL) had hold -1.8 ps on `dep1_ready` at the fast
+  corner, where the partitions' clock pins trail the top's registers' mean (`flat_timing:hierarchy` and
+  `tsched_top:slack` in `signoff/pending`).
+* The directed review bench `late_join` fails: it expects the late head to depart first, which the room
+  rule does not allow (it departs fourth at the earliest). `late_order` and `grant_order` pass.
+* The reference model orders late entries by the cycle in which they became late, while the design gives
+  a late entry behind a waiting one a later place (specification, Late entries). No case file reaches the
+  difference; `late_group` checks the design's rule directly.
+* The port-ready paths at the partition read 15.5 ps worse at sign-off than in the flow until 60c7a0b,
+  because the flow read the SDC before the wires; the partition's repair now reads them as sign-off does.
+* Commits from c98baa7 on have not run through one `make signoff` from a clean checkout.
 * The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
-  regions per queue and channel were tried and missed setup by 373 ps without routing globally (record
-  "Top-level placement along the data flow"); the cluster is kept. Its payload gates sit about 170 um from
-  the outer partitions' pins; the last repair round now puts repeaters on those inputs (57 in eco-top-16).
+  regions per queue and channel missed setup by 373 ps without routing globally (record "Top-level
+  placement along the data flow").
 * Six top scan outputs (`scan_out[24]` to `[29]`) switch with up to 830 ps of transition in the flow's
-  extraction: their port buffers sit beside the chains' last flops, 200 to 400 um from the west-edge pins.
-  Sign-off sets no limit at ports; the fix is at placement.
-* The partition's tree stage measures the late sorter clock's lag late against the registers' midway mean
-  (`cts(late_gates)` in `flow/cts.tcl`), about 20 ps off; its target of 35 ps is set on that estimate. Not
-  changed, since it would rebuild the partition.
-* The design review's cases V1 (late order aliasing) and V3 (grant order) need RTL changes; their directed
-  benches fail (`make check-review`).
-* Cell counts are above the plan: the partition has 37,339 logic cells against about 28,000.
+  extraction (run mean-1); sign-off sets no limit at ports; the fix is at placement.
+* The partition's tree stage measures the late sorter clock's lag against the registers' midway mean
+  (`cts(late_gates)` in `flow/cts.tcl`) about 20 ps off; not changed.
+* Cell counts are above the plan: the partition has 36,391 logic cells against about 28,000.
 
 ## Layout of the repository
 
