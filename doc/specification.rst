@@ -778,6 +778,16 @@ block they leave the following budgets at the slow corner.
    * - AXI4-Lite pins to and from ``aclk`` flops
      - 2,222 - 1,000 - 33
      - 1,189 ps
+   * - ``rst_n`` to the reset of every flop and clock-gate enable, the AXI
+       readies' start decision included
+     - 1,111 - 500 - 33, of which the top keeps 100 ps for its tree to the
+       partitions' pins (pin budget 600 ps)
+     - 578 ps, 478 ps in a partition
+
+The top's reset tree to the outer partitions takes about 200 ps, so the
+``rst_n`` path misses its budget at the partitions' pins by up to about 120 ps
+(run mend-1). A partition built to a 750 ps pin budget missed at its reset
+endpoints by 96 ps instead.
 
 ``dep_ready`` fans out to about 1,000 multiplexer selects of the deadline
 sorter, so its budget must hold an input buffer, the wire from the south pin and
