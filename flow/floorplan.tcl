@@ -31,7 +31,10 @@ puts [format "Cells %.0f um2, SRAMs %.0f um2, partitions %.0f um2" $cell_area $m
 # Size the core in steps of 20 sites and 4 rows
 set step 1.08
 set margin $floorplan(core_margin)
-if {[llength $kit(blocks)] == 0} {
+if {[info exists floorplan(core_size)]} {
+  # A level whose specification fixes its core takes that size
+  lassign $floorplan(core_size) core_width core_height
+} elseif {[llength $kit(blocks)] == 0} {
   set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
   set core_height [expr {$step * round(sqrt($core_area / $floorplan(aspect)) / $step)}]
   set core_width [expr {$step * ceil($core_area / $core_height / $step)}]

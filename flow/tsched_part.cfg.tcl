@@ -9,6 +9,10 @@ set kit(blocks) {}
 set floorplan(utilization) 0.47
 set floorplan(aspect) [expr {112.0 / 92.0}]
 set floorplan(core_margin) 1.08
+# The specification's core (section Floorplan), which it sized at 47% from the
+# synthesis before the late order; sized from the present synthesis at 47%, the
+# core came one 1.08 um step wider and the die over its goal (signoff-part-16)
+set floorplan(core_size) {132.84 109.08}
 
 # Flow-state SRAMs: two facing pairs under the north edge
 set floorplan(ram_pair_centers) {0.30 0.70}

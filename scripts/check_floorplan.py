@@ -15,6 +15,7 @@ level, floorplan_odb, placed_odb = sys.argv[1:4]
 TARGETS = {
     "tsched_part": {
         "aspect": (1.1, 1.35),
+        "core": (132.84, 109.08),
         "start_utilization": (0.44, 0.50),
         "utilization_setting": 0.47,
         "macros": {"fakeregfile_128x64": 4},
@@ -82,6 +83,12 @@ print(f"{level}: die {width:.2f} x {height:.2f} um")
 if "aspect" in target:
     low, high = target["aspect"]
     check(low <= width / height <= high, f"aspect {width / height:.2f} within {low}..{high}")
+
+# Check the core's size where the specification fixes it
+if "core" in target:
+    core_width, core_height = core.dx() / dbu, core.dy() / dbu
+    check(abs(core_width - target["core"][0]) < 0.001 and abs(core_height - target["core"][1]) < 0.001,
+          f"core {core_width:.2f} x {core_height:.2f} um is {target['core'][0]} x {target['core'][1]}")
 
 # Check the starting utilization and its setting
 if "start_utilization" in target:
