@@ -14,9 +14,29 @@ set mend_buffers [list [list $mend_slack $mend_buffer]]
 if {$round > 1 && [info exists eco(later_hold_mend_slack)]} {
   set mend_slack $eco(later_hold_mend_slack)
   set mend_room $eco(later_hold_mend_setup_room)
-  # {slack buffer} pairs, by rising slack: an endpoint under the first slack
-  # takes the first buffer, and so on
+  # {slack buffer ?room?} entries, by rising slack: an endpoint under the
+  # first slack takes the first buffer, and so on. An entry's own setup room,
+  # where it gives one, replaces the round's for its buffer, and an endpoint
+  # whose setup leaves too little room for its buffer takes the first later
+  # buffer that fits
   set mend_buffers $eco(later_hold_buffers)
+}
+# The buffer for an endpoint of a hold and setup slack, or "" where none fits
+proc hold_mend_buffer {buffers room hold setup} {
+  set chosen 0
+  foreach entry $buffers {
+    if {$hold < [lindex $entry 0]} {
+      break
+    }
+    incr chosen
+  }
+  foreach entry [lrange $buffers [expr {min($chosen, [llength $buffers] - 1)}] end] {
+    set buffer_room [expr {[llength $entry] > 2 ? [lindex $entry 2] : $room}]
+    if {$setup >= $buffer_room} {
+      return [lindex $entry 1]
+    }
+  }
+  return ""
 }
 # A hold round mends to its own slack, with the same setup room and buffers
 if {[info exists hold_round] && $hold_round} {
@@ -40,7 +60,8 @@ foreach end $ends {
   }
   set pin [get_pins $name]
   set setup [get_property $pin slack_max]
-  if {$setup < $mend_room} {
+  set mend_buffer [hold_mend_buffer $mend_buffers $mend_room $hold $setup]
+  if {$mend_buffer == ""} {
     incr skipped
     puts [format "Hold mend: left %s, hold slack %.1f ps, setup slack %.1f ps" $name $hold $setup]
     continue
@@ -60,12 +81,6 @@ foreach end $ends {
   lassign [$iterm getAvgXY] found x y
   # The first round's names stay as they were; later rounds name their buffers apart
   set suffix [expr {$round > 1 ? "${round}_$mended" : $mended}]
-  foreach pair $mend_buffers {
-    lassign $pair below mend_buffer
-    if {$hold < $below} {
-      break
-    }
-  }
   insert_buffer -buffer_cell $mend_buffer -load_pins [list $name] \
     -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name hold_mend_$suffix \
     -net_name hold_mend_net_$suffix

@@ -71,10 +71,13 @@ set eco(hold_mend_setup_room) 30
 # sign-off with 24.0 ps of setup (signoff-top-8); the LVT buffer cost
 # u_port1/dep_ready about 20 ps of setup at the slow corner. With the SLVT
 # buffer on u_port1/dep_ready at -6.9 ps, the hold pass left -0.5 ps (trial
-# eco-top-15).
+# eco-top-15). An endpoint under 0 ps whose setup leaves less than 25 ps for
+# the LVT buffer takes the SLVT one where setup keeps 15 ps: in run mean-1 the
+# second round left u_port1/dep_ready at -3.0 ps of hold with 17.9 ps of setup,
+# and sign-off read -1.8 ps there (signoff-top-13).
 set eco(later_hold_mend_slack) 8
 set eco(later_hold_mend_setup_room) 25
-set eco(later_hold_buffers) {{0 BUFx2_ASAP7_75t_L} {8 BUFx2_ASAP7_75t_SL}}
+set eco(later_hold_buffers) {{0 BUFx2_ASAP7_75t_L} {8 BUFx2_ASAP7_75t_SL 15}}
 
 # Route the whole top again on its guides after the repair. Routing only what
 # changed stopped at the same count from the fourth iteration to the 64th
