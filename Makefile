@@ -201,13 +201,28 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
 	$(call run_step,$*,5_1_extract,SOURCE_DB=$(BUILD)/$*/5_eco.odb SPEF=$(BUILD)/$*/5_eco.spef \
 	  $(OPENROAD) flow/extract.tcl)
 
+# Clock slew mend of the partition on its repaired database (flow/clock_mend.tcl):
+# a clock buffer of its own for each register clock pin over the level's limit
+# at the typical corner; the partition's fill starts from it
+FINISH_SOURCE_tsched_part := 5_mend
+FINISH_SOURCE_tsched_top := 5_eco
+$(BUILD)/%/stamps/mend: $(BUILD)/%/5_eco.odb $(BUILD)/%/5_eco.spef flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \
+    flow/%.mend.tcl flow/clock_mend.tcl $(CONSTRAINTS_DIR)/%.func.sdc FORCE
+	$(call stamp)
+
+$(BUILD)/%/5_mend.odb: $(BUILD)/%/stamps/mend
+	$(call run_step,$*,5_11_clock_mend,SOURCE_DB=$(BUILD)/$*/5_eco.odb SPEF=$(BUILD)/$*/5_eco.spef \
+	  OUTPUT=5_mend $(OPENROAD) flow/clock_mend.tcl)
+
+$(BUILD)/tsched_part/stamps/final: $(BUILD)/tsched_part/5_mend.odb
+
 # Fill, GDS and DEF
 $(BUILD)/%/stamps/final: $(BUILD)/%/5_eco.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/finish.tcl \
     $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp)
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/final.gds &: $(BUILD)/%/stamps/final
-	$(call run_step,$*,6_finish,$(OPENROAD) flow/finish.tcl)
+	$(call run_step,$*,6_finish,FINISH_SOURCE=$(FINISH_SOURCE_$*) $(OPENROAD) flow/finish.tcl)
 
 # Partition views: abstract LEF and one Liberty per corner, each in its own session
 $(BUILD)/tsched_part/stamps/views: $(BUILD)/tsched_part/$(PART_VIEW_STAGE).odb flow/common.tcl \

@@ -625,9 +625,9 @@ The die is a rectangle of about 2.5:1. The four partitions sit in a row along
 the south edge and the north strip holds the top logic and the eight flow-table
 SRAMs. The sizes below are derived from the synthesized cell counts at
 ``ENTRIES_PER_BANK`` = 8, as read by runs ``signoff-part-4`` and
-``signoff-top-2``. The floorplan stage sizes both levels from the same netlists,
+``signoff-top-2``. The floorplan stage sizes the top from its netlist,
 counting each flop at the size of the scan flop that replaces it after
-synthesis.
+synthesis, and gives the partition the fixed core below.
 
 Partition
 ---------
@@ -646,7 +646,9 @@ The core keeps an aspect of 112:92 (1.22:1). Its height is rounded to a whole
 number of 1.08 um steps (four rows) and its width is rounded up to the same
 step, which gives 132.84 x 109.08 um (14,490 um^2, 46.8% full at the start).
 With a margin of 1.08 um on every side the partition is 135.00 x 111.24 um
-(15,017 um^2).
+(15,017 um^2). The partition keeps this core on the present synthesis, which
+fills it to 47.2% at the start; sized again from it at 47%, the core would be
+one step wider.
 
 The first estimate was about 28,000 cells, namely about 5,000 scan flops and
 23,000 other cells of about 0.08 um^2, which needed 3,700 um^2 and gave a

@@ -2,7 +2,10 @@
 source [file dirname [info script]]/common.tcl
 
 read_timing_views slow
-read_db $stage_dir/5_eco.odb
+# The level's last stage before the fill (FINISH_SOURCE, 5_eco unless the
+# Makefile names another)
+set source_stage [expr {[info exists ::env(FINISH_SOURCE)] && $::env(FINISH_SOURCE) != "" ? $::env(FINISH_SOURCE) : "5_eco"}]
+read_db $stage_dir/$source_stage.odb
 
 # Fill empty sites with decaps and fillers
 set fill_cells {}

@@ -4,7 +4,7 @@ ECO_PART_DIR := $(BUILD)/tsched_part_eco
 ECO_TOP_DIR := $(BUILD)/tsched_top_eco
 ECO_PART_DESIGN ?= designs/tsched_part_eco.json
 ECO_SOURCE_DIR ?= $(BUILD)/tsched_part
-ECO_SOURCE_STAGE ?= 5_eco
+ECO_SOURCE_STAGE ?= 5_mend
 # The base's threshold swap leaves SLVT flops in the database, so the patch
 # stage reads their Liberty beside the synthesis libraries
 ECO_LIBERTY = $(SYNTH_LVT_LIBS) $(SYNTH_SLVT_LIBS) $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
