@@ -20,39 +20,36 @@ start = "build/tsched_part/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the base's multiplexers of the eligible time, left without loads by the revised E, are removed"
 except = [
-  "_42405_", "_42404_", "_42402_", "_42411_", "_42410_", "_42409_", "_42416_", "_42415_", "_42414_",
-  "_42422_", "_42421_", "_42420_", "_42428_", "_42427_", "_42426_", "_42434_", "_42433_", "_42432_",
-  "_42440_", "_42439_", "_42438_", "_72152_", "_72151_", "_72150_", "_72149_", "_72148_", "_72147_",
-  "_72146_", "_72145_", "_72144_", "_72143_", "_72142_", "_72141_", "_72140_", "_72139_", "_72138_",
-  "_72136_", "_72135_", "_72134_", "_72133_", "_72132_", "_42108_", "_42107_", "_42100_", "_42099_",
-  "_42098_", "_41878_", "_41877_", "_41761_", "_41760_", "_41759_", "_42126_", "_42125_", "_42120_",
-  "_42119_", "_42118_", "_42117_", "_42116_", "_42112_", "_42111_", "_42138_", "_42137_", "_42136_",
-  "_42135_", "_42134_", "_42132_", "_42131_", "_42129_", "_42128_", "_42152_", "_42151_", "_42150_",
-  "_42149_", "_42148_", "_42147_", "_42146_", "_42145_", "_42144_", "_42143_", "_42142_", "_42170_",
-  "_42169_", "_42167_", "_42166_", "_42165_", "_42164_", "_42163_", "_42161_", "_42160_", "_42159_",
-  "_42157_", "_42156_", "_42155_", "_42184_", "_42183_", "_42182_", "_42181_", "_42180_", "_42179_",
-  "_42178_", "_42176_", "_42175_", "_42174_", "_42173_", "_42172_", "_42171_", "_42195_", "_42194_",
-  "_42193_", "_42192_", "_42191_", "_42190_", "_42189_", "_42188_", "_42187_", "_42186_", "_42446_",
-  "_42445_", "_42444_", "_42208_", "_42207_", "_42206_", "_42205_", "_42204_", "_42203_", "_42202_",
-  "_42201_", "_42200_", "_42199_", "_42198_", "_42197_", "_42196_", "_42220_", "_42219_", "_42218_",
-  "_42217_", "_42216_", "_42215_", "_42214_", "_42213_", "_42212_", "_42211_", "_42231_", "_42230_",
-  "_42229_", "_42228_", "_42227_", "_42226_", "_42225_", "_42224_", "_42223_", "_42222_", "_42240_",
-  "_42239_", "_42238_", "_42237_", "_42236_", "_42235_", "_42234_", "_42257_", "_42256_", "_42255_",
-  "_42253_", "_42252_", "_42251_", "_42250_", "_42249_", "_42248_", "_42247_", "_42246_", "_42158_",
-  "_42245_", "_42244_", "_42243_", "_42154_", "_42242_", "_42267_", "_42266_", "_42265_", "_42264_",
-  "_42263_", "_42262_", "_42261_", "_42260_", "_42259_", "_42279_", "_42278_", "_42277_", "_42274_",
-  "_42272_", "_42271_", "_42269_", "_42268_", "_42290_", "_42289_", "_42288_", "_42287_", "_42285_",
-  "_42284_", "_42282_", "_42281_", "_42302_", "_42301_", "_42104_", "_41698_", "_42300_", "_42299_",
-  "clone7110", "_42298_", "_42297_", "_42296_", "_42294_", "_42293_", "_42292_", "_42291_", "_42316_",
-  "_42315_", "_42314_", "_42313_", "_42168_", "_42311_", "_42310_", "_42309_", "_42308_", "_42307_",
-  "_42306_", "_42305_", "_42304_", "_42153_", "_42452_", "_42451_", "_42450_", "_42328_", "_42327_",
-  "_42326_", "_42325_", "_42324_", "_42323_", "_42322_", "place5138", "_42319_", "_42106_", "_42318_",
-  "_42123_", "_42342_", "_42341_", "_42340_", "_42339_", "_42338_", "_42337_", "_42336_", "_42334_",
-  "_42333_", "_42332_", "_42331_", "_42330_", "_42329_", "_42105_", "_42356_", "_42355_", "_42353_",
-  "_42362_", "_42361_", "_42360_", "_42367_", "_42366_", "_42365_", "_42373_", "_42372_", "_42371_",
-  "_42379_", "_42378_", "_42377_", "_42385_", "_42384_", "_42383_", "_42392_", "_42391_", "_42390_",
-  "_42398_", "_42397_", "_42396_", "_42458_", "_42457_", "place4998", "_42122_", "_42121_", "_42456_",
-  "_42350_", "_42114_", "place5141", "place5144", "_42095_", "place5147",
+  "FILLER_*", "_41530_", "_41529_", "_41528_", "_41536_", "_41535_", "_41534_", "_41542_", "_41541_",
+  "_41540_", "_41548_", "_41547_", "_41546_", "_41554_", "_41553_", "_41552_", "_41560_", "_41559_",
+  "_41558_", "_41566_", "_41565_", "_41564_", "_70400_", "_70399_", "_70398_", "_70397_", "_70396_",
+  "_70395_", "_70394_", "_70393_", "_70392_", "_70391_", "_70389_", "_70388_", "_70387_", "_70386_",
+  "_70385_", "_70384_", "_70383_", "_70382_", "_70381_", "_70380_", "_41267_", "_41266_", "_41265_",
+  "_41260_", "_41259_", "_41256_", "_41255_", "_41228_", "_41171_", "_41170_", "_41169_", "_41166_",
+  "_40959_", "_40955_", "_40954_", "_41287_", "_41283_", "_41280_", "_41279_", "_41277_", "_41276_",
+  "_41270_", "_41296_", "_41293_", "_41292_", "_41291_", "_41290_", "_41289_", "_41288_", "_41305_",
+  "_41303_", "_41302_", "_41301_", "_41299_", "_41298_", "_41297_", "_41315_", "_41311_", "_41310_",
+  "_41309_", "_41308_", "_41307_", "_41306_", "_41325_", "_41323_", "_41322_", "_41321_", "_41320_",
+  "_41319_", "_41318_", "_41317_", "_41316_", "_41335_", "_41334_", "_41333_", "_41332_", "_41331_",
+  "_41330_", "_41329_", "_41328_", "_41327_", "_41572_", "_41571_", "_41570_", "_41343_", "_41341_",
+  "_41340_", "_41339_", "_41338_", "_41337_", "_41336_", "_41352_", "_41351_", "_41350_", "_41349_",
+  "place4993", "_41348_", "_41347_", "_41346_", "_41345_", "_41344_", "_41362_", "_41361_", "place4725",
+  "_41360_", "_41358_", "_41357_", "_41356_", "_41355_", "_41354_", "_41353_", "_41378_", "_41377_",
+  "_41376_", "_41374_", "_41372_", "_41371_", "_41370_", "_41369_", "_41368_", "_41367_", "_41365_",
+  "_41364_", "_41388_", "_41387_", "_41386_", "_41384_", "_41383_", "_41382_", "_41381_", "_41380_",
+  "_41379_", "_41397_", "_41396_", "_41395_", "_41394_", "_41393_", "_41392_", "_41391_", "_41390_",
+  "_41389_", "_41406_", "_41405_", "_41404_", "_41403_", "_41402_", "_41401_", "place5000", "_41400_",
+  "_41399_", "_41398_", "_41416_", "_41414_", "_41413_", "_41412_", "_41411_", "_41410_", "_41409_",
+  "_41408_", "_41407_", "_41425_", "_41424_", "_41423_", "_41422_", "_41421_", "_41420_", "_41419_",
+  "_41418_", "_41417_", "_41436_", "_41433_", "_41432_", "_41431_", "_41430_", "_41429_", "_41428_",
+  "_41427_", "_41426_", "_41578_", "_41577_", "_41576_", "_41449_", "_41448_", "_41447_", "_41446_",
+  "_41445_", "_41444_", "_41443_", "_41442_", "_41441_", "_41165_", "_41440_", "_41439_", "_41438_",
+  "_41437_", "_41465_", "_41464_", "_41463_", "_41462_", "_41461_", "place4998", "_41460_", "_41459_",
+  "_41458_", "_41457_", "_41455_", "_41453_", "_41452_", "_41451_", "_41450_", "_41482_", "_41481_",
+  "_41479_", "_41488_", "_41487_", "_41486_", "_41494_", "_41493_", "_41492_", "_41500_", "_41499_",
+  "_41498_", "_41506_", "_41505_", "_41504_", "_41512_", "_41511_", "_41510_", "_41518_", "_41517_",
+  "_41516_", "_41524_", "_41523_", "_41522_", "_41584_", "_41583_", "_40956_", "_41582_", "place4992",
+  "_41366_", "_41168_", "_41363_", "_41272_", "place4995"
 ]
 
 # At most 400 cells added or moved, as the specification's ECO section allows
