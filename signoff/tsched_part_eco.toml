@@ -20,7 +20,7 @@ start = "build/tsched_part/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the base's multiplexers of the eligible time, left without loads by the revised E, are removed"
 except = [
-  "FILLER_*", "_41530_", "_41529_", "_41528_", "_41536_", "_41535_", "_41534_", "_41542_", "_41541_",
+  "_41530_", "_41529_", "_41528_", "_41536_", "_41535_", "_41534_", "_41542_", "_41541_",
   "_41540_", "_41548_", "_41547_", "_41546_", "_41554_", "_41553_", "_41552_", "_41560_", "_41559_",
   "_41558_", "_41566_", "_41565_", "_41564_", "_70400_", "_70399_", "_70398_", "_70397_", "_70396_",
   "_70395_", "_70394_", "_70393_", "_70392_", "_70391_", "_70389_", "_70388_", "_70387_", "_70386_",
