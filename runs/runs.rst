@@ -1330,3 +1330,36 @@ record of each run is named in the last column.
      - -
      - -
      - Run mend-1: the mended reset hole, late order and grant order, with rst_n at 500 ps
+   * - core-1
+     - tsched_part
+     - f095c43
+     - final on the specification's core (die 15,017 um^2) with the clock slew mend; signoff-part-18 SIGNOFF PASS
+     - +8.8 (sign-off)
+     - -
+     - +6.1
+     - 0
+     - 0
+     - 5,721.7 (cells)
+     - Run core-1: the partition on the specification's core, and the top built again on it
+   * - core-1 eco
+     - tsched_part_eco
+     - fadf392
+     - ECO patch on core-1's mended partition, 381 cells added; signoff-part-eco-11 SIGNOFF PASS
+     - +8.5 (sign-off)
+     - -
+     - +6.1
+     - 0
+     - 0
+     - 5,737.3 (cells)
+     - Run core-1: the partition on the specification's core, and the top built again on it
+   * - core-1 top-3
+     - tsched_top
+     - f095c43
+     - final with one repair round instead of two and no hold round; signoff-top-14 SIGNOFF FAIL (rst_n, slew, port skew, hold)
+     - -76.8 (sign-off)
+     - -228.5
+     - -4.4
+     - 0
+     - 0
+     - -
+     - Run core-1: the partition on the specification's core, and the top built again on it

@@ -1,47 +1,47 @@
 name,figure,value
 tsched_part,bench_departures_per_kcycle,1000
 tsched_part,bench_insert_cycles,9
-tsched_part,cell_area_um2,5722.5
-tsched_part,core_area_um2,14608
-tsched_part,die_area_um2,15137.5
+tsched_part,cell_area_um2,5721.66
+tsched_part,core_area_um2,14490.2
+tsched_part,die_area_um2,15017.4
 tsched_part,excepted_endpoints,0
 tsched_part,exceptions,1
-tsched_part,hold_slack_ns,0.008967
+tsched_part,hold_slack_ns,0.00611
 tsched_part,period_ns,1.111
-tsched_part,power_mw,38.8269
-tsched_part,setup_slack_ns,0.010387
+tsched_part,power_mw,38.8
+tsched_part,setup_slack_ns,0.008753
 tsched_part,synth_cells,40813
 tsched_part,timed_endpoints,27949
-tsched_part,wire_length_um,206446
+tsched_part,wire_length_um,207727
 tsched_part_eco,bench_departures_per_kcycle,1000
 tsched_part_eco,bench_insert_cycles,9
-tsched_part_eco,cell_area_um2,5736.52
+tsched_part_eco,cell_area_um2,5737.26
 tsched_part_eco,core_area_um2,14490.2
 tsched_part_eco,die_area_um2,15017.4
-tsched_part_eco,eco_cells,372
+tsched_part_eco,eco_cells,381
 tsched_part_eco,excepted_endpoints,0
 tsched_part_eco,exceptions,1
-tsched_part_eco,hold_slack_ns,0.001148
+tsched_part_eco,hold_slack_ns,0.00611
 tsched_part_eco,period_ns,1.111
-tsched_part_eco,power_mw,38.4086
-tsched_part_eco,setup_slack_ns,0.010899
-tsched_part_eco,synth_cells,40482
-tsched_part_eco,timed_endpoints,27344
-tsched_part_eco,wire_length_um,223812
+tsched_part_eco,power_mw,38.4783
+tsched_part_eco,setup_slack_ns,0.008499
+tsched_part_eco,synth_cells,41375
+tsched_part_eco,timed_endpoints,27949
+tsched_part_eco,wire_length_um,211631
 tsched_top,bench_departures_per_kcycle,1000
 tsched_top,bench_insert_cycles,9
-tsched_top,cell_area_um2,4575.25
+tsched_top,cell_area_um2,4609.95
 tsched_top,core_area_um2,134165
 tsched_top,die_area_um2,135919
 tsched_top,excepted_endpoints,0
 tsched_top,exceptions,1
-tsched_top,hold_slack_ns,-0.001823
+tsched_top,hold_slack_ns,-0.004369
 tsched_top,period_ns,1.111
-tsched_top,power_mw,224.654
-tsched_top,setup_slack_ns,0.009186
-tsched_top,synth_cells,28089
-tsched_top,timed_endpoints,29428
-tsched_top,wire_length_um,411618
+tsched_top,power_mw,224.624
+tsched_top,setup_slack_ns,-0.076751
+tsched_top,synth_cells,28215
+tsched_top,timed_endpoints,29508
+tsched_top,wire_length_um,412761
 tsched_top_eco,bench_departures_per_kcycle,1000
 tsched_top_eco,bench_insert_cycles,9
 tsched_top_eco,cell_area_um2,4583

@@ -8,32 +8,33 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed partition of run mend-1 (commit 1cd694a) after its repair: flow-state SRAMs dark in the north, eligibility unit flops blue, eligibility sorter orange, deadline sorter red](runs/pictures/tsched_part_mend1.png)
+![Routed partition of run core-1 (commit f095c43) after its repair and clock mend, on the specification's core: flow-state SRAMs dark in the north, eligibility unit flops blue, eligibility sorter orange, deadline sorter red](runs/pictures/tsched_part_core1.png)
 
 ## Status
 
-The design is **not signed off** at either level, in either revision. No level is SIGNOFF PASS.
+The design is **not signed off** as a whole. The base partition is **SIGNOFF PASS** (signoff-part-18);
+the top, the ECO partition and the ECO top are not.
 
 The RTL changed at commit a160a1d (issue 26): the register port no longer takes an access at the aclk
 edge that starts a core reset, late entries leave in a late order that does not age (design review V1),
 and each port's queue grants its skid heads oldest first (design review V3). `rst_n` is timed at the
-interface's 500 ps at the top (e817850). The figures below come from run **mend-1** (record "Run mend-1:
-the mended reset hole, late order and grant order, with rst_n at 500 ps"), built on a new machine from
-empty build folders. The top was not routed on this RTL yet, so the top's and the ECO top's figures,
-flat timing and the hand-off views are not available; run mean-1's figures (commit b6fbd31) describe the
-RTL before a160a1d and are kept only in their record.
+interface's 500 ps at the top (e817850). The figures below come from run **core-1** (record "Run core-1:
+the partition on the specification's core, and the top built again on it"), at commits f095c43 (flow)
+and fadf392 (the ECO partition's sign-off list): the partition on the specification's fixed core
+(1e3dd69) with a clock slew mend after its repair (f095c43), the ECO partition patched into it, and the
+top built on it with **one repair round instead of the flow's two, and no hold round**, since its
+second round would not have ended before this landing. The top's misses below that a second round
+addresses (slew, port skew, hold) come from that shortcut; `rst_n` does not.
 
-* Base partition (commit 1cd694a): SIGNOFF FAIL on one row, goals (signoff-part-16): the die is 15,138 um^2 against the goal's 15,100, since the floorplan is sized from the synthesized area at 47% utilization and the late order's flops took the core one row step larger than the specification's 132.84 x 109.08 um. Every other row passes, the mutants included (26 of 30): setup +10.4 ps, hold +9.0 ps, port skew 25.2 ps, clock slew 29.7 ps, IR drop 0.81%, DRC, LVS, equivalence, gate simulation and clocks pass. Setting the core to the specification's size, which holds the cells at 47.2%, needs a new partition build.
-* ECO partition: not rebuilt: its build on the new base was in its patch stage at this landing. Its frozen except list in `signoff/tsched_part_eco.toml` still names the old base's cells and must take the list that the patch stage prints.
-* Top: built to its clock tree stage on the final partition (top-2, 1cd694a); its routing was stopped
-  at this landing. `rst_n` misses by 72.1 to 121.7 ps at the partitions' `rst_n` pins at that
-  stage: after the interface's 500 ps, the top's tree to the outer partitions takes about 200 ps and
-  each partition keeps about 480 ps for its own tree and synchronous resets (its pin budget is 600 ps). A
-  partition built to 750 ps missed by 96 ps at 2,537 of its reset endpoints, so the budget stays 600 ps
-  and the miss is listed (`signoff/pending`, `tsched_top:slack`). The new path from `rst_n` to the AXI
-  readies meets at that stage (+20.1 ps). `dep0_ready` to `dep2_ready` read -4.4 to -5.2 ps of hold at the
-  fast corner there, as in run mean-1 before its repair rounds.
-* ECO top, flat timing, hand-off views: not rebuilt on this RTL.
+* Base partition (f095c43): **SIGNOFF PASS** (signoff-part-18): die 135.00 x 111.24 um (15,017 um^2),
+  setup +8.8 ps (rst_n into the deadline sorter's clock gate), hold +6.1 ps, port skew 27.8 ps, clock
+  slew 34.5 ps, IR drop 0.90%, power 38.8 mW, mutants 26 of 30 (86.7%) and 20 of 20 in control logic,
+  DRC, LVS, equivalence, gate simulation and clocks pass. The run before it (signoff-part-17) failed one
+  register clock pin at 74.9 ps of slew, which the new clock mend stage takes to 10.1 ps.
+* ECO partition: **SIGNOFF PASS** (signoff-part-eco-11, fadf392): 381 cells added, none moved, 265 removed (at most 400 added and moved); setup +8.5 ps, hold +6.1 ps, port skew 29.2 ps, clock slew 34.5 ps, IR drop 0.90%, power 38.5 mW, mutants 26 of 30 and 19 of 20, frozen check, DRC, LVS, equivalence and gate simulation pass.
+* Top (f095c43): **SIGNOFF FAIL** (signoff-top-14): setup -76.8 ps at `u_port3/rst_n` (4 endpoints, listed as open), hold -4.4 ps at the fast corner at a scan input of `u_csr.enqueue_count` (3 endpoints), slew over the limit at three pins (740 ps at `wire11770/A`), port skew 57.3 ps at six crossbar registers (at most 55.55); clock slew 54.7 ps, IR drop 1.50%, power 224.6 mW, DRC, LVS, routing, equivalence, gate simulation, mutants and goals pass; its levels row read the partition's PASS and failed only on a pending row left from run mend-1, since removed.
+* ECO top: @ECO_TOP@
+* Flat timing, the bump map check and the hand-off views were not run on this RTL.
 
 The RTL is frozen at commit a160a1d: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
@@ -47,41 +48,45 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 | sustained departures per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench workload |
 | enqueue to insertion without contention | at most 11 cycles | 9 | 9 | bench workload |
 | coverage of lines and branches | 90% | 100% and 100% at both levels | pass | fn-part, fn-top, fn-part-eco |
-| mutants caught, all and control | 85% and 70% | top pass; partition 26 of 30 (86.7%) and 20 of 20 | partition 26 of 30 and 19 of 20 | fn-top, mutants runs at 33b8df7 |
-| partition setup, slow corner | 0 ps or better | +10.4 ps | not rebuilt | signoff-part-16 (mend-1, 1cd694a) |
-| partition hold, fast corner | 0 ps or better | +9.0 ps | not rebuilt | signoff-part-16 (mend-1, 1cd694a) |
-| partition IR drop | 1% | 0.81% | not rebuilt | signoff-part-16 (mend-1, 1cd694a) |
-| partition DRC, LVS, equivalence, clocks | clean | pass | not rebuilt | signoff-part-16 (mend-1, 1cd694a) |
-| ECO cells added and moved per partition | at most 400 | | not rebuilt |  |
-| `rst_n` at the top, 500 ps budget | met | -72.1 to -121.7 ps at the partitions' pins at the tree stage (open) | not built | top-2 (1cd694a) |
-| top setup, hold, slew, IR drop, clock slew, port skew | as limited | not built on this RTL | not built | |
+| mutants caught, all and control | 85% and 70% | top pass; partition 26 of 30 (86.7%) and 20 of 20 | partition 26 of 30 and 19 of 20 | fn-top; signoff-part-18, signoff-part-eco-11 (core-1) |
+| partition setup, slow corner | 0 ps or better | +8.8 ps | +8.5 ps | signoff-part-18, signoff-part-eco-11 (core-1) |
+| partition hold, fast corner | 0 ps or better | +6.1 ps | +6.1 ps | signoff-part-18, signoff-part-eco-11 (core-1) |
+| partition IR drop | 1% | 0.90% | 0.90% | signoff-part-18, signoff-part-eco-11 (core-1) |
+| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-18, signoff-part-eco-11 (core-1) |
+| ECO cells added and moved per partition | at most 400 | | 381 added, 0 moved, 265 removed | ECO patch stage of run core-1 |
+| `rst_n` at the top, 500 ps budget | met | -76.8 ps at `u_port3/rst_n` (4 endpoints, open) | @ECO_RST@ | signoff-top-14, signoff-top-eco-7 (core-1) |
+| top setup, hold, slew, IR drop, clock slew, port skew | as limited | setup -76.8 ps (rst_n), hold -4.4 ps, 3 pins over the slew limit, port skew 57.3 ps (fail); clock slew 54.7 ps, IR 1.50% (pass) | @ECO_TOP_ROW@ | signoff-top-14, signoff-top-eco-7 (core-1) |
 | flat timing across the hierarchy | setup and hold met | not run on this RTL | not run | |
-| flow-state SRAM to eligible time | 80 ps for the ECO | +120.2 ps, 307.0 um^2 free beside the SRAMs (pass) | | `make check-eco-room` on mend-1's partition |
+| flow-state SRAM to eligible time | 80 ps for the ECO | +120.2 ps, 307.0 um^2 free beside the SRAMs on mend-1's partition (pass; not run on core-1's) | +53.4 ps after the patch | `make check-eco-room` on mend-1; ECO patch stage of core-1 |
 | scan chains | at most 1,000 flops | 887 in the partition's longest chain before a160a1d; 5,440 flops in six chains now | | specification, Scan |
 | four-state reset | no control output unknown | pass | pass | CI rehearsal of c21da0c |
-| power | | partition 38.83 mW | | signoff-part-16 (mend-1, 1cd694a) |
+| power | | partition 38.8 mW; top 224.6 mW | | signoff-part-18, signoff-top-14 (core-1) |
 
 ### Open items
 
-* The partition's die is 15,138 um^2 against the goal of 15,100 (signoff-part-16): the floorplan takes its
-  size from the synthesized area, which the late order raised by one row step. Next: give the core the
-  specification's 132.84 x 109.08 um and build the partition again.
-
-* `rst_n` at 500 ps does not fit the reset tree across the die with each partition's own tree behind it
-  (about 200 ps plus 480 ps after the 500 ps); the miss is at the top's partition pins. Meeting it needs a
-  change of architecture (a registered reset ahead of the partitions changes the reset's timing at the
-  ports) or of the budget.
-* The top, the ECO top, flat timing, the bump map check and the hand-off views have not been built on the
-  RTL of a160a1d. The top's last figures (run mean-1, old RTL) had hold -1.8 ps on `dep1_ready` at the fast
-  corner, where the partitions' clock pins trail the top's registers' mean (`flat_timing:hierarchy` and
-  `tsched_top:slack` in `signoff/pending`).
+* `rst_n` at 500 ps does not fit: the top misses by 76.8 ps at `u_port3/rst_n` (signoff-top-14). The
+  partitions' `rst_n` pins lie up to 338 um from the top's pin, and the top's reset tree takes 140 to
+  210 ps to them; inside the partition the worst `rst_n` path ends at the deadline sorter's clock gate
+  enable, whose clock arrives 143 ps before the registers' reference, and the validity counts'
+  synchronous resets follow within 6 ps (partition slack +8.8 ps at its 600 ps pin budget). A partition
+  built to 750 ps missed by 96 ps (run mend-1). Meeting it needs a change of architecture (clock-gate
+  enables and synchronous resets fed from a reset register, which changes the shortest reset the block
+  accepts) or of the budget.
+* The top took one repair round instead of two and no hold round (run core-1, for time). Its sign-off
+  fails on three slow pins (740 ps at `wire11770/A`, a repair buffer of the first round), port skew
+  57.3 ps against 55.55 at six crossbar registers, and hold -4.4 ps at a scan input of `u_csr`; the
+  flow's second round repairs slew to a wider margin, splits clock leaves again and mends hold. Next:
+  `make tsched_top` with both rounds on core-1's partition (about 3.5 h), then the ECO top.
+* The top's stages up to routing were built on the partition's views before the clock mend, which
+  moved the clock of one internal register (`insert_len[4]`); its repair, swap and sign-off read the
+  views after it. A plain `make tsched_top` now builds the top again from its floorplan.
+* The top's later hold mend now falls back to an SLVT buffer where setup is short for the LVT one
+  (86438bd); run core-1 did not run the later round, so it is untried.
 * The directed review bench `late_join` fails: it expects the late head to depart first, which the room
   rule does not allow (it departs fourth at the earliest). `late_order` and `grant_order` pass.
 * The reference model orders late entries by the cycle in which they became late, while the design gives
   a late entry behind a waiting one a later place (specification, Late entries). No case file reaches the
   difference; `late_group` checks the design's rule directly.
-* The port-ready paths at the partition read 15.5 ps worse at sign-off than in the flow until 60c7a0b,
-  because the flow read the SDC before the wires; the partition's repair now reads them as sign-off does.
 * Commits from c98baa7 on have not run through one `make signoff` from a clean checkout.
 * The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
   regions per queue and channel missed setup by 373 ps without routing globally (record "Top-level
@@ -119,7 +124,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make ci` | the landing checks that CI runs, in three groups side by side: `signoff run --only lock,design,bench,coverage,mutants` at each level, and the four-state check, the partition through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check (also on a damaged copy, which must fail), and the ECO revision check |
 | `make signoff` | every level from a clean checkout to GDS and views, the bump map check, a full `signoff run` of each level, and the project's checks below |
 | `make tsched_part`, `make tsched_top` | one level to GDS; the partition's LEF and slow, typical and fast Liberty are written each in its own session (`build/tsched_part/views/`) |
-| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps threshold flavours (the worst setup paths to SLVT; at the top also the clock balance, hold and slew, in sessions of their own); the top takes two repair rounds (`ECO_ROUNDS_tsched_top`), the partition one; at the top each round also trims the trunk and the SRAMs' clock lead, and the second puts repeaters on slow partition inputs and mends hold up to 8 ps |
+| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps threshold flavours (the worst setup paths to SLVT; at the top also the clock balance, hold and slew, in sessions of their own); the top takes two repair rounds (`ECO_ROUNDS_tsched_top`), the partition one; at the top each round also trims the trunk and the SRAMs' clock lead, and the second puts repeaters on slow partition inputs and mends hold up to 8 ps; the partition then gives each register clock pin over 55 ps of slew at the typical corner a clock buffer of its own (`5_mend.odb`, `flow/clock_mend.tcl`), from which its fill starts |
 | `make check-xprop` | four-state Icarus simulation of the RTL in which no control output may be unknown after reset, then the same on two copies with a register left out of reset, which must fail |
 | `make check-scan-tsched_part`, `check-scan-tsched_top`, `check-scan-damaged` | shifts patterns through every scan chain of a level's final netlist (the top with the partition linked in), and through a copy with a cut chain, which must fail |
 | `make check-flat-timing`, `check-flat-timing-faults` | flat timing of both levels' final netlists with each instance's SPEF at the slow and fast corners, with the departure and port-ready paths; then on a missing SPEF and a shortened period, which must fail |
@@ -132,7 +137,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make check-xprop-eco` | four-state simulation of the ECO RTL with its bench, and of the ECO partition's netlist in the RTL top on the kit's cell models, each also on a damaged copy, which must fail |
 | `make tsched_top_eco` | the ECO revision's top: the frozen base top, with its GDS merged again with the ECO partition's |
 | `make handoff` | GDS, LEF, Liberty at three corners, netlist, SPEF and SDC of each revision and level, in `build/handoff/` |
-| `make tsched_part_eco` | the ECO revision's partition: synthesis of the patched RTL with its new gates mapped apart, the patch built into the base's routed database (`build/tsched_part/5_eco.odb`) with every base cell locked, routing of what changed, GDS and views (`build/tsched_part_eco/`); its detailed routing needs about 15 GB |
+| `make tsched_part_eco` | the ECO revision's partition: synthesis of the patched RTL with its new gates mapped apart, the patch built into the base's routed and mended database (`build/tsched_part/5_mend.odb`) with every base cell locked, routing of what changed, GDS and views (`build/tsched_part_eco/`); its detailed routing needs about 15 GB |
 | `make eco-rtl`, `check-eco-revisions` | the ECO revision's RTL and bench, patched in a copy (`build/eco`); each revision's bench on each revision's RTL, where the crossed pairs must fail |
 
 The test command is `make ci`; CI runs it at 14 threads. Set `THREADS` to pin the thread count
