@@ -136,7 +136,11 @@ All runs are at 8 threads unless said.
    * - signoff-top-eco-7
      - f095c43
      - ``signoff run signoff/tsched_top_eco.toml -j 4 --record``
-     - @TOPECO7@
+     - not ended at the landing; its finished rows: electrical and clocks
+       fail as at the top, slack open (setup -77.0 ps at
+       ``u_port3/rst_n``, hold -4.4 ps), LVS, routing, equivalence, gate
+       simulation, bench, coverage, frozen and grid pass; power, IR drop,
+       mutants, DRC and levels did not report
    * - signoff-part-eco-11
      - fadf392
      - ``signoff run signoff/tsched_part_eco.toml -j 4 --record``

@@ -12,8 +12,8 @@ one hardened partition, `tsched_part`, placed four times with four flow-state SR
 
 ## Status
 
-The design is **not signed off** as a whole. The base partition is **SIGNOFF PASS** (signoff-part-18);
-the top, the ECO partition and the ECO top are not.
+The design is **not signed off** as a whole. The base partition (signoff-part-18) and the ECO partition
+(signoff-part-eco-11) are **SIGNOFF PASS**; the top and the ECO top are not.
 
 The RTL changed at commit a160a1d (issue 26): the register port no longer takes an access at the aclk
 edge that starts a core reset, late entries leave in a late order that does not age (design review V1),
@@ -33,7 +33,7 @@ addresses (slew, port skew, hold) come from that shortcut; `rst_n` does not.
   register clock pin at 74.9 ps of slew, which the new clock mend stage takes to 10.1 ps.
 * ECO partition: **SIGNOFF PASS** (signoff-part-eco-11, fadf392): 381 cells added, none moved, 265 removed (at most 400 added and moved); setup +8.5 ps, hold +6.1 ps, port skew 29.2 ps, clock slew 34.5 ps, IR drop 0.90%, power 38.5 mW, mutants 26 of 30 and 19 of 20, frozen check, DRC, LVS, equivalence and gate simulation pass.
 * Top (f095c43): **SIGNOFF FAIL** (signoff-top-14): setup -76.8 ps at `u_port3/rst_n` (4 endpoints, listed as open), hold -4.4 ps at the fast corner at a scan input of `u_csr.enqueue_count` (3 endpoints), slew over the limit at three pins (740 ps at `wire11770/A`), port skew 57.3 ps at six crossbar registers (at most 55.55); clock slew 54.7 ps, IR drop 1.50%, power 224.6 mW, DRC, LVS, routing, equivalence, gate simulation, mutants and goals pass; its levels row read the partition's PASS and failed only on a pending row left from run mend-1, since removed.
-* ECO top: @ECO_TOP@
+* ECO top: built (the frozen top's database read again on the ECO partition's abstract, its GDS merged with the ECO partition's) and not signed off: signoff-top-eco-7 had not ended at this landing; its finished rows show the top's misses (setup -77.0 ps at `u_port3/rst_n`, hold -4.4 ps, the same three slow pins, port skew 57.3 ps) and pass LVS, routing, equivalence, gate simulation, bench and coverage; its power, IR drop, mutants, DRC and levels rows did not report.
 * Flat timing, the bump map check and the hand-off views were not run on this RTL.
 
 The RTL is frozen at commit a160a1d: from there, an RTL change needs a reason from a report, a review or a
@@ -54,8 +54,8 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 | partition IR drop | 1% | 0.90% | 0.90% | signoff-part-18, signoff-part-eco-11 (core-1) |
 | partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-18, signoff-part-eco-11 (core-1) |
 | ECO cells added and moved per partition | at most 400 | | 381 added, 0 moved, 265 removed | ECO patch stage of run core-1 |
-| `rst_n` at the top, 500 ps budget | met | -76.8 ps at `u_port3/rst_n` (4 endpoints, open) | @ECO_RST@ | signoff-top-14, signoff-top-eco-7 (core-1) |
-| top setup, hold, slew, IR drop, clock slew, port skew | as limited | setup -76.8 ps (rst_n), hold -4.4 ps, 3 pins over the slew limit, port skew 57.3 ps (fail); clock slew 54.7 ps, IR 1.50% (pass) | @ECO_TOP_ROW@ | signoff-top-14, signoff-top-eco-7 (core-1) |
+| `rst_n` at the top, 500 ps budget | met | -76.8 ps at `u_port3/rst_n` (4 endpoints, open) | -77.0 ps at `u_port3/rst_n` (signoff-top-eco-7, unfinished) | signoff-top-14, signoff-top-eco-7 (core-1) |
+| top setup, hold, slew, IR drop, clock slew, port skew | as limited | setup -76.8 ps (rst_n), hold -4.4 ps, 3 pins over the slew limit, port skew 57.3 ps (fail); clock slew 54.7 ps, IR 1.50% (pass) | setup -77.0 ps, hold -4.4 ps, 3 slow pins, port skew 57.3 ps (signoff-top-eco-7, unfinished) | signoff-top-14, signoff-top-eco-7 (core-1) |
 | flat timing across the hierarchy | setup and hold met | not run on this RTL | not run | |
 | flow-state SRAM to eligible time | 80 ps for the ECO | +120.2 ps, 307.0 um^2 free beside the SRAMs on mend-1's partition (pass; not run on core-1's) | +53.4 ps after the patch | `make check-eco-room` on mend-1; ECO patch stage of core-1 |
 | scan chains | at most 1,000 flops | 887 in the partition's longest chain before a160a1d; 5,440 flops in six chains now | | specification, Scan |
