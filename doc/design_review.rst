@@ -176,10 +176,13 @@ The directed bench of an open case fails until its fix is made.
        became late 2.6 ms earlier. A late head that migrates also goes behind
        deadline entries that became late after it.
      - medium
-     - Late entries take a place in a late order that counts cycles and does
-       not age, kept as order bits between the bank heads and a 3-bit group
-       count in each deadline-sorter entry (specification, Late entries).
-     - ``late_order``, and the directed benches ``late_order`` and
+     - Every entry that becomes late stores a count of the cycles in which
+       entries became late, which does not age. Late bank heads migrate by
+       it, and the deadline sorter inserts a late entry by it, so late entries
+       leave in the order in which they became late (specification, Late
+       entries).
+     - ``late_order``, ``late_group``, ``late_behind_late`` and
+       ``late_behind_waiting``, and the directed benches ``late_order`` and
        ``late_join``; ``late_join`` expects the late head to depart first,
        which the room rule does not allow (it departs fourth), and fails
    * - V2

@@ -352,16 +352,20 @@ resource, and says so where the order is free.
      - Equal keys within one bank, and equal deadlines, keep insertion order.
        Between bank heads with equal keys the lower bank goes first.
    * - Several bank heads eligible in one cycle
-     - A late head goes before any head that is not late. Among the rest, the
-       head with the earliest key migrates. The others wait for later cycles.
+     - A late head goes before any head that is not late. Among late heads,
+       the one that became late first migrates, and keys decide only between
+       heads that became late in the same cycle. Among heads that are not late,
+       the one with the earliest key migrates. The others wait for later
+       cycles.
    * - An insertion and a migration in one bank in one cycle
      - Both take place.
    * - An entry becomes eligible, or late, in the cycle in which a new eligible,
        or late, entry is inserted
      - A new entry that is eligible at once takes its place by key among the
        entries that become eligible at its insertion, behind those with an
-       equal key. A new late entry goes by its place in the late order (see
-       Late entries in the Torrent-SCHED specification).
+       equal key. A new late entry goes behind every late entry that became
+       late no later than it, and ahead of those that become late in that
+       cycle (see Late entries in the Torrent-SCHED specification).
    * - A migration while the deadline sorter is full
      - It waits. A migration starts only when the registered deadline-sorter
        count plus the occupied migration register is below 24, so it starts

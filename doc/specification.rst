@@ -354,19 +354,19 @@ an insertion or a removal.
 
 Each cycle, when the deadline sorter will have room, the eligible bank head with
 the earliest key moves into the migration register. When any eligible head is
-late, only the late heads take part, and the head with the earliest place in
-the late order wins (see Late entries). Keys decide only between late heads of
-the same place. The heads are compared in a fixed tree (bank 0 against 1, 2
-against 3, then the two winners), and a tie goes to the lower bank. Late heads
-go first, and by place rather than by key, because keys that waited through a
-long port-ready stall can alias in the modulo compare. The room rule uses
+late, only the late heads take part, and the head that became late first wins
+(see Late entries). Keys decide only between late heads that became late in the
+same cycle. The heads are compared in a fixed tree (bank 0 against 1, 2 against
+3, then the two winners), and a tie goes to the lower bank. Late heads go first,
+and by late order rather than by key, because keys that waited through a long
+port-ready stall can alias in the modulo compare. The room rule uses
 registered values only. A migration starts when the deadline-sorter count plus the occupied migration register is
 below 24. An insertion and a migration may use the same bank in one cycle.
 
 Deadline sorter
 ===============
 
-The deadline sorter has 24 entries of D, a late flag, a 3-bit group count (see
+The deadline sorter has 24 entries of D, a late flag, a 10-bit late order (see
 Late entries), flow[8:0], the length and a valid bit. Entry 0 drives ``dep_valid``, ``dep_flow`` and ``dep_len``
 directly. Apart from late entries (see Late entries below), the entries are
 ordered by D, and equal deadlines keep insertion order. A new entry goes in
@@ -481,46 +481,45 @@ In the eligibility sorter, every entry that was eligible in the cycle before
 and whose D is earlier than the sorter's now - 2^17 gets its late flag, and the
 flag migrates with the entry. In the deadline sorter every entry whose D is
 earlier than now - 2^17 becomes late, with one comparator per entry. The late
-entries form the front of the deadline sorter in the order of their places in
-the late order, and the rest follow by D.
+entries form the front of the deadline sorter, in the order in which they became
+late, and the rest follow by D.
 
-Every late entry takes a place in the late order, counted in cycles:
+Each partition counts the cycles in which any entry of its two sorters becomes
+late, in a 10-bit late order count. An entry that becomes late stores the count
+of that cycle, in the bank entries, in the migration register and in the
+deadline-sorter entries alike, and keeps it until it departs. Entries that
+became late in the same cycle store the same value. The count moves only when an
+entry becomes late, so it does not age, however long a stall lasts.
 
-* A deadline-sorter entry takes its place in the first cycle in which its
-  stored late flag is set.
-* A bank head takes its place in the first cycle in which it is late at the
-  head of its bank.
-* The late entries directly behind a head when it takes its place, with no
-  entry that is not late between them and the head, share that place. The
-  head and these entries form a group, which leaves the bank in order.
-* Any other late entry of a bank takes its place when it reaches the head.
+Late entries are ordered by the stored count, compared modulo 2^10:
 
-A place counts from the late flag of the unit that holds the entry, so it is
-later than the cycle in which the entry became late for an entry that became
-late behind a head that was not yet late, behind an entry that is not late, or
-after its head took its place, and for an entry whose flag was not yet set when
-it entered the migration register, which takes its place in the deadline
-sorter. An entry with a later deadline can then leave first. A migrating late entry goes
-into the deadline sorter behind every late entry of an earlier or equal place
-and ahead of every late entry of a later place, including those that become
-late in the same cycle. Entries that become late in the deadline sorter in the
-same cycle keep their order by D.
+* A bank still lets its entries leave only in its own order, so an entry never
+  leaves the eligibility sorter ahead of an entry in front of it in its bank.
+* Among late bank heads, the one with the earliest count migrates, and keys
+  decide only between equal counts.
+* A migrating late entry goes into the deadline sorter behind every late entry
+  with an earlier or equal count and ahead of every late entry with a later
+  count, including those that become late in the same cycle.
+* Entries that become late in the deadline sorter in the same cycle keep their
+  order by D, and they go behind every late entry already there.
 
-The order uses no timestamp, so it does not age during a stall. Each bank keeps
-a placed flag for its head, and the sorter keeps one bit for each ordered pair
-of banks, set when one head took its place in an earlier cycle than the other.
-When a deadline-sorter entry becomes late it records in its group count the
-number of late bank heads. The groups that those heads lead all have earlier
-places than the entry and migrate ahead of every entry with a later place. The
-migration register marks the last entry of each group, and every count above
-zero drops by one when such an entry is inserted. A migrating late entry
-therefore goes ahead of exactly the late entries whose count is above zero. A
-count never exceeds the four banks, so 3 bits hold it for any number of entries
-per bank.
+The flags of the two sorters follow now by up to two cycles, so entries whose
+flags were set within two cycles of each other may keep either order.
+
+The compare is exact while the late entries of a partition became late within
+512 counted cycles of each other. A stall cannot reach this. With
+``dep_ready`` low no entry departs, so no more than the 57 entries of the two
+sorters and the migration register can become late, and a late entry in the
+deadline sorter departs after at most the 23 late entries in front of it. The
+span grows only while a late entry waits in its bank behind a head that is not
+late, since late heads of other banks migrate first. That head becomes late at
+most 2^18 + 2^17 ticks after the entry behind it. If more than 512 cycles in
+which entries become late pass in that time, the waiting entry compares as
+later than the newest late entries and departs behind them.
 
 A late entry that waits in the eligibility sorter cannot pass the entry that
 the port already shows. When ``dep_ready`` rises and stays high on a full
-deadline sorter, a late bank head with an earlier place than every
+deadline sorter, a late bank head that became late before every
 deadline-sorter entry departs fourth, since three entries leave while it waits
 for room and passes the migration register.
 

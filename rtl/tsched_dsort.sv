@@ -7,11 +7,11 @@ module tsched_dsort
   input  logic                 rst_n,
   input  logic                 test_enable,
   input  logic [TIME_BITS-1:0] late_limit,
-  input  logic [AHEAD_BITS-1:0] late_heads,
+  input  logic [LATE_ORDER_BITS-1:0] late_order,
   input  logic                 in_valid,
   input  logic [TIME_BITS-1:0] in_deadline,
   input  logic                 in_late,
-  input  logic                 in_last,
+  input  logic [LATE_ORDER_BITS-1:0] in_order,
   input  logic [PORT_FLOW_BITS-1:0]           in_flow,
   input  logic [LENGTH_BITS-1:0]          in_len,
   output logic                 dep_valid,
@@ -19,7 +19,8 @@ module tsched_dsort
   output logic [LENGTH_BITS-1:0]          dep_len,
   input  logic                 dep_ready,
   output logic [4:0]           count,
-  output logic                 departed
+  output logic                 departed,
+  output logic                 turning_late
 );
 
   localparam int ENTRIES = DSORT_ENTRIES;
@@ -28,8 +29,8 @@ module tsched_dsort
   localparam int DEADLINE_LSB = 0;
   localparam int FLOW_LSB = DEADLINE_LSB + TIME_BITS;
   localparam int LEN_LSB = FLOW_LSB + PORT_FLOW_BITS;
-  localparam int AHEAD_LSB = LEN_LSB + LENGTH_BITS;
-  localparam int LATE_BIT = AHEAD_LSB + AHEAD_BITS;
+  localparam int ORDER_LSB = LEN_LSB + LENGTH_BITS;
+  localparam int LATE_BIT = ORDER_LSB + LATE_ORDER_BITS;
   localparam int VALID_BIT = LATE_BIT + 1;
   localparam int ENTRY_BITS = VALID_BIT + 1;
 
@@ -37,6 +38,13 @@ module tsched_dsort
     logic [TIME_BITS-1:0] difference;
     difference = a - b;
     return difference[TIME_BITS-1];
+  endfunction
+
+  function automatic logic order_earlier(input logic [LATE_ORDER_BITS-1:0] a,
+                                         input logic [LATE_ORDER_BITS-1:0] b);
+    logic [LATE_ORDER_BITS-1:0] difference;
+    difference = a - b;
+    return difference[LATE_ORDER_BITS-1];
   endfunction
 
   logic                  gated_clk;
@@ -52,9 +60,9 @@ module tsched_dsort
   logic [ENTRIES-1:0]    valid;
   logic [ENTRIES-1:0]    late;
   logic [ENTRIES-1:0][TIME_BITS-1:0] deadline;
-  logic [ENTRIES-1:0][AHEAD_BITS-1:0] ahead;
+  logic [ENTRIES-1:0][LATE_ORDER_BITS-1:0] order;
   logic [ENTRIES-1:0]    late_next;
-  logic [ENTRIES-1:0]    passed;
+  logic [ENTRIES-1:0]    turning;
   logic [ENTRIES-1:0]    behind;
   logic [ENTRIES-1:0]    behind_previous;
   logic [ENTRIES-1:0]    behind_next;
@@ -76,41 +84,39 @@ module tsched_dsort
       valid[i] = stored[VALID_BIT];
       late[i] = stored[LATE_BIT];
       deadline[i] = stored[DEADLINE_LSB +: TIME_BITS];
-      ahead[i] = stored[AHEAD_LSB +: AHEAD_BITS];
+      order[i] = stored[ORDER_LSB +: LATE_ORDER_BITS];
     end
   end
 
-  // Update late flags and counts
-  // An entry that becomes late records the number of late bank heads. Each of them and
-  // the entries that share its place took their places before this entry, and they
-  // migrate ahead of every later one. The last entry of each such group takes one off
-  // the count. updated[i+1] holds entry i, with an empty entry at each end of the array.
+  // Update late flags
+  // An entry that turns late records the late order count of this cycle. updated[i+1]
+  // holds entry i, with an empty entry at each end of the array.
   always_comb begin
     updated[0] = '0;
     for (int i = 0; i < ENTRIES; i++) begin
+      turning[i] = valid[i] & !late[i] & earlier(deadline[i], late_limit);
       late_next[i] = late[i] | earlier(deadline[i], late_limit);
-      passed[i] = in_valid & in_late & in_last & (|ahead[i]);
       refreshed = entry[i];
       refreshed[LATE_BIT] = late_next[i];
-      if (late[i]) begin
-        refreshed[AHEAD_LSB +: AHEAD_BITS] = ahead[i] - AHEAD_BITS'(passed[i]);
-      end else begin
-        refreshed[AHEAD_LSB +: AHEAD_BITS] = late_heads;
+      if (turning[i]) begin
+        refreshed[ORDER_LSB +: LATE_ORDER_BITS] = late_order;
       end
       updated[i+1] = refreshed;
     end
     updated[ENTRIES+1] = '0;
   end
 
+  assign turning_late = |turning;
+
   // Place the new entry
-  // A late entry goes behind the late entries whose count is zero and ahead of the rest,
-  // including those that become late in this cycle. Any other entry goes behind every
-  // late one and behind on-time entries whose deadline is not later than its own, so
-  // equal deadlines keep arrival order.
+  // A late entry goes behind the late entries whose order is not later than its own and
+  // ahead of the rest, including those that turn late in this cycle. Any other entry goes
+  // behind every late one and behind on-time entries whose deadline is not later than its
+  // own, so equal deadlines keep arrival order.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (in_late) begin
-        behind[i] = valid[i] & late[i] & !(|ahead[i]);
+        behind[i] = valid[i] & late[i] & !order_earlier(in_order, order[i]);
       end else begin
         behind[i] = valid[i] & (late_next[i] | !earlier(in_deadline, deadline[i]));
       end
@@ -126,7 +132,7 @@ module tsched_dsort
     new_entry[DEADLINE_LSB +: TIME_BITS] = in_deadline;
     new_entry[FLOW_LSB +: PORT_FLOW_BITS] = in_flow;
     new_entry[LEN_LSB +: LENGTH_BITS] = in_len;
-    new_entry[AHEAD_LSB +: AHEAD_BITS] = '0;
+    new_entry[ORDER_LSB +: LATE_ORDER_BITS] = in_order;
     new_entry[LATE_BIT] = in_late;
     new_entry[VALID_BIT] = 1'b1;
   end

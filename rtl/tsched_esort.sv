@@ -9,6 +9,7 @@ module tsched_esort
   input  logic [TIME_BITS-1:0] now,
   input  logic [TIME_BITS-1:0] now_next,
   input  logic [TIME_BITS-1:0] late_limit_next,
+  input  logic [LATE_ORDER_BITS-1:0] late_order,
   input  logic                 insert_valid,
   input  logic [TIME_BITS-1:0] insert_key,
   input  logic [TIME_BITS-1:0] insert_deadline,
@@ -18,14 +19,14 @@ module tsched_esort
   output logic                 migrate_valid,
   output logic [TIME_BITS-1:0] migrate_deadline,
   output logic                 migrate_late,
-  output logic                 migrate_last,
+  output logic [LATE_ORDER_BITS-1:0] migrate_order,
   output logic [PORT_FLOW_BITS-1:0]           migrate_flow,
   output logic [LENGTH_BITS-1:0]          migrate_len,
   output logic                 credit,
   output logic                 inserted,
   output logic                 dropped,
   output logic [5:0]           count,
-  output logic [AHEAD_BITS-1:0] late_heads
+  output logic                 turning_late
 );
 
   localparam int LAST = ENTRIES_PER_BANK - 1;
@@ -36,6 +37,13 @@ module tsched_esort
     return difference[TIME_BITS-1];
   endfunction
 
+  function automatic logic order_earlier(input logic [LATE_ORDER_BITS-1:0] a,
+                                         input logic [LATE_ORDER_BITS-1:0] b);
+    logic [LATE_ORDER_BITS-1:0] difference;
+    difference = a - b;
+    return difference[LATE_ORDER_BITS-1];
+  endfunction
+
   logic                        insert_eligible;
   logic                        insert_eligible_next;
   logic [BANKS-1:0]            bank_insert;
@@ -43,16 +51,13 @@ module tsched_esort
   logic [BANKS-1:0]            head_ready;
   logic [BANKS-1:0]            head_late;
   logic [BANKS-1:0]            late_head;
-  logic [BANKS-1:0]            placed;
-  logic [BANKS-1:0]            placing;
-  logic [BANKS-1:0]            next_shares;
-  logic [BANKS*BANKS-1:0]      placed_first;
-  logic [BANKS*BANKS-1:0]      placed_first_next;
-  logic [BANKS*BANKS-1:0]      by_place;
+  logic [BANKS-1:0]            bank_turning;
+  logic [BANKS*BANKS-1:0]      head_before;
   logic                        any_late;
   logic [BANKS-1:0]            candidate;
   logic [BANKS-1:0][TIME_BITS-1:0] head_key;
   logic [BANKS-1:0][TIME_BITS-1:0] head_deadline;
+  logic [BANKS-1:0][LATE_ORDER_BITS-1:0] head_order;
   logic [BANKS-1:0][PORT_FLOW_BITS-1:0] head_flow;
   logic [BANKS-1:0][LENGTH_BITS-1:0] head_len;
   logic [BANKS-1:0][ENTRIES_PER_BANK-1:0] occupied;
@@ -72,7 +77,7 @@ module tsched_esort
   logic                        start;
   logic [TIME_BITS-1:0]        chosen_deadline;
   logic                        chosen_late;
-  logic                        chosen_last;
+  logic [LATE_ORDER_BITS-1:0]  chosen_order;
   logic [PORT_FLOW_BITS-1:0]                  chosen_flow;
   logic [LENGTH_BITS-1:0]                 chosen_len;
 
@@ -122,50 +127,29 @@ module tsched_esort
   assign any_late = |late_head;
   assign candidate = head_ready & (head_late | {BANKS{!any_late}});
 
-  // Place each new late head in the late order
-  // A head takes its place in the first cycle in which it is late at the head, unless it
-  // shares the place of the head it follows. Bit x * BANKS + y of placed_first is set
-  // when head x took its place in an earlier cycle than head y.
-  assign placing = late_head & ~placed;
+  // Report entries that turn late in any bank
+  assign turning_late = |bank_turning;
 
+  // Compare each pair of heads
+  // Late heads go by late order, and by key only when their orders are equal. Bit
+  // x * BANKS + y of head_before is set when head x goes before head y.
   always_comb begin
-    placed_first_next = '0;
+    head_before = '0;
     for (int x = 0; x < BANKS; x++) begin
       for (int y = 0; y < BANKS; y++) begin
-        if (x != y && placing[y] && !placing[x]) begin
-          placed_first_next[x*BANKS+y] = placed[x];
-        end else if (x != y && !placing[x]) begin
-          placed_first_next[x*BANKS+y] = placed_first[x*BANKS+y];
+        if (x != y) begin
+          head_before[x*BANKS+y] = any_late
+            ? order_earlier(head_order[x], head_order[y])
+              | ((head_order[x] == head_order[y]) & earlier(head_key[x], head_key[y]))
+            : earlier(head_key[x], head_key[y]);
         end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      placed <= '0;
-      placed_first <= '0;
-    end else begin
-      placed <= late_head & (~bank_remove | next_shares);
-      placed_first <= placed_first_next;
-    end
-  end
-
-  // Count the late heads for entries that become late in the deadline sorter
-  always_comb begin
-    late_heads = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      late_heads = late_heads + AHEAD_BITS'(late_head[b]);
-    end
-  end
-
-  // Order late heads by place before key
-  // by_place comes from registered state, so it adds one gate after each key compare.
-  assign by_place = {(BANKS*BANKS){any_late}} & placed_first_next;
-
   // Pick the earliest candidate head
-  // All six key compares run in parallel; the second level only selects among them.
-  // Late heads compare keys only when their places are equal. A tie goes to the lower bank.
+  // All compares run in parallel, and the second level only selects among them. A tie
+  // goes to the lower bank.
   always_comb begin
     logic earlier_1_0;
     logic earlier_3_2;
@@ -174,12 +158,12 @@ module tsched_esort
     logic earlier_3_0;
     logic earlier_3_1;
 
-    earlier_1_0 = by_place[1*BANKS+0] | (!by_place[0*BANKS+1] & earlier(head_key[1], head_key[0]));
-    earlier_3_2 = by_place[3*BANKS+2] | (!by_place[2*BANKS+3] & earlier(head_key[3], head_key[2]));
-    earlier_2_0 = by_place[2*BANKS+0] | (!by_place[0*BANKS+2] & earlier(head_key[2], head_key[0]));
-    earlier_2_1 = by_place[2*BANKS+1] | (!by_place[1*BANKS+2] & earlier(head_key[2], head_key[1]));
-    earlier_3_0 = by_place[3*BANKS+0] | (!by_place[0*BANKS+3] & earlier(head_key[3], head_key[0]));
-    earlier_3_1 = by_place[3*BANKS+1] | (!by_place[1*BANKS+3] & earlier(head_key[3], head_key[1]));
+    earlier_1_0 = head_before[1*BANKS+0];
+    earlier_3_2 = head_before[3*BANKS+2];
+    earlier_2_0 = head_before[2*BANKS+0];
+    earlier_2_1 = head_before[2*BANKS+1];
+    earlier_3_0 = head_before[3*BANKS+0];
+    earlier_3_1 = head_before[3*BANKS+1];
 
     low_ready = candidate[0] | candidate[1];
     high_ready = candidate[2] | candidate[3];
@@ -205,13 +189,13 @@ module tsched_esort
   always_comb begin
     chosen_deadline = '0;
     chosen_late = 1'b0;
-    chosen_last = 1'b0;
+    chosen_order = '0;
     chosen_flow = '0;
     chosen_len = '0;
     for (int b = 0; b < BANKS; b++) begin
       chosen_deadline = chosen_deadline | ({TIME_BITS{bank_remove[b]}} & head_deadline[b]);
       chosen_late = chosen_late | (bank_remove[b] & head_late[b]);
-      chosen_last = chosen_last | (bank_remove[b] & !next_shares[b]);
+      chosen_order = chosen_order | ({LATE_ORDER_BITS{bank_remove[b]}} & head_order[b]);
       chosen_flow = chosen_flow | ({PORT_FLOW_BITS{bank_remove[b]}} & head_flow[b]);
       chosen_len = chosen_len | ({LENGTH_BITS{bank_remove[b]}} & head_len[b]);
     end
@@ -225,6 +209,7 @@ module tsched_esort
       .test_enable     (test_enable),
       .now_next        (now_next),
       .late_limit_next (late_limit_next),
+      .late_order      (late_order),
       .insert_valid    (bank_insert[b]),
       .insert_eligible (insert_eligible),
       .insert_eligible_next (insert_eligible_next),
@@ -233,12 +218,12 @@ module tsched_esort
       .insert_flow     (insert_flow),
       .insert_len      (insert_len),
       .remove          (bank_remove[b]),
-      .placing         (placing[b]),
       .head_ready      (head_ready[b]),
       .head_key        (head_key[b]),
       .head_deadline   (head_deadline[b]),
       .head_late       (head_late[b]),
-      .next_shares     (next_shares[b]),
+      .head_order      (head_order[b]),
+      .turning_late    (bank_turning[b]),
       .head_flow       (head_flow[b]),
       .head_len        (head_len[b]),
       .occupied        (occupied[b])
@@ -250,7 +235,7 @@ module tsched_esort
     if (start) begin
       migrate_deadline <= chosen_deadline;
       migrate_late <= chosen_late;
-      migrate_last <= chosen_last;
+      migrate_order <= chosen_order;
       migrate_flow <= chosen_flow;
       migrate_len <= chosen_len;
     end

@@ -8,6 +8,7 @@ module tsched_esort_bank
   input  logic                        test_enable,
   input  logic [TIME_BITS-1:0]        now_next,
   input  logic [TIME_BITS-1:0]        late_limit_next,
+  input  logic [LATE_ORDER_BITS-1:0]  late_order,
   input  logic                        insert_valid,
   input  logic                        insert_eligible,
   input  logic                        insert_eligible_next,
@@ -16,12 +17,12 @@ module tsched_esort_bank
   input  logic [PORT_FLOW_BITS-1:0]   insert_flow,
   input  logic [LENGTH_BITS-1:0]      insert_len,
   input  logic                        remove,
-  input  logic                        placing,
   output logic                        head_ready,
   output logic [TIME_BITS-1:0]        head_key,
   output logic [TIME_BITS-1:0]        head_deadline,
   output logic                        head_late,
-  output logic                        next_shares,
+  output logic [LATE_ORDER_BITS-1:0]  head_order,
+  output logic                        turning_late,
   output logic [PORT_FLOW_BITS-1:0]   head_flow,
   output logic [LENGTH_BITS-1:0]      head_len,
   output logic [ENTRIES_PER_BANK-1:0] occupied
@@ -59,9 +60,10 @@ module tsched_esort_bank
   logic [ENTRIES+1:0]    late_updated;
   logic [ENTRIES-1:0]    eligible_next;
   logic [ENTRIES-1:0]    late_next;
-  logic [ENTRIES-1:0]    shared;
-  logic [ENTRIES+1:0]    shared_updated;
-  logic [ENTRIES-1:0]    shared_next;
+  logic [ENTRIES-1:0]    turning;
+  logic [ENTRIES-1:0][LATE_ORDER_BITS-1:0] order;
+  logic [ENTRIES+1:0][LATE_ORDER_BITS-1:0] order_updated;
+  logic [ENTRIES-1:0][LATE_ORDER_BITS-1:0] order_next;
   logic [ENTRIES-1:0]    behind;
   logic [ENTRIES-1:0]    behind_previous;
   logic [ENTRIES-1:0]    behind_next;
@@ -88,31 +90,25 @@ module tsched_esort_bank
 
   // Update eligible and late flags for the next cycle
   // The flags are compared against the time base of the next cycle and stored, so the
-  // insertion path and the bank's clock-gate enable see registered flags only. Index i+1
-  // holds entry i, with an empty entry at each end of the array.
+  // insertion path and the bank's clock-gate enable see registered flags only. An entry
+  // that turns late records the late order count of this cycle. Index i+1 holds entry i,
+  // with an empty entry at each end of the array.
   always_comb begin
     shifted[0] = '0;
     eligible_updated[0] = 1'b0;
     late_updated[0] = 1'b0;
+    order_updated[0] = '0;
     for (int i = 0; i < ENTRIES; i++) begin
       shifted[i+1] = entry[i];
+      turning[i] = valid[i] & eligible[i] & !late[i] & earlier(deadline[i], late_limit_next);
       eligible_updated[i+1] = eligible[i] | !earlier(now_next, key[i]);
-      late_updated[i+1] = late[i] | (eligible[i] & earlier(deadline[i], late_limit_next));
+      late_updated[i+1] = late[i] | turning[i];
+      order_updated[i+1] = turning[i] ? late_order : order[i];
     end
     shifted[ENTRIES+1] = '0;
     eligible_updated[ENTRIES+1] = 1'b0;
     late_updated[ENTRIES+1] = 1'b0;
-  end
-
-  // Mark the entries that share the head's place in the late order
-  // When the head takes its place, every entry that is already late is marked to share
-  // it. The marks are set again when a head that does not share takes its own place.
-  always_comb begin
-    shared_updated[0] = 1'b0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      shared_updated[i+1] = placing ? late[i] : shared[i];
-    end
-    shared_updated[ENTRIES+1] = 1'b0;
+    order_updated[ENTRIES+1] = '0;
   end
 
   // Place the new entry
@@ -167,9 +163,9 @@ module tsched_esort_bank
       late_next[i] = (take_previous[i] & late_updated[i])
                    | (take_own[i] & late_updated[i+1])
                    | (take_next[i] & late_updated[i+2]);
-      shared_next[i] = (take_previous[i] & shared_updated[i])
-                     | (take_own[i] & shared_updated[i+1])
-                     | (take_next[i] & shared_updated[i+2]);
+      order_next[i] = ({LATE_ORDER_BITS{take_previous[i]}} & order_updated[i])
+                    | ({LATE_ORDER_BITS{take_own[i]}} & order_updated[i+1])
+                    | ({LATE_ORDER_BITS{take_next[i]}} & order_updated[i+2]);
     end
   end
 
@@ -190,18 +186,21 @@ module tsched_esort_bank
     end
   end
 
-  // Store flags on the free-running clock
+  // Store flags and late order on the free-running clock
   // They change without an insertion or removal, so they stay out of the gated group.
+  // The order of an entry that is not late is never read, so it needs no reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eligible <= '0;
       late <= '0;
-      shared <= '0;
     end else begin
       eligible <= eligible_next;
       late <= late_next;
-      shared <= shared_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    order <= order_next;
   end
 
   // Drive head and occupancy
@@ -209,7 +208,8 @@ module tsched_esort_bank
   assign head_key = entry[0][KEY_LSB +: TIME_BITS];
   assign head_deadline = entry[0][DEADLINE_LSB +: TIME_BITS];
   assign head_late = late[0];
-  assign next_shares = valid[1] & late[1] & shared_updated[2];
+  assign head_order = order[0];
+  assign turning_late = |turning;
   assign head_flow = entry[0][FLOW_LSB +: PORT_FLOW_BITS];
   assign head_len = entry[0][LEN_LSB +: LENGTH_BITS];
   assign occupied = valid;

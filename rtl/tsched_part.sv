@@ -49,6 +49,9 @@ module tsched_part
     sorter_now <= now;
   end
 
+  // Late order count, advanced by the sorters below
+  logic [LATE_ORDER_BITS-1:0] late_order;
+
   // Eligibility unit
   logic        insert_valid;
   logic [19:0] insert_key;
@@ -80,10 +83,11 @@ module tsched_part
   logic        migrate_valid;
   logic [19:0] migrate_deadline;
   logic        migrate_late;
-  logic        migrate_last;
+  logic [LATE_ORDER_BITS-1:0] migrate_order;
   logic [8:0]  migrate_flow;
   logic [13:0] migrate_len;
-  logic [2:0]  late_heads;
+  logic        bank_turning;
+  logic        dsort_turning;
 
   tsched_esort u_esort (
     .clk              (clk),
@@ -92,6 +96,7 @@ module tsched_part
     .now              (sorter_now),
     .now_next         (now),
     .late_limit_next  (late_limit),
+    .late_order       (late_order),
     .insert_valid     (insert_valid),
     .insert_key       (insert_key),
     .insert_deadline  (insert_deadline),
@@ -101,14 +106,14 @@ module tsched_part
     .migrate_valid    (migrate_valid),
     .migrate_deadline (migrate_deadline),
     .migrate_late     (migrate_late),
-    .migrate_last     (migrate_last),
+    .migrate_order    (migrate_order),
     .migrate_flow     (migrate_flow),
     .migrate_len      (migrate_len),
     .credit           (crd_ret),
     .inserted         (event_insert),
     .dropped          (event_drop),
     .count            (esort_count),
-    .late_heads       (late_heads)
+    .turning_late     (bank_turning)
   );
 
   // Deadline sorter
@@ -117,11 +122,11 @@ module tsched_part
     .rst_n       (rst_n),
     .test_enable (scan_en),
     .late_limit  (late_limit),
-    .late_heads  (late_heads),
+    .late_order  (late_order),
     .in_valid    (migrate_valid),
     .in_deadline (migrate_deadline),
     .in_late     (migrate_late),
-    .in_last     (migrate_last),
+    .in_order    (migrate_order),
     .in_flow     (migrate_flow),
     .in_len      (migrate_len),
     .dep_valid   (dep_valid),
@@ -129,8 +134,20 @@ module tsched_part
     .dep_len     (dep_len),
     .dep_ready   (dep_ready),
     .count       (dsort_count),
-    .departed    (event_depart)
+    .departed    (event_depart),
+    .turning_late (dsort_turning)
   );
+
+  // Count the cycles in which an entry turns late
+  // Each entry that turns late records the count, and both sorters order late entries by
+  // it. The count moves only when an entry turns late, so it does not age in a stall.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      late_order <= '0;
+    end else if (bank_turning | dsort_turning) begin
+      late_order <= late_order + 1'b1;
+    end
+  end
 
   // Drive scan outputs low until the chains are stitched
   assign scan_out = '0;

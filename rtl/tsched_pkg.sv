@@ -7,7 +7,6 @@ package tsched_pkg;
   localparam int BANKS = 4;
   localparam int SLOTS = BANKS * ENTRIES_PER_BANK;
   localparam int DSORT_ENTRIES = 24;
-  localparam int AHEAD_BITS = $clog2(BANKS + 1);
 
   // Timestamps
   localparam int TIME_BITS = 20;
@@ -15,6 +14,7 @@ package tsched_pkg;
   localparam int STATE_BITS = TIME_BITS + FRACTION_BITS;
   localparam int LATE_MARGIN = 2 ** 17;
   localparam int WINDOW_LIMIT = 2 ** 18;
+  localparam int LATE_ORDER_BITS = 10;
 
   // Request fields
   localparam int FLOW_BITS = 11;
