@@ -1597,11 +1597,11 @@ module tsched_tb;
     time_to(265000);
     if (departure_log_count[0] != 0) fail("late_group: a packet departed while dep0_ready was low");
 
-    // Expect the group, then the heads that took later places, then bank 3's last entry
+    // Expect the group, then bank 3's last entry, which became late before the heads of banks 0 and 1
     for (int index = 0; index < 7; index++) expected[index] = sorted[4 * index + 3];
-    expected[7] = sorted[0];
-    expected[8] = sorted[1];
-    expected[9] = sorted[31];
+    expected[7] = sorted[31];
+    expected[8] = sorted[0];
+    expected[9] = sorted[1];
 
     // Release the port and check the order of every departure
     departure_log_count[0] = 0;
@@ -1625,7 +1625,148 @@ module tsched_tb;
         end
       end
     end
-    $display("late_group: departures 4 to 13 are bank 3's group, the heads of banks 0 and 1, then bank 3's last entry");
+    $display("late_group: departures 4 to 13 are bank 3's group, bank 3's last entry, then the heads of banks 0 and 1");
+    drain(2000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
+  // Move the time base forward one tick a cycle from a held value
+  task automatic time_tick(input int cycles);
+    for (int step = 0; step < cycles; step++) begin
+      @(posedge clk);
+      time_target = time_target + 1;
+    end
+    repeat (3) @(posedge clk);
+  endtask
+
+  // Check that departures first to last of port 0 are the 24 packets of the deadline-sorter fill
+  task automatic expect_fill(input string name, input int first, input int last, input int first_flow);
+    for (int position = first; position <= last; position++) begin
+      int flow;
+      flow = packet_flow[departure_log[0][position]];
+      if (flow < first_flow || flow >= first_flow + 24) begin
+        fail($sformatf("%s: departure %0d is flow %0d, expected a packet of the deadline-sorter fill", name,
+                       position + 1, flow));
+      end
+    end
+  endtask
+
+  // Write the bounds and the unregulated flows of the two late-entry cases
+  // Flows 1 and 2 take the classes given, flows 3 to 5 class 1 and the fill flows 256 to 279 class 0.
+  task automatic setup_late_flows(input logic [3:0] first_class, input logic [3:0] second_class);
+    write_expect(16'h0040, 32'd0, 4'hF, 0);
+    write_expect(16'h0044, 32'd262143, 4'hF, 0);
+    write_expect(16'h0048, 32'd200000, 4'hF, 0);
+    write_expect(16'h8000 + 16'(1 * 4), {first_class, 28'd0}, 4'hF, 0);
+    write_expect(16'h8000 + 16'(2 * 4), {second_class, 28'd0}, 4'hF, 0);
+    for (int flow = 3; flow <= 5; flow++) write_expect(16'h8000 + 16'(flow * 4), 32'h1000_0000, 4'hF, 0);
+    for (int index = 0; index < 24; index++) write_expect(16'h8000 + 16'((256 + index) * 4), 32'h0, 4'hF, 0);
+  endtask
+
+  // Packet of each of the flows 1 to 5 in the late-entry cases
+  int late_packet [6];
+
+  // Fill port 0's deadline sorter at tick 100, then enter flow 1 in bank 0, flows 3 to 5 in banks 1 to 3
+  // and flow 2 behind flow 1 in bank 0
+  // A new entry goes to the emptiest bank by registered occupancy, so the requests are 12 cycles apart,
+  // beyond the insertion latency.
+  task automatic enter_late_cases(input string name);
+    @(negedge clk);
+    dep_ready[0] = 1'b0;
+    time_held = 1'b1;
+    departure_log_count[0] = 0;
+
+    // Start from the next wrap of the time base when a test ran before
+    if (tbase > 100) time_to(0);
+    time_to(100);
+    fill_deadline_sorter(256, 100);
+    time_to(1100);
+    enqueue(0, 1, 64, 1'b0, -1, 0, 0, 1'b0);
+    late_packet[1] = packet_count - 1;
+    for (int flow = 3; flow <= 5; flow++) begin
+      repeat (12) @(posedge clk);
+      enqueue(0, flow, 64, 1'b0, -1, 0, 0, 1'b0);
+      late_packet[flow] = packet_count - 1;
+    end
+    repeat (12) @(posedge clk);
+    time_to(1103);
+    enqueue(0, 2, 64, 1'b0, -1, 0, 0, 1'b0);
+    late_packet[2] = packet_count - 1;
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'((24 << 8) | 5), '1, 0);
+    $display("%s: 24 deadline entries held, flows 1 and 2 in bank 0 from ticks 1,100 and 1,103", name);
+    $display("%s: flows 3 to 5 in banks 1 to 3 from tick 1,100", name);
+  endtask
+
+  // Release port 0 and log the 29 departures
+  task automatic release_late_cases(input string name);
+    if (departure_log_count[0] != 0) fail($sformatf("%s: a packet departed while dep0_ready was low", name));
+    departure_log_count[0] = 0;
+    @(negedge clk);
+    dep_ready[0] = 1'b1;
+    wait_departures(0, 29, 1000);
+    $display("%s: flows 1 to 5 depart as numbers %0d %0d %0d %0d %0d of 29", name,
+             departure_position(0, late_packet[1]) + 1, departure_position(0, late_packet[2]) + 1,
+             departure_position(0, late_packet[3]) + 1, departure_position(0, late_packet[4]) + 1,
+             departure_position(0, late_packet[5]) + 1);
+    expect_fill(name, 0, 23, 256);
+  endtask
+
+  // An entry that becomes late behind a late bank head
+  // Flow 1 (X1) and flow 2 (X2) have bound 0 and become late at ticks 132,173 and 132,176, while the
+  // time base moves one tick a cycle. Flows 3 to 5 have bound 262,143 and become late at 394,316, or at
+  // 328,781 with the burst allowance.
+  task automatic test_late_behind_late();
+    setup_late_flows(4'd0, 4'd0);
+    enter_late_cases("late_behind_late");
+
+    // Step to tick 132,122, then let flow 1 become late three edges before flow 2
+    time_to(132122);
+    time_tick(110);
+    $display("late_behind_late: flows 1 and 2 late by tick %0d, three edges apart", tbase);
+    time_to(520100);
+    $display("late_behind_late: flows 3 to 5 late by tick 520,100, dep0_ready rises");
+
+    // Expect the fill, flow 1, then flow 2 ahead of flows 3 to 5
+    release_late_cases("late_behind_late");
+    if (departure_log[0][24] != late_packet[1]) begin
+      fail($sformatf("late_behind_late: departure 25 is flow %0d, expected flow 1", packet_flow[departure_log[0][24]]));
+    end
+    if (departure_log[0][25] != late_packet[2]) begin
+      fail($sformatf("late_behind_late: departure 26 is flow %0d, expected flow 2 directly after flow 1",
+                     packet_flow[departure_log[0][25]]));
+    end
+    $display("late_behind_late: flow 2 departs directly after flow 1 and ahead of flows 3 to 5");
+    drain(2000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
+  // An entry that becomes late behind a bank head that is not yet late
+  // Flow 2 (B, bound 0) becomes late at tick 132,176 behind flow 1 (A, bound 200,000), which becomes late
+  // at 332,173, or at 282,173 with the burst allowance. Flows 3 to 5 become late at 394,316, or at 328,781
+  // with the burst allowance.
+  task automatic test_late_behind_waiting();
+    setup_late_flows(4'd2, 4'd0);
+    enter_late_cases("late_behind_waiting");
+
+    // Hold the time base once the fill is late, then step on
+    // The fill becomes late one 2^12 step before flow 2, and flags within two cycles may keep
+    // either order, so the hold sets the fill's flags well ahead of flow 2's.
+    time_to(131600);
+    repeat (10) @(posedge clk);
+    $display("late_behind_waiting: the fill is late by tick 131,600");
+    time_to(360100);
+    $display("late_behind_waiting: flow 2 and then flow 1 late by tick 360,100, dep0_ready rises");
+
+    // Expect the fill, then flow 2 ahead of flow 1, which leaves the bank first
+    release_late_cases("late_behind_waiting");
+    if (departure_log[0][24] != late_packet[2] || departure_log[0][25] != late_packet[1]) begin
+      fail($sformatf("late_behind_waiting: departures 25 and 26 are flows %0d and %0d, expected flow 2 and then flow 1",
+                     packet_flow[departure_log[0][24]], packet_flow[departure_log[0][25]]));
+    end
+    $display("late_behind_waiting: flow 2, late first, departs ahead of flow 1");
     drain(2000);
     check_counts(1'b1);
     check_errors();
@@ -1744,6 +1885,8 @@ module tsched_tb;
     else if (name == "reset_edge") test_reset_edge();
     else if (name == "late_order") test_late_order();
     else if (name == "late_group") test_late_group();
+    else if (name == "late_behind_late") test_late_behind_late();
+    else if (name == "late_behind_waiting") test_late_behind_waiting();
     else if (name == "grant_order") test_grant_order();
     else if (name == "idle" || name == "rate" || name == "stall" || name == "credit" || name == "order"
              || name == "window") run_case(name);
