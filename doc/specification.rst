@@ -366,7 +366,7 @@ below 24. An insertion and a migration may use the same bank in one cycle.
 Deadline sorter
 ===============
 
-The deadline sorter has 24 entries of D, a late flag, a 10-bit late order (see
+The deadline sorter has 24 entries of D, a late flag, a 9-bit late order (see
 Late entries), flow[8:0], the length and a valid bit. Entry 0 drives ``dep_valid``, ``dep_flow`` and ``dep_len``
 directly. Apart from late entries (see Late entries below), the entries are
 ordered by D, and equal deadlines keep insertion order. A new entry goes in
@@ -485,13 +485,13 @@ entries form the front of the deadline sorter, in the order in which they became
 late, and the rest follow by D.
 
 Each partition counts the cycles in which any entry of its two sorters becomes
-late, in a 10-bit late order count. An entry that becomes late stores the count
+late, in a 9-bit late order count. An entry that becomes late stores the count
 of that cycle, in the bank entries, in the migration register and in the
 deadline-sorter entries alike, and keeps it until it departs. Entries that
 became late in the same cycle store the same value. The count moves only when an
 entry becomes late, so it does not age, however long a stall lasts.
 
-Late entries are ordered by the stored count, compared modulo 2^10:
+Late entries are ordered by the stored count, compared modulo 2^9:
 
 * A bank still lets its entries leave only in its own order, so an entry never
   leaves the eligibility sorter ahead of an entry in front of it in its bank.
@@ -507,15 +507,14 @@ The flags of the two sorters follow now by up to two cycles, so entries whose
 flags were set within two cycles of each other may keep either order.
 
 The compare is exact while the late entries of a partition became late within
-512 counted cycles of each other. A stall cannot reach this. With
-``dep_ready`` low no entry departs, so no more than the 57 entries of the two
-sorters and the migration register can become late, and a late entry in the
-deadline sorter departs after at most the 23 late entries in front of it. The
-span grows only while a late entry waits in its bank behind a head that is not
-late, since late heads of other banks migrate first. That head becomes late at
-most 2^18 + 2^17 ticks after the entry behind it. If more than 512 cycles in
-which entries become late pass in that time, the waiting entry compares as
-later than the newest late entries and departs behind them.
+256 counted cycles of each other. A stall adds at most 57 counted cycles, since
+with ``dep_ready`` low no entry departs and at most the 57 entries of the two
+sorters and the migration register can become late. Outside a stall the span
+grows while a late entry waits in its bank and the late heads of other banks
+pass it, most of all behind a head that is not late, which becomes late at most
+2^18 + 2^17 ticks after the entry behind it. If more than 256 cycles in which
+entries become late pass while it waits, the waiting entry compares as later
+than the newest late entries and departs behind them.
 
 A late entry that waits in the eligibility sorter cannot pass the entry that
 the port already shows. When ``dep_ready`` rises and stays high on a full
@@ -603,11 +602,11 @@ The flow has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at
 
 Full scan is inserted after synthesis by swapping every flop for an ``SDFH``
 scan flop. Chains hold at most 1,000 flops and never mix clocks. A partition has
-5,440 flops at 8 entries per bank (32 eligibility entries of 67 bits, 24
-deadline entries of 48 bits, 1,536 validity-count bits and the pipeline) in six
-chains. Each further entry per bank adds 268 flops, so six chains hold up to 10
-entries per bank (5,976 flops, 996 a chain). At 11 a partition would have 6,244
-flops, 1,041 a chain, and would need a seventh chain. The top has about 5,100
+5,841 flops at 8 entries per bank (32 eligibility entries of 75 bits, 24
+deadline entries of 54 bits, 1,536 validity-count bits and the pipeline) in six
+chains of at most 974. Each further entry per bank adds 300 flops, so at 9
+entries per bank a partition would have 6,141 flops, 1,024 a chain, and would
+need a seventh chain. The top has about 5,100
 ``clk`` flops in six chains and 92 ``aclk`` flops in one chain. The RTL declares
 the scan ports, so they stay fixed through the ECO.
 
@@ -634,7 +633,7 @@ Partition
 The partition was sized on a synthesis of 41,807 standard cells (37,339 logic
 cells, 4,182 buffers and 286 tie cells) and four ``fakeregfile_128x64`` SRAMs of
 8.36 x 33.6 um (281 um^2 each, 1,124 um^2 in all). The late order has since
-brought it to 40,817 cells and 5,440 flops (synthesis at commit a160a1d). The
+brought it to 43,529 cells and 5,841 flops (synthesis of the 9-bit late order). The
 sizing's 5,319 flops become
 ``SDFHx1`` scan flops of 0.36 um^2 and need 1,939 um^2. The other 36,488 cells
 average 0.10 um^2 and need 3,712 um^2, so the cells need 5,651 um^2. At 47%
@@ -646,8 +645,8 @@ number of 1.08 um steps (four rows) and its width is rounded up to the same
 step, which gives 132.84 x 109.08 um (14,490 um^2, 46.8% full at the start).
 With a margin of 1.08 um on every side the partition is 135.00 x 111.24 um
 (15,017 um^2). The partition keeps this core on the present synthesis, which
-fills it to 47.2% at the start; sized again from it at 47%, the core would be
-one step wider.
+fills it to 49.5% at the start; sized again from it at 47%, the core would be
+three steps wider and one step taller.
 
 The first estimate was about 28,000 cells, namely about 5,000 scan flops and
 23,000 other cells of about 0.08 um^2, which needed 3,700 um^2 and gave a
@@ -826,10 +825,10 @@ Size budgets
      - 174,370 logic cells (run signoff-top-2)
    * - Flops per partition
      - about 5,000
-     - 5,440 (synthesis at commit a160a1d)
+     - 5,841 (synthesis of the 9-bit late order)
    * - Longest scan chain
      - at most 1,000 flops
-     - 887 in the partition, 844 at the top
+     - 974 in the partition, 844 at the top
    * - SRAMs
      - 8 at the top and 4 per partition, 24 in all
      -

@@ -14,7 +14,7 @@ package tsched_pkg;
   localparam int STATE_BITS = TIME_BITS + FRACTION_BITS;
   localparam int LATE_MARGIN = 2 ** 17;
   localparam int WINDOW_LIMIT = 2 ** 18;
-  localparam int LATE_ORDER_BITS = 10;
+  localparam int LATE_ORDER_BITS = 9;
 
   // Request fields
   localparam int FLOW_BITS = 11;
