@@ -196,7 +196,11 @@ proc gate_sinks {gate} {
       }
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
-        lappend nets [[$inst findITerm Y] getNet]
+        # A buffer whose output drives no net is one of the tree's dummy loads
+        set output [[$inst findITerm Y] getNet]
+        if {$output != "NULL"} {
+          lappend nets $output
+        }
       } else {
         # Skip the tree's dummy loads, whose outputs reach nothing
         set driving 0

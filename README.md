@@ -84,9 +84,11 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
   (86438bd); run core-1 did not run the later round, so it is untried.
 * The directed review bench `late_join` fails: it expects the late head to depart first, which the room
   rule does not allow (it departs fourth at the earliest). `late_order` and `grant_order` pass.
-* The reference model orders late entries by the cycle in which they became late, while the design gives
-  a late entry behind a waiting one a later place (specification, Late entries). No case file reaches the
-  difference; `late_group` checks the design's rule directly.
+* The late order count has 9 bits, so late entries keep their order only while they became late within 256
+  counted cycles of each other (specification, Late entries). A stall adds at most 57; the span can pass 256
+  only while a late entry waits in its bank and other banks' late heads pass it, most of all behind a head
+  that is not late. No bench drives that case, and the reference model, which counts cycles without a
+  limit, would then differ from the design.
 * Commits from c98baa7 on have not run through one `make signoff` from a clean checkout.
 * The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
   regions per queue and channel missed setup by 373 ps without routing globally (record "Top-level
