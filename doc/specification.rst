@@ -489,7 +489,8 @@ late, in a 9-bit late order count. An entry that becomes late stores the count
 of that cycle, in the bank entries, in the migration register and in the
 deadline-sorter entries alike, and keeps it until it departs. Entries that
 became late in the same cycle store the same value. The count moves only when an
-entry becomes late, so it does not age, however long a stall lasts.
+entry becomes late, so it does not age, however long a stall lasts. A core
+reset clears it.
 
 Late entries are ordered by the stored count, compared modulo 2^9:
 

@@ -1772,6 +1772,140 @@ module tsched_tb;
     check_errors();
   endtask
 
+  // A long run of late entries across a bit 5 boundary of the late order count
+  // The fill of the deadline sorter takes bound 1,000 and every other flow bound 0, because the
+  // fill must enter first and still reach its deadlines between those of the bank entries. A
+  // lead-in of 24 late entries moves the count from its reset value to 24, so that it passes 32
+  // while the bank heads migrate in among the late entries at the front of the deadline sorter.
+  task automatic test_late_sequence();
+    int lead [24];
+    int fill [24];
+    int bank [32];
+    int expected [56];
+    int packet;
+    int position;
+    int waited;
+    logic [19:0] target;
+
+    // Start from a core reset, which clears the late order count
+    @(negedge clk);
+    dep_ready[0] = 1'b0;
+    time_held = 1'b1;
+    pulse_core_reset(4);
+    repeat (4) @(posedge clk);
+    departure_log_count[0] = 0;
+
+    // Write the two bounds and the unregulated flows
+    write_expect(16'h0040, 32'd0, 4'hF, 0);
+    write_expect(16'h0044, 32'd1000, 4'hF, 0);
+    for (int index = 0; index < 24; index++) begin
+      write_expect(16'h8000 + 16'((320 + index) * 4), 32'h0, 4'hF, 0);
+      write_expect(16'h8000 + 16'((256 + index) * 4), 32'h1000_0000, 4'hF, 0);
+    end
+    for (int index = 0; index < 32; index++) write_expect(16'h8000 + 16'((352 + index) * 4), 32'h0, 4'hF, 0);
+
+    // Fill the deadline sorter for the lead-in, deadlines three ticks apart from tick 1,000
+    for (int index = 0; index < 24; index++) begin
+      time_to(1000 + 3 * index);
+      enqueue(0, 320 + index, 400 + index, 1'b0, -1, 0, 0, 1'b0);
+      lead[index] = packet_count - 1;
+    end
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'(24 << 8), '1, 0);
+
+    // Let the lead-in become late one entry every three cycles, then drain it in that order
+    time_to(132060);
+    time_tick(100);
+    $display("late_sequence: lead-in flows 320 to 343 late in 24 cycles by tick %0d, dep0_ready rises", tbase);
+    @(negedge clk);
+    dep_ready[0] = 1'b1;
+    wait_departures(0, 24, 500);
+    for (position = 0; position < 24; position++) begin
+      packet = departure_log[0][position];
+      if (packet != lead[position]) begin
+        fail($sformatf("late_sequence: lead-in departure %0d is flow %0d, expected flow %0d", position + 1,
+                       packet_flow[packet], packet_flow[lead[position]]));
+      end
+    end
+    drain(2000);
+    $display("late_sequence: the lead-in left in deadline order, late order count at 24");
+
+    // Fill the deadline sorter, deadlines six ticks apart
+    @(negedge clk);
+    dep_ready[0] = 1'b0;
+    departure_log_count[0] = 0;
+    for (int index = 0; index < 24; index++) begin
+      time_to(140000 + 6 * index);
+      enqueue(0, 256 + index, 100 + index, 1'b0, -1, 0, 0, 1'b0);
+      fill[index] = packet_count - 1;
+    end
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'(24 << 8), '1, 0);
+
+    // Enter a bank entry three ticks after each fill deadline, then eight more three ticks apart
+    // With bound 0 the deadline is the arrival in both revisions, and the entries take banks 0 to 3 in turn.
+    for (int index = 0; index < 32; index++) begin
+      if (index < 24) target = packet_deadline[fill[index]] + 20'd3;
+      else target = packet_deadline[fill[23]] + 20'(3 + 3 * (index - 23));
+      time_to(int'(target));
+      enqueue(0, 352 + index, 200 + index, 1'b0, -1, 0, 0, 1'b0);
+      bank[index] = packet_count - 1;
+      if (packet_deadline[bank[index]] != target) begin
+        fail($sformatf("late_sequence: flow %0d has deadline %0d, expected %0d", 352 + index,
+                       packet_deadline[bank[index]], target));
+      end
+    end
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'((24 << 8) | 32), '1, 0);
+    $display("late_sequence: fill flows 256 to 279 (deadlines %0d to %0d) and bank flows 352 to 383 held",
+             packet_deadline[fill[0]], packet_deadline[fill[23]]);
+
+    // Step one tick a cycle until all 56 entries are late, each in its own cycle
+    time_to(int'(packet_deadline[fill[0]] + 20'd131060));
+    time_tick(200);
+    repeat (20) @(posedge clk);
+    if (departure_log_count[0] != 0) fail("late_sequence: a packet departed while dep0_ready was low");
+    $display("late_sequence: 56 entries late in turn by tick %0d, dep0_ready rises", tbase);
+
+    // Expect three fill entries while the first bank head waits for room, then late order
+    for (int index = 0; index < 3; index++) expected[index] = fill[index];
+    position = 3;
+    for (int index = 0; index < 32; index++) begin
+      if (index >= 3 && index < 24) begin
+        expected[position] = fill[index];
+        position++;
+      end
+      expected[position] = bank[index];
+      position++;
+    end
+
+    // Release the port and check each departure as the port shows it
+    @(negedge clk);
+    dep_ready[0] = 1'b1;
+    for (position = 0; position < 56; position++) begin
+      waited = 0;
+      while (!dep_valid[0]) begin
+        @(negedge clk);
+        waited++;
+        if (waited > 100) fail($sformatf("late_sequence: no departure %0d after 100 cycles", position + 1));
+      end
+      packet = expected[position];
+      if (dep_flow[0] != 9'(packet_flow[packet]) || dep_len[0] != 14'(packet_length[packet])) begin
+        fail($sformatf("late_sequence: departure %0d is flow %0d, expected flow %0d", position + 1, dep_flow[0],
+                       packet_flow[packet]));
+      end
+      @(negedge clk);
+    end
+    wait_departures(0, 56, 100);
+    for (position = 0; position < 56; position++) begin
+      if (departure_log[0][position] != expected[position]) fail("late_sequence: departure log out of order");
+    end
+    $display("late_sequence: fill flows 256 to 258 depart first, then all 53 others in late order");
+    drain(2000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
   // Last packet of a flow
   function automatic int last_packet(input int flow);
     for (int index = packet_count - 1; index >= 0; index--) begin
@@ -1887,6 +2021,7 @@ module tsched_tb;
     else if (name == "late_group") test_late_group();
     else if (name == "late_behind_late") test_late_behind_late();
     else if (name == "late_behind_waiting") test_late_behind_waiting();
+    else if (name == "late_sequence") test_late_sequence();
     else if (name == "grant_order") test_grant_order();
     else if (name == "idle" || name == "rate" || name == "stall" || name == "credit" || name == "order"
              || name == "window") run_case(name);
