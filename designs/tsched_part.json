@@ -56,7 +56,7 @@
       "+test=credit",
       "+test=order",
       "+test=window",
-      "+test=reset_axi_pending,reset_edge,late_order,grant_order,late_group,late_behind_late,late_behind_waiting,late_sequence"
+      "+test=reset_axi_pending,reset_edge,late_order,grant_order,late_group,late_behind_late,late_behind_waiting,late_sequence,waiting_order,late_limit"
     ]
   },
   "spec": "doc/specification.rst",

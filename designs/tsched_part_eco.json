@@ -56,7 +56,7 @@
       "+test=credit +revision=eco",
       "+test=order +revision=eco",
       "+test=window +revision=eco",
-      "+test=reset_axi_pending,reset_edge,late_order,grant_order,late_group,late_behind_late,late_behind_waiting,late_sequence +revision=eco"
+      "+test=reset_axi_pending,reset_edge,late_order,grant_order,late_group,late_behind_late,late_behind_waiting,late_sequence,waiting_order,late_limit +revision=eco"
     ]
   },
   "spec": "doc/specification.rst",

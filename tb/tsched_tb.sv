@@ -1906,6 +1906,170 @@ module tsched_tb;
     check_errors();
   endtask
 
+  // Waiting entries placed by key in each bank
+  // The first packet of each of eight flows at one tick per byte sets its NE, and the
+  // second packets wait in banks 0 to 3 in turn. Each bank gets a key of 1,200 + 10b and
+  // then a later key of 1,300 + 10b, which has bit 8 set and lies within 256 ticks of the
+  // first, so the first key must stay at the bank head.
+  task automatic test_waiting_order();
+    int first [4];
+    int second [4];
+    int packet;
+    int expected;
+    @(negedge clk);
+    time_held = 1'b1;
+    departure_log_count[0] = 0;
+
+    // Start from the next wrap of the time base when a test ran before
+    if (tbase > 100) time_to(0);
+
+    // Write the eight flows and send their first packets at tick 1,000
+    for (int index = 0; index < 8; index++) write_expect(16'h8000 + 16'((416 + index) * 4), 32'h0004_0000, 4'hF, 0);
+    time_to(1000);
+    for (int index = 0; index < 8; index++) begin
+      enqueue(0, 416 + index, 200 + 100 * (index / 4) + 10 * (index % 4), 1'b0, -1, 0, 0, 1'b0);
+    end
+    drain(2000);
+    departure_log_count[0] = 0;
+
+    // Send the second packets, which wait for their keys
+    for (int index = 0; index < 8; index++) begin
+      enqueue(0, 416 + index, 64 + index, 1'b0, -1, 0, 0, 1'b0);
+      packet = packet_count - 1;
+      expected = 1200 + 100 * (index / 4) + 10 * (index % 4);
+      if (packet_key[packet] != 20'(expected)) begin
+        fail($sformatf("waiting_order: flow %0d has key %0d, expected %0d", 416 + index, packet_key[packet], expected));
+      end
+      if (index < 4) first[index] = packet;
+      else second[index - 4] = packet;
+    end
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'd8, '1, 0);
+    $display("waiting_order: keys 1,200 to 1,230 and then 1,300 to 1,330 wait in banks 0 to 3 at tick 1,000");
+
+    // Pass the first keys, and every bank must release its first entry
+    time_to(1260);
+    repeat (30) @(posedge clk);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (packet_state[first[bank]] != 1) begin
+        fail($sformatf("waiting_order: bank %0d entry with key %0d still waits at tick %0d", bank,
+                       packet_key[first[bank]], tbase));
+      end
+    end
+    if (departure_log_count[0] != 4) fail($sformatf("waiting_order: %0d departures by tick 1,260, expected 4",
+                                                     departure_log_count[0]));
+    $display("waiting_order: the four first keys departed by tick 1,260 and the later keys wait");
+
+    // Pass the later keys and check the whole order
+    time_to(1400);
+    wait_departures(0, 8, 200);
+    for (int position = 0; position < 8; position++) begin
+      packet = position < 4 ? first[position] : second[position - 4];
+      if (departure_log[0][position] != packet) begin
+        fail($sformatf("waiting_order: departure %0d is flow %0d, expected flow %0d", position + 1,
+                       packet_flow[departure_log[0][position]], packet_flow[packet]));
+      end
+    end
+    $display("waiting_order: eight departures in key order");
+    drain(2000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
+  // Send packets of one flow of the channel's own port, with lengths counting up
+  task automatic enqueue_run(input int channel, input int flow, input int count, input int first_length);
+    for (int index = 0; index < count; index++) begin
+      enqueue(channel, (channel << 9) | flow, first_length + index, 1'b0, -1, 0, 0, 1'b0);
+    end
+  endtask
+
+  // Late flags of bank heads on every port
+  // With port-ready low, each port holds a deadline-sorter fill with deadline 100, which
+  // becomes late at tick 131,173, then a bank 0 head with deadline 98,304 (late at 229,377)
+  // and a bank 1 head with deadline 114,688 (late at 245,761). Both deadlines, and the late
+  // limits at which they become late, have bit 16 set. The bank 0 head becomes late first,
+  // so it must depart directly after the fill and ahead of the bank 1 head.
+  task automatic test_late_limit();
+    int head [4][2];
+    int packet;
+    @(negedge clk);
+    dep_ready = 4'h0;
+    time_held = 1'b1;
+    for (int port = 0; port < 4; port++) departure_log_count[port] = 0;
+
+    // Start from the next wrap of the time base when a test ran before
+    if (tbase > 100) time_to(0);
+
+    // Write one fill flow and two head flows on every port, unregulated with bound 0
+    for (int port = 0; port < 4; port++) begin
+      for (int flow = 256; flow <= 258; flow++) write_expect(16'h8000 + 16'(((port << 9) | flow) * 4), 32'h0, 4'hF, 0);
+    end
+
+    // Fill every deadline sorter at tick 100, one channel a port
+    time_to(100);
+    fork
+      enqueue_run(0, 256, 24, 100);
+      enqueue_run(1, 256, 24, 100);
+      enqueue_run(2, 256, 24, 100);
+      enqueue_run(3, 256, 24, 100);
+    join
+    repeat (30) @(posedge clk);
+    for (int port = 0; port < 4; port++) read_expect(16'h0100 + 16'(port * 32), 32'(24 << 8), '1, 0);
+
+    // Enter the bank 0 heads at tick 98,304 and the bank 1 heads at tick 114,688
+    for (int bank = 0; bank < 2; bank++) begin
+      time_to(98304 + 16384 * bank);
+      fork
+        enqueue_run(0, 257 + bank, 1, 64);
+        enqueue_run(1, 257 + bank, 1, 64);
+        enqueue_run(2, 257 + bank, 1, 64);
+        enqueue_run(3, 257 + bank, 1, 64);
+      join
+      for (int port = 0; port < 4; port++) begin
+        head[port][bank] = last_packet((port << 9) | (257 + bank));
+        if (packet_deadline[head[port][bank]] != 20'(98304 + 16384 * bank)) begin
+          fail($sformatf("late_limit: port %0d flow %0d has deadline %0d, expected %0d", port, 257 + bank,
+                         packet_deadline[head[port][bank]], 98304 + 16384 * bank));
+        end
+      end
+      repeat (20) @(posedge clk);
+    end
+    for (int port = 0; port < 4; port++) read_expect(16'h0100 + 16'(port * 32), 32'((24 << 8) | 2), '1, 0);
+    $display("late_limit: 24 deadline entries and heads with deadlines 98,304 and 114,688 in banks 0 and 1");
+
+    // Step past each head's late limit in turn
+    time_to(233376);
+    $display("late_limit: the fill and the bank 0 heads are late by tick 233,376");
+    time_to(249760);
+    $display("late_limit: the bank 1 heads are late by tick 249,760");
+    time_to(270000);
+    for (int port = 0; port < 4; port++) begin
+      if (departure_log_count[port] != 0) fail($sformatf("late_limit: port %0d departed while its ready was low", port));
+    end
+
+    // Release every port and expect the fill, then the bank 0 head, then the bank 1 head
+    @(negedge clk);
+    dep_ready = 4'hF;
+    for (int port = 0; port < 4; port++) begin
+      wait_departures(port, 26, 1000);
+      for (int position = 0; position < 24; position++) begin
+        packet = departure_log[port][position];
+        if (packet_flow[packet] != 256) begin
+          fail($sformatf("late_limit: port %0d departure %0d is flow %0d, expected a packet of the fill", port,
+                         position + 1, packet_flow[packet]));
+        end
+      end
+      if (departure_log[port][24] != head[port][0] || departure_log[port][25] != head[port][1]) begin
+        fail($sformatf("late_limit: port %0d departures 25 and 26 are flows %0d and %0d, expected 257 and then 258", port,
+                       packet_flow[departure_log[port][24]], packet_flow[departure_log[port][25]]));
+      end
+    end
+    $display("late_limit: on every port the bank 0 head departs directly after the fill and ahead of the bank 1 head");
+    drain(2000);
+    check_counts(1'b1);
+    check_errors();
+  endtask
+
   // Last packet of a flow
   function automatic int last_packet(input int flow);
     for (int index = packet_count - 1; index >= 0; index--) begin
@@ -2022,6 +2186,8 @@ module tsched_tb;
     else if (name == "late_behind_late") test_late_behind_late();
     else if (name == "late_behind_waiting") test_late_behind_waiting();
     else if (name == "late_sequence") test_late_sequence();
+    else if (name == "waiting_order") test_waiting_order();
+    else if (name == "late_limit") test_late_limit();
     else if (name == "grant_order") test_grant_order();
     else if (name == "idle" || name == "rate" || name == "stall" || name == "credit" || name == "order"
              || name == "window") run_case(name);
