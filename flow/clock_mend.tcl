@@ -8,7 +8,15 @@
 # eight leaf buffers, and read 74.9 ps at the typical corner against 60
 # (signoff-part-17). Each register clock pin over eco(clock_mend_slew) at the
 # typical corner gets a clock buffer of its own beside it, fed from its net;
-# only the two nets are routed again. Reads SOURCE_DB, writes OUTPUT.
+# only the two nets are routed again.
+#
+# The stage also feeds the clock gates' test enables from a buffer of their own
+# beside the scan enable's input buffer, where the level sets
+# eco(gate_enable_port). A gate's clock arrives about 100 ps before the
+# registers' mean, and the scan enable tree reaches the gates last: on run
+# late-1 the test enable of bank 3's gate hung on a leaf net of 76 scan flops
+# and missed setup by 16.1 ps at sign-off, 88 ps of it in the leaf's wire.
+# Reads SOURCE_DB, writes OUTPUT.
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$level.eco.tcl
 source [file dirname [info script]]/$level.mend.tcl
@@ -80,6 +88,54 @@ foreach item $slow {
   lappend nets $net $new_net
   puts [format "Clock mend: %s at %.1f ps takes %s (%s) from %s" $name $slew $buffer $eco(clock_split_buffer) \
     [$net getName]]
+  incr index
+}
+
+# Move the clock gates' test enables to the net of the port's input buffer,
+# then give them one buffer beside it. A buffer for each gate, beside the gate,
+# spread that net over the level and slowed the scan enable tree behind it by
+# 240 ps (run late-1).
+if {[info exists eco(gate_enable_port)]} {
+  set port [$block findBTerm $eco(gate_enable_port)]
+  if {$port == "NULL"} {
+    utl::error FLW 125 "Gate enable mend: no port $eco(gate_enable_port)"
+  }
+  set loads [[$port getNet] getITerms]
+  set input_buffer [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match BUF* [[$input_buffer getMaster] getName]]} {
+    utl::error FLW 126 "Gate enable mend: $eco(gate_enable_port) does not drive one input buffer"
+  }
+  set source [[$input_buffer findITerm Y] getNet]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set iterm [$inst findITerm SE]
+    set net [$iterm getNet]
+    if {$net == "NULL" || $net == $source} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $source
+    lappend nets $net
+    lappend gates [$inst getName]/SE
+    set gate_enable $iterm
+  }
+  if {[llength $gates] == 0} {
+    utl::error FLW 128 "Gate enable mend: no clock gate found"
+  }
+  lassign [[$input_buffer findITerm Y] getAvgXY] found x y
+  insert_buffer -buffer_cell $eco(gate_enable_buffer) -load_pins $gates \
+    -location [list [expr {$x / $units}] [expr {$y / $units}]] -buffer_name gate_enable -net_name gate_enable_net
+  set new_net [$gate_enable getNet]
+  if {$new_net == "NULL" || $new_net == $source} {
+    utl::error FLW 127 "Gate enable mend: the test enables were not moved to a new net"
+  }
+  lappend nets $new_net
+  puts "Gate enable mend: [llength $gates] clock gate test enables take\
+    [[[$new_net getFirstOutput] getInst] getName] ($eco(gate_enable_buffer)) beside [$input_buffer getName]"
+  lappend nets $source
   incr index
 }
 
