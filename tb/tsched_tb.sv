@@ -1906,11 +1906,73 @@ module tsched_tb;
     check_errors();
   endtask
 
+  // Rank within its bank of the entry that a bank takes at one insertion step
+  // Order 0 inserts ascending keys, order 1 descending keys, and order 2 takes the two ends
+  // in turn (ranks 0, 7, 1, 6, 2, 5, 3, 4 of eight), so each later entry lands between two.
+  function automatic int insertion_rank(input int order, input int step);
+    if (order == 0) return step;
+    if (order == 1) return entries_per_bank - 1 - step;
+    return (step % 2 == 0) ? step / 2 : entries_per_bank - 1 - step / 2;
+  endfunction
+
+  // Fill every slot of port 0 with waiting entries in one insertion order, then pass the keys
+  // one at a time
+  // Request k goes to bank k % 4 at insertion step k / 4 and waits for key first_key + 6g,
+  // where g is 4 times its rank plus k % 4. A bank's keys then lie within 256 ticks, and
+  // first_key is 20 ticks below a tick with bit 8 set, so every entry after rank 0 has bit 8
+  // set and that bit decides its compare with each entry of lower rank.
+  task automatic place_waiting(input string name, input int order, input int arrival, input int first_key);
+    int by_key [44];
+    int key_index;
+    int packet;
+
+    // Set each flow's NE with a first packet at the arrival tick
+    time_to(arrival);
+    for (int request = 0; request < slots; request++) begin
+      key_index = 4 * insertion_rank(order, request / 4) + request % 4;
+      enqueue(0, 416 + request, first_key + 6 * key_index - arrival, 1'b0, -1, 0, 0, 1'b0);
+    end
+    drain(2000);
+    departure_log_count[0] = 0;
+
+    // Send the second packets, which wait for their keys
+    for (int request = 0; request < slots; request++) begin
+      key_index = 4 * insertion_rank(order, request / 4) + request % 4;
+      enqueue(0, 416 + request, 64 + request, 1'b0, -1, 0, 0, 1'b0);
+      packet = packet_count - 1;
+      if (packet_key[packet] != 20'(first_key + 6 * key_index)) begin
+        fail($sformatf("waiting_order: %s, flow %0d has key %0d, expected %0d", name, 416 + request,
+                       packet_key[packet], first_key + 6 * key_index));
+      end
+      by_key[key_index] = packet;
+    end
+    repeat (20) @(posedge clk);
+    read_expect(16'h0100, 32'(slots), '1, 0);
+    $display("waiting_order: %s, keys %0d to %0d wait in all %0d slots at tick %0d", name, first_key,
+             first_key + 6 * (slots - 1), slots, arrival);
+
+    // Reach each key in turn, and its entry must depart next
+    for (key_index = 0; key_index < slots; key_index++) begin
+      time_to(first_key + 6 * key_index);
+      wait_departures(0, key_index + 1, 40);
+      packet = departure_log[0][key_index];
+      if (packet != by_key[key_index]) begin
+        fail($sformatf("waiting_order: %s, departure %0d at tick %0d is flow %0d with key %0d, expected flow %0d",
+                       name, key_index + 1, tbase, packet_flow[packet], packet_key[packet],
+                       packet_flow[by_key[key_index]]));
+      end
+    end
+    $display("waiting_order: %s, all %0d entries departed in key order, each within 40 cycles of its key", name,
+             slots);
+  endtask
+
   // Waiting entries placed by key in each bank
   // The first packet of each of eight flows at one tick per byte sets its NE, and the
   // second packets wait in banks 0 to 3 in turn. Each bank gets a key of 1,200 + 10b and
   // then a later key of 1,300 + 10b, which has bit 8 set and lies within 256 ticks of the
-  // first, so the first key must stay at the bank head.
+  // first, so the first key must stay at the bank head. Then every slot is filled three
+  // times, so that a new entry meets a waiting one at every occupied position of a bank,
+  // in front of it or behind it.
   task automatic test_waiting_order();
     int first [4];
     int second [4];
@@ -1923,8 +1985,8 @@ module tsched_tb;
     // Start from the next wrap of the time base when a test ran before
     if (tbase > 100) time_to(0);
 
-    // Write the eight flows and send their first packets at tick 1,000
-    for (int index = 0; index < 8; index++) write_expect(16'h8000 + 16'((416 + index) * 4), 32'h0004_0000, 4'hF, 0);
+    // Write a flow for every slot and send the first packets of eight at tick 1,000
+    for (int index = 0; index < slots; index++) write_expect(16'h8000 + 16'((416 + index) * 4), 32'h0004_0000, 4'hF, 0);
     time_to(1000);
     for (int index = 0; index < 8; index++) begin
       enqueue(0, 416 + index, 200 + 100 * (index / 4) + 10 * (index % 4), 1'b0, -1, 0, 0, 1'b0);
@@ -1971,6 +2033,12 @@ module tsched_tb;
       end
     end
     $display("waiting_order: eight departures in key order");
+    drain(2000);
+
+    // Fill every slot in ascending, descending and inward key order
+    place_waiting("ascending inserts", 0, 2000, 2284);
+    place_waiting("descending inserts", 1, 3000, 3308);
+    place_waiting("inward inserts", 2, 4000, 4332);
     drain(2000);
     check_counts(1'b1);
     check_errors();
