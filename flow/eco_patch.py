@@ -626,6 +626,20 @@ def main():
         held = [inst for inst in block.getInsts() if inst.getName() in frozen and not inst.isDoNotTouch()]
         for inst in held:
             inst.setDoNotTouch(True)
+        # Hold every net from a frozen driver to a frozen load as well. Where the
+        # patch loads such a net, repair_design would buffer ahead of the frozen
+        # loads, which dont_touch refuses (RSZ-3006 on run late-1's partition); the
+        # taps above serve the patch's critical paths on these nets.
+        held_nets = []
+        for net in block.getNets():
+            if net.isDoNotTouch() or net.getSigType() in ("POWER", "GROUND", "CLOCK"):
+                continue
+            net_drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            net_loads = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+            if (net_drivers and all(iterm.getInst().getName() in frozen for iterm in net_drivers)
+                    and any(iterm.getInst().getName() in frozen for iterm in net_loads)):
+                net.setDoNotTouch(True)
+                held_nets.append(net)
         tcl("estimate_parasitics -placement")
         tcl("repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)")
         # Aim past the flow's margin, since the routed wires of a patch read slower
@@ -635,6 +649,8 @@ def main():
             "-skip_buffer_removal -skip_buffering")
         for inst in held:
             inst.setDoNotTouch(False)
+        for net in held_nets:
+            net.setDoNotTouch(False)
 
         # Give every new cell on a path under the threshold the SLVT flavour of its
         # size, which has the same footprint, so the placement stands

@@ -20,36 +20,37 @@ start = "build/tsched_part/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "the base's multiplexers of the eligible time, left without loads by the revised E, are removed"
 except = [
-  "_41530_", "_41529_", "_41528_", "_41536_", "_41535_", "_41534_", "_41542_", "_41541_",
-  "_41540_", "_41548_", "_41547_", "_41546_", "_41554_", "_41553_", "_41552_", "_41560_", "_41559_",
-  "_41558_", "_41566_", "_41565_", "_41564_", "_70400_", "_70399_", "_70398_", "_70397_", "_70396_",
-  "_70395_", "_70394_", "_70393_", "_70392_", "_70391_", "_70389_", "_70388_", "_70387_", "_70386_",
-  "_70385_", "_70384_", "_70383_", "_70382_", "_70381_", "_70380_", "_41267_", "_41266_", "_41265_",
-  "_41260_", "_41259_", "_41256_", "_41255_", "_41228_", "_41171_", "_41170_", "_41169_", "_41166_",
-  "_40959_", "_40955_", "_40954_", "_41287_", "_41283_", "_41280_", "_41279_", "_41277_", "_41276_",
-  "_41270_", "_41296_", "_41293_", "_41292_", "_41291_", "_41290_", "_41289_", "_41288_", "_41305_",
-  "_41303_", "_41302_", "_41301_", "_41299_", "_41298_", "_41297_", "_41315_", "_41311_", "_41310_",
-  "_41309_", "_41308_", "_41307_", "_41306_", "_41325_", "_41323_", "_41322_", "_41321_", "_41320_",
-  "_41319_", "_41318_", "_41317_", "_41316_", "_41335_", "_41334_", "_41333_", "_41332_", "_41331_",
-  "_41330_", "_41329_", "_41328_", "_41327_", "_41572_", "_41571_", "_41570_", "_41343_", "_41341_",
-  "_41340_", "_41339_", "_41338_", "_41337_", "_41336_", "_41352_", "_41351_", "_41350_", "_41349_",
-  "place4993", "_41348_", "_41347_", "_41346_", "_41345_", "_41344_", "_41362_", "_41361_", "place4725",
-  "_41360_", "_41358_", "_41357_", "_41356_", "_41355_", "_41354_", "_41353_", "_41378_", "_41377_",
-  "_41376_", "_41374_", "_41372_", "_41371_", "_41370_", "_41369_", "_41368_", "_41367_", "_41365_",
-  "_41364_", "_41388_", "_41387_", "_41386_", "_41384_", "_41383_", "_41382_", "_41381_", "_41380_",
-  "_41379_", "_41397_", "_41396_", "_41395_", "_41394_", "_41393_", "_41392_", "_41391_", "_41390_",
-  "_41389_", "_41406_", "_41405_", "_41404_", "_41403_", "_41402_", "_41401_", "place5000", "_41400_",
-  "_41399_", "_41398_", "_41416_", "_41414_", "_41413_", "_41412_", "_41411_", "_41410_", "_41409_",
-  "_41408_", "_41407_", "_41425_", "_41424_", "_41423_", "_41422_", "_41421_", "_41420_", "_41419_",
-  "_41418_", "_41417_", "_41436_", "_41433_", "_41432_", "_41431_", "_41430_", "_41429_", "_41428_",
-  "_41427_", "_41426_", "_41578_", "_41577_", "_41576_", "_41449_", "_41448_", "_41447_", "_41446_",
-  "_41445_", "_41444_", "_41443_", "_41442_", "_41441_", "_41165_", "_41440_", "_41439_", "_41438_",
-  "_41437_", "_41465_", "_41464_", "_41463_", "_41462_", "_41461_", "place4998", "_41460_", "_41459_",
-  "_41458_", "_41457_", "_41455_", "_41453_", "_41452_", "_41451_", "_41450_", "_41482_", "_41481_",
-  "_41479_", "_41488_", "_41487_", "_41486_", "_41494_", "_41493_", "_41492_", "_41500_", "_41499_",
-  "_41498_", "_41506_", "_41505_", "_41504_", "_41512_", "_41511_", "_41510_", "_41518_", "_41517_",
-  "_41516_", "_41524_", "_41523_", "_41522_", "_41584_", "_41583_", "_40956_", "_41582_", "place4992",
-  "_41366_", "_41168_", "_41363_", "_41272_", "place4995"
+  "_43841_", "_43839_", "_43846_", "_43845_", "_43851_", "_43850_", "_43856_", "_43855_",
+  "_43861_", "_43860_", "_43866_", "_43865_", "_43871_", "_43870_", "_75060_", "_75059_",
+  "_75058_", "_75057_", "_75056_", "_75055_", "_75054_", "_75053_", "_75051_", "_75050_",
+  "_75049_", "_75048_", "_75047_", "_75035_", "_75034_", "_75046_", "_75045_", "_75044_",
+  "_75043_", "_75042_", "_75041_", "_75040_", "_75039_", "_75038_", "_75037_", "_43592_",
+  "_43556_", "_43555_", "_43529_", "_43525_", "_43463_", "_43462_", "_43460_", "_43459_",
+  "_43458_", "_43429_", "_43428_", "_43426_", "_43425_", "_43365_", "_43364_", "_43607_",
+  "_43606_", "_43604_", "_43602_", "_43599_", "_43625_", "_43624_", "_43622_", "_43619_",
+  "_43615_", "_43614_", "_43613_", "_43612_", "_43609_", "_43608_", "_43617_", "_43631_",
+  "_43630_", "_43629_", "_43628_", "_43627_", "_43653_", "_43652_", "_43651_", "_43648_",
+  "_43647_", "_43646_", "_43645_", "_43641_", "_43639_", "_43637_", "_43636_", "_43635_",
+  "_43634_", "_43663_", "_43662_", "_43661_", "_43660_", "_43659_", "_43658_", "_43657_",
+  "_43656_", "_43655_", "_43633_", "_43675_", "_43674_", "_43673_", "_43672_", "_43670_",
+  "_43669_", "_43667_", "_43666_", "_43665_", "_43664_", "_43876_", "_43875_", "_43682_",
+  "_43681_", "_43680_", "_43679_", "_43678_", "_43693_", "_43692_", "_43691_", "_43690_",
+  "_43688_", "_43687_", "_43686_", "_43685_", "_43684_", "_43683_", "_43702_", "_43701_",
+  "_43699_", "_43698_", "_43697_", "_43694_", "_43710_", "_43709_", "_43708_", "_43707_",
+  "_43706_", "_43705_", "_43704_", "_43720_", "_43719_", "_43718_", "_43717_", "_43716_",
+  "_43715_", "_43714_", "_43730_", "_43729_", "_43728_", "_43727_", "_43726_", "_43725_",
+  "_43724_", "_43723_", "_43722_", "_43721_", "_43745_", "_43744_", "_43742_", "_43740_",
+  "_43739_", "_43738_", "_43737_", "_43736_", "_43735_", "_43734_", "_43732_", "_43731_",
+  "_43605_", "_43754_", "_43753_", "_43752_", "_43751_", "_43750_", "_43749_", "_43748_",
+  "_43762_", "_43761_", "_43760_", "_43759_", "_43758_", "_43757_", "_43756_", "_43769_",
+  "_43768_", "_43767_", "_43766_", "_43654_", "_43881_", "_43880_", "_43774_", "_43773_",
+  "_43772_", "_43771_", "_43601_", "_43600_", "_43597_", "_43677_", "_43770_", "_43618_",
+  "_43788_", "_43787_", "_43786_", "_43785_", "_43784_", "_43783_", "_43782_", "_43781_",
+  "_43780_", "_43779_", "_43596_", "_43778_", "_43777_", "_43776_", "_43775_", "_43610_",
+  "_43800_", "_43799_", "_43805_", "_43804_", "_43810_", "_43809_", "_43815_", "_43814_",
+  "_43820_", "_43819_", "_43825_", "_43824_", "_43830_", "_43829_", "_43835_", "_43834_",
+  "_43886_", "_43885_", "place5654", "_43595_", "_43594_", "place5643", "_43649_", "_43360_",
+  "place5692", "place5593", "_43623_", "place5594"
 ]
 
 # At most 400 cells added or moved, as the specification's ECO section allows
