@@ -2051,14 +2051,21 @@ module tsched_tb;
     end
   endtask
 
-  // Late flags of bank heads on every port
+  // Late flags of bank heads on every port, and of every bank 0 entry on port 3
   // With port-ready low, each port holds a deadline-sorter fill with deadline 100, which
   // becomes late at tick 131,173, then a bank 0 head with deadline 98,304 (late at 229,377)
   // and a bank 1 head with deadline 114,688 (late at 245,761). Both deadlines, and the late
   // limits at which they become late, have bit 16 set. The bank 0 head becomes late first,
   // so it must depart directly after the fill and ahead of the bank 1 head.
+  // Port 3 takes all 32 bank entries at tick 98,304 instead, so packet k sits in bank k % 4 at
+  // position k / 4. Its eight bank 0 entries have deadline 98,304, its bank 1 head has bound
+  // 16,384, and the rest have bound 200,000 and are not late at the release. Each comparator
+  // of port 3's bank 0 must flag its entry in the same cycle as the head. An entry flagged
+  // only after bit 16 of the limit clears takes a later late order than the bank 1 head, so it
+  // departs behind that head and behind the bank 0 entries that follow it.
   task automatic test_late_limit();
     int head [4][2];
+    int bank_zero [8];
     int packet;
     @(negedge clk);
     dep_ready = 4'h0;
@@ -2072,6 +2079,13 @@ module tsched_tb;
     for (int port = 0; port < 4; port++) begin
       for (int flow = 256; flow <= 258; flow++) write_expect(16'h8000 + 16'(((port << 9) | flow) * 4), 32'h0, 4'hF, 0);
     end
+
+    // Move port 3's bank 1 head to class 1 and its other entries to class 2
+    write_expect(16'h0040, 32'd0, 4'hF, 0);
+    write_expect(16'h0044, 32'd16384, 4'hF, 0);
+    write_expect(16'h0048, 32'd200000, 4'hF, 0);
+    write_expect(16'h8000 + 16'(((3 << 9) | 258) * 4), 32'h1000_0000, 4'hF, 0);
+    write_expect(16'h8000 + 16'(((3 << 9) | 259) * 4), 32'h2000_0000, 4'hF, 0);
 
     // Fill every deadline sorter at tick 100, one channel a port
     time_to(100);
@@ -2091,9 +2105,17 @@ module tsched_tb;
         enqueue_run(0, 257 + bank, 1, 64);
         enqueue_run(1, 257 + bank, 1, 64);
         enqueue_run(2, 257 + bank, 1, 64);
-        enqueue_run(3, 257 + bank, 1, 64);
+        if (bank == 0) begin
+          for (int index = 0; index < 32; index++) begin
+            if (index % 4 == 0) enqueue(3, (3 << 9) | 257, 64 + index, 1'b0, -1, 0, 0, 1'b0);
+            else if (index == 1) enqueue(3, (3 << 9) | 258, 64 + index, 1'b0, -1, 0, 0, 1'b0);
+            else enqueue(3, (3 << 9) | 259, 64 + index, 1'b0, -1, 0, 0, 1'b0);
+            if (index % 4 == 0) bank_zero[index / 4] = last_packet((3 << 9) | 257);
+            if (index == 1) head[3][1] = last_packet((3 << 9) | 258);
+          end
+        end
       join
-      for (int port = 0; port < 4; port++) begin
+      for (int port = 0; port < 3; port++) begin
         head[port][bank] = last_packet((port << 9) | (257 + bank));
         if (packet_deadline[head[port][bank]] != 20'(98304 + 16384 * bank)) begin
           fail($sformatf("late_limit: port %0d flow %0d has deadline %0d, expected %0d", port, 257 + bank,
@@ -2102,12 +2124,28 @@ module tsched_tb;
       end
       repeat (20) @(posedge clk);
     end
-    for (int port = 0; port < 4; port++) read_expect(16'h0100 + 16'(port * 32), 32'((24 << 8) | 2), '1, 0);
-    $display("late_limit: 24 deadline entries and heads with deadlines 98,304 and 114,688 in banks 0 and 1");
+    for (int port = 0; port < 3; port++) read_expect(16'h0100 + 16'(port * 32), 32'((24 << 8) | 2), '1, 0);
+
+    // Check port 3's deadlines, which the late limit crosses while its bit 16 is set
+    head[3][0] = bank_zero[0];
+    for (int position = 0; position < 8; position++) begin
+      if (packet_deadline[bank_zero[position]] != 20'd98304) begin
+        fail($sformatf("late_limit: port 3 bank 0 entry %0d has deadline %0d, expected 98,304", position,
+                       packet_deadline[bank_zero[position]]));
+      end
+    end
+    if (!(packet_deadline[head[3][1]] > 20'd98304 && packet_deadline[head[3][1]] < 20'd131072)) begin
+      fail($sformatf("late_limit: port 3 bank 1 head has deadline %0d, expected one between 98,304 and 131,072",
+                     packet_deadline[head[3][1]]));
+    end
+    read_expect(16'h0160, 32'((24 << 8) | 32), '1, 0);
+    $display("late_limit: ports 0 to 2 hold 24 deadline entries and heads with deadlines 98,304 and 114,688");
+    $display("late_limit: port 3 holds eight bank 0 entries with deadline 98,304 and a bank 1 head with deadline %0d",
+             packet_deadline[head[3][1]]);
 
     // Step past each head's late limit in turn
     time_to(233376);
-    $display("late_limit: the fill and the bank 0 heads are late by tick 233,376");
+    $display("late_limit: the fill and the bank 0 heads, and every bank 0 entry of port 3, are late by tick 233,376");
     time_to(249760);
     $display("late_limit: the bank 1 heads are late by tick 249,760");
     time_to(270000);
@@ -2118,24 +2156,47 @@ module tsched_tb;
     // Release every port and expect the fill, then the bank 0 head, then the bank 1 head
     @(negedge clk);
     dep_ready = 4'hF;
-    for (int port = 0; port < 4; port++) begin
+    for (int port = 0; port < 3; port++) begin
       wait_departures(port, 26, 1000);
-      for (int position = 0; position < 24; position++) begin
-        packet = departure_log[port][position];
-        if (packet_flow[packet] != 256) begin
-          fail($sformatf("late_limit: port %0d departure %0d is flow %0d, expected a packet of the fill", port,
-                         position + 1, packet_flow[packet]));
-        end
-      end
+      expect_port_fill(port);
       if (departure_log[port][24] != head[port][0] || departure_log[port][25] != head[port][1]) begin
         fail($sformatf("late_limit: port %0d departures 25 and 26 are flows %0d and %0d, expected 257 and then 258", port,
                        packet_flow[departure_log[port][24]], packet_flow[departure_log[port][25]]));
       end
     end
-    $display("late_limit: on every port the bank 0 head departs directly after the fill and ahead of the bank 1 head");
+    $display("late_limit: on ports 0 to 2 the bank 0 head departs directly after the fill and ahead of the bank 1 head");
+
+    // Expect port 3's fill, its eight bank 0 entries in bank order, then its bank 1 head
+    wait_departures(3, 56, 1000);
+    expect_port_fill(3);
+    for (int position = 0; position < 8; position++) begin
+      packet = departure_log[3][24 + position];
+      if (packet != bank_zero[position]) begin
+        fail($sformatf("late_limit: port 3 departure %0d is flow %0d length %0d, expected bank 0 position %0d%s%0d)",
+                       25 + position, packet_flow[packet], packet_length[packet], position, " (flow 257 length ",
+                       packet_length[bank_zero[position]]));
+      end
+    end
+    if (departure_log[3][32] != head[3][1]) begin
+      fail($sformatf("late_limit: port 3 departure 33 is flow %0d, expected the bank 1 head (flow 258)",
+                     packet_flow[departure_log[3][32]]));
+    end
+    $display("late_limit: on port 3 all eight bank 0 entries depart after the fill and ahead of the bank 1 head");
     drain(2000);
     check_counts(1'b1);
     check_errors();
+  endtask
+
+  // Check that a port's first 24 departures are its fill flow 256
+  task automatic expect_port_fill(input int port);
+    for (int position = 0; position < 24; position++) begin
+      int packet;
+      packet = departure_log[port][position];
+      if (packet_flow[packet] != 256) begin
+        fail($sformatf("late_limit: port %0d departure %0d is flow %0d, expected a packet of the fill", port,
+                       position + 1, packet_flow[packet]));
+      end
+    end
   endtask
 
   // Last packet of a flow
