@@ -1363,3 +1363,36 @@ record of each run is named in the last column.
      - 0
      - -
      - Run core-1: the partition on the specification's core, and the top built again on it
+   * - late-1
+     - tsched_part
+     - ab8886b
+     - final with the 9-bit late order count (49.5% at the start) and the clock gates' test enables from their own buffer; signoff-part-19 SIGNOFF PASS
+     - +1.5 (sign-off)
+     - -
+     - +9.6
+     - 0
+     - 0
+     - 6,116.2 (cells)
+     - Run late-1: the late order count, with both levels built again on it
+   * - late-1 eco
+     - tsched_part_eco
+     - 3f13d18
+     - ECO patch on late-1's mended partition, 359 cells added, 244 removed; signoff-part-eco-12 SIGNOFF PASS
+     - +0.6 (sign-off)
+     - -
+     - +7.6
+     - 0
+     - 0
+     - 6,132.6 (cells)
+     - Run late-1: the late order count, with both levels built again on it
+   * - late-1 top
+     - tsched_top
+     - ab8886b
+     - routed on late-1's partition; repair rounds running at the landing
+     - -142.0 (global routing)
+     - -16,816.9
+     - +5.3
+     - 0
+     - 0
+     - -
+     - Run late-1: the late order count, with both levels built again on it

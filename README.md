@@ -8,33 +8,40 @@ port on that port's departure interface, one departure per port per cycle. The b
 900 MHz (1.111 ns at the SS corner, 0.63 V, 100 C) as a top level, `tsched_top`, with eight flow-table SRAMs, and
 one hardened partition, `tsched_part`, placed four times with four flow-state SRAMs each.
 
-![Routed partition of run core-1 (commit f095c43) after its repair and clock mend, on the specification's core: flow-state SRAMs dark in the north, eligibility unit flops blue, eligibility sorter orange, deadline sorter red](runs/pictures/tsched_part_core1.png)
+![Routed partition of run late-1 (commit ab8886b) after its repair and mend: flow-state SRAMs dark in the north, eligibility unit flops blue, eligibility sorter orange, deadline sorter red](runs/pictures/tsched_part_late1.png)
 
 ## Status
 
-The design is **not signed off** as a whole. The base partition (signoff-part-18) and the ECO partition
-(signoff-part-eco-11) are **SIGNOFF PASS**; the top and the ECO top are not.
+The design is **not signed off** as a whole. On the present RTL the base partition (signoff-part-19) and
+the ECO partition (signoff-part-eco-12) are **SIGNOFF PASS**; the top and the ECO top are being built again
+on them and are not signed off.
 
 The RTL changed at commit a160a1d (issue 26): the register port no longer takes an access at the aclk
-edge that starts a core reset, late entries leave in a late order that does not age (design review V1),
-and each port's queue grants its skid heads oldest first (design review V3). `rst_n` is timed at the
-interface's 500 ps at the top (e817850). The figures below come from run **core-1** (record "Run core-1:
-the partition on the specification's core, and the top built again on it"), at commits f095c43 (flow)
-and fadf392 (the ECO partition's sign-off list): the partition on the specification's fixed core
-(1e3dd69) with a clock slew mend after its repair (f095c43), the ECO partition patched into it, and the
-top built on it with **one repair round instead of the flow's two, and no hold round**, since its
-second round would not have ended before this landing. The top's misses below that a second round
-addresses (slew, port skew, hold) come from that shortcut; `rst_n` does not.
+edge that starts a core reset, and each port's queue grants its skid heads oldest first (design review
+V3). `rst_n` is timed at the interface's 500 ps at the top (e817850). At commits 909693c and f857eee
+every entry that becomes late stores a 9-bit count of the cycles in which entries became late, and late
+entries leave in the order in which they became late (design review V1, specification, Late entries).
+The figures below come from run **late-1** (record "Run late-1: the late order count, with both levels
+built again on it"): the partition at commit ab8886b (its mend stage also feeds the clock gates' test
+enables from a buffer of their own) and the ECO partition at 3f13d18. The top was routed on them at
+ab8886b; its first repair round ended and its second was running at this landing; its last sign-off (signoff-top-14, run
+core-1) is of the RTL before the late order count and no longer describes the design.
 
-* Base partition (f095c43): **SIGNOFF PASS** (signoff-part-18): die 135.00 x 111.24 um (15,017 um^2),
-  setup +8.8 ps (rst_n into the deadline sorter's clock gate), hold +6.1 ps, port skew 27.8 ps, clock
-  slew 34.5 ps, IR drop 0.90%, power 38.8 mW, mutants 26 of 30 (86.7%) and 20 of 20 in control logic,
-  DRC, LVS, equivalence, gate simulation and clocks pass. The run before it (signoff-part-17) failed one
-  register clock pin at 74.9 ps of slew, which the new clock mend stage takes to 10.1 ps.
-* ECO partition: **SIGNOFF PASS** (signoff-part-eco-11, fadf392): 381 cells added, none moved, 265 removed (at most 400 added and moved); setup +8.5 ps, hold +6.1 ps, port skew 29.2 ps, clock slew 34.5 ps, IR drop 0.90%, power 38.5 mW, mutants 26 of 30 and 19 of 20, frozen check, DRC, LVS, equivalence and gate simulation pass.
-* Top (f095c43): **SIGNOFF FAIL** (signoff-top-14): setup -76.8 ps at `u_port3/rst_n` (4 endpoints, listed as open), hold -4.4 ps at the fast corner at a scan input of `u_csr.enqueue_count` (3 endpoints), slew over the limit at three pins (740 ps at `wire11770/A`), port skew 57.3 ps at six crossbar registers (at most 55.55); clock slew 54.7 ps, IR drop 1.50%, power 224.6 mW, DRC, LVS, routing, equivalence, gate simulation, mutants and goals pass; its levels row read the partition's PASS and failed only on a pending row left from run mend-1, since removed.
-* ECO top: built (the frozen top's database read again on the ECO partition's abstract, its GDS merged with the ECO partition's) and not signed off: signoff-top-eco-7 had not ended at this landing; its finished rows show the top's misses (setup -77.0 ps at `u_port3/rst_n`, hold -4.4 ps, the same three slow pins, port skew 57.3 ps) and pass LVS, routing, equivalence, gate simulation, bench and coverage; its power, IR drop, mutants, DRC and levels rows did not report.
-* Flat timing, the bump map check and the hand-off views were not run on this RTL.
+* Base partition (ab8886b): **SIGNOFF PASS** (signoff-part-19): die 135.00 x 111.24 um (15,017 um^2),
+  49.5% at the start, setup +1.5 ps (`u_dsort.deadline[228]`), hold +9.6 ps, port skew 25.2 ps, clock
+  slew 31.5 ps, IR drop 0.90%, power 39.6 mW, mutants 26 of 30 (86.7%) and 20 of 20 in control logic,
+  DRC, LVS, equivalence, gate simulation and clocks pass.
+* ECO partition (3f13d18): **SIGNOFF PASS** (signoff-part-eco-12): 359 cells added, none moved, 244
+  removed (at most 400 added and moved); setup +0.6 ps, hold +7.6 ps, port skew 25.6 ps, clock slew 31.5 ps,
+  IR drop 0.90%, power 39.2 mW, mutants 26 of 30 and 19 of 20, frozen check, DRC, LVS, equivalence and gate
+  simulation pass.
+* Top (ab8886b): routed with no violations (global routing -142 ps), repair rounds running at the landing,
+  not signed off. At global routing `rst_n` misses at the partitions' pins (-43 to -106 ps) and, new on
+  this run, at the register block's bound registers and clock gates (-50 ps): the routing stage's hold
+  repair put a 131 ps delay cell on the `rst_n` trunk right after its input buffer.
+* ECO top: not built on this partition.
+* Flat timing, the bump map check and the hand-off views were not run on this RTL. The eco-room check
+  passes on the new partition (102.0 ps and 306.1 um^2 beside the SRAMs).
 
 The RTL is frozen at commit a160a1d: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
@@ -44,46 +51,57 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at both levels | fn-part, fn-top, fn-part-eco (82bc74f), mutants runs at 33b8df7 |
+| testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at the partition | signoff-part-19, signoff-part-eco-12, CI rehearsal of 565816f (late-1) |
 | sustained departures per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench workload |
 | enqueue to insertion without contention | at most 11 cycles | 9 | 9 | bench workload |
-| coverage of lines and branches | 90% | 100% and 100% at both levels | pass | fn-part, fn-top, fn-part-eco |
-| mutants caught, all and control | 85% and 70% | top pass; partition 26 of 30 (86.7%) and 20 of 20 | partition 26 of 30 and 19 of 20 | fn-top; signoff-part-18, signoff-part-eco-11 (core-1) |
-| partition setup, slow corner | 0 ps or better | +8.8 ps | +8.5 ps | signoff-part-18, signoff-part-eco-11 (core-1) |
-| partition hold, fast corner | 0 ps or better | +6.1 ps | +6.1 ps | signoff-part-18, signoff-part-eco-11 (core-1) |
-| partition IR drop | 1% | 0.90% | 0.90% | signoff-part-18, signoff-part-eco-11 (core-1) |
-| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-18, signoff-part-eco-11 (core-1) |
-| ECO cells added and moved per partition | at most 400 | | 381 added, 0 moved, 265 removed | ECO patch stage of run core-1 |
-| `rst_n` at the top, 500 ps budget | met | -76.8 ps at `u_port3/rst_n` (4 endpoints, open) | -77.0 ps at `u_port3/rst_n` (signoff-top-eco-7, unfinished) | signoff-top-14, signoff-top-eco-7 (core-1) |
-| top setup, hold, slew, IR drop, clock slew, port skew | as limited | setup -76.8 ps (rst_n), hold -4.4 ps, 3 pins over the slew limit, port skew 57.3 ps (fail); clock slew 54.7 ps, IR 1.50% (pass) | setup -77.0 ps, hold -4.4 ps, 3 slow pins, port skew 57.3 ps (signoff-top-eco-7, unfinished) | signoff-top-14, signoff-top-eco-7 (core-1) |
+| coverage of lines and branches | 90% | pass at both levels | pass | signoff-part-19, signoff-part-eco-12, CI rehearsal (late-1) |
+| mutants caught, all and control | 85% and 70% | partition 26 of 30 (86.7%) and 20 of 20; top 30 of 30 and 20 of 20 | partition 26 of 30 and 19 of 20 | signoff-part-19, signoff-part-eco-12, CI rehearsal (late-1) |
+| partition setup, slow corner | 0 ps or better | +1.5 ps | +0.6 ps | signoff-part-19, signoff-part-eco-12 (late-1) |
+| partition hold, fast corner | 0 ps or better | +9.6 ps | +7.6 ps | signoff-part-19, signoff-part-eco-12 (late-1) |
+| partition IR drop | 1% | 0.90% | 0.90% | signoff-part-19, signoff-part-eco-12 (late-1) |
+| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-19, signoff-part-eco-12 (late-1) |
+| partition utilization at the start | 47% | 49.5% on the fixed core (die at most 15,100 um^2) | | floorplan stage of late-1 |
+| ECO cells added and moved per partition | at most 400 | | 359 added, 0 moved, 244 removed | ECO patch stage of late-1 |
+| `rst_n` at the top, 500 ps budget | met | not signed off on this RTL; -43 to -106 ps at the partitions' pins at global routing (late-1); -76.8 ps at sign-off on the RTL before the count (core-1) | not built | top-4 of late-1; signoff-top-14 (core-1) |
+| top setup, hold, slew, IR drop, clock slew, port skew | as limited | not signed off on this RTL | not built | |
 | flat timing across the hierarchy | setup and hold met | not run on this RTL | not run | |
-| flow-state SRAM to eligible time | 80 ps for the ECO | +120.2 ps, 307.0 um^2 free beside the SRAMs on mend-1's partition (pass; not run on core-1's) | +53.4 ps after the patch | `make check-eco-room` on mend-1; ECO patch stage of core-1 |
-| scan chains | at most 1,000 flops | 887 in the partition's longest chain before a160a1d; 5,440 flops in six chains now | | specification, Scan |
-| four-state reset | no control output unknown | pass | pass | CI rehearsal of c21da0c |
-| power | | partition 38.8 mW; top 224.6 mW | | signoff-part-18, signoff-top-14 (core-1) |
+| flow-state SRAM to eligible time | 80 ps for the ECO | +102.0 ps, 306.1 um^2 free beside the SRAMs (pass) | +93.8 ps after the patch | `make check-eco-room` and the ECO patch stage of late-1 |
+| scan chains | at most 1,000 flops | 974 in the partition's longest chain (5,841 flops in six chains) | | floorplan check of late-1 |
+| four-state reset | no control output unknown | pass | pass | CI rehearsal of 565816f |
+| power | | partition 39.6 mW | partition 39.2 mW | signoff-part-19, signoff-part-eco-12 (late-1) |
 
 ### Open items
 
-* `rst_n` at 500 ps does not fit: the top misses by 76.8 ps at `u_port3/rst_n` (signoff-top-14). The
-  partitions' `rst_n` pins lie up to 338 um from the top's pin, and the top's reset tree takes 140 to
-  210 ps to them; inside the partition the worst `rst_n` path ends at the deadline sorter's clock gate
-  enable, whose clock arrives 143 ps before the registers' reference, and the validity counts'
-  synchronous resets follow within 6 ps (partition slack +8.8 ps at its 600 ps pin budget). A partition
-  built to 750 ps missed by 96 ps (run mend-1). Meeting it needs a change of architecture (clock-gate
-  enables and synchronous resets fed from a reset register, which changes the shortest reset the block
-  accepts) or of the budget.
-* The top took one repair round instead of two and no hold round (run core-1, for time). Its sign-off
-  fails on three slow pins (740 ps at `wire11770/A`, a repair buffer of the first round), port skew
-  57.3 ps against 55.55 at six crossbar registers, and hold -4.4 ps at a scan input of `u_csr`; the
-  flow's second round repairs slew to a wider margin, splits clock leaves again and mends hold. Next:
-  `make tsched_top` with both rounds on core-1's partition (about 3.5 h), then the ECO top.
-* The top's stages up to routing were built on the partition's views before the clock mend, which
-  moved the clock of one internal register (`insert_len[4]`); its repair, swap and sign-off read the
-  views after it. A plain `make tsched_top` now builds the top again from its floorplan.
+* The top and the ECO top are not signed off on the present RTL. Run late-1 routed the top on the new
+  partition (no violations) and its repair rounds were running at this landing; `make tsched_top` resumes
+  from the stage that ended last, and `make tsched_top_eco` and both top sign-offs follow. At global
+  routing the routing stage's hold repair had put a 131 ps delay cell on the `rst_n` trunk right after
+  its input buffer, so the register block's bound registers and clock gates missed by up to 49.8 ps
+  besides the partitions' pins; the hold repair has to be kept off that trunk, which means routing the
+  top again (record "Run late-1").
+* `rst_n` at 500 ps does not fit: the top missed by 76.8 ps at `u_port3/rst_n` on run core-1
+  (signoff-top-14, the RTL before the late order count) and by 43 to 106 ps at the partitions' pins at
+  run late-1's global routing. The partitions' `rst_n` pins lie up to 338 um from the top's pin, and the
+  top's reset tree takes 140 to 210 ps to them; inside the partition the worst `rst_n` path ends at the
+  deadline sorter's clock gate enable, whose clock arrives about 140 ps before the registers' reference,
+  and the validity counts' synchronous resets follow close behind. A partition built to 750 ps missed by
+  96 ps (run mend-1). Meeting it needs a change of architecture (clock-gate enables and synchronous
+  resets fed from a reset register, which changes the shortest reset the block accepts) or of the budget.
+* The partition starts at 49.5% utilization against the requirements' 47%: the late order count added
+  459 flops, and the locked die area (at most 15,100 um^2) holds the core at 132.84 x 109.08 um, which
+  at 47% would need three more 1.08 um steps of width and one of height (specification, Partition).
 * The top's later hold mend now falls back to an SLVT buffer where setup is short for the LVT one
-  (86438bd); run core-1 did not run the later round, so it is untried.
+  (86438bd); no run has yet reached the later round with it.
 * The directed review bench `late_join` fails: it expects the late head to depart first, which the room
   rule does not allow (it departs fourth at the earliest). `late_order` and `grant_order` pass.
+* Four of the partition's 30 sampled mutants survive every test and are taken as equivalent, without a
+  proof (the tool's bounded proof stops at 8 cycles): the reset value of the eligibility unit's
+  `stage1_ram_select` (loaded only at edges that also clear `stage1_valid`, and read only under it); bit 5
+  of the last deadline-sorter entry's deadline in the next state of a departure with an insertion (the
+  room rule keeps that entry empty whenever an entry is inserted); and two changes to the placement
+  compare of a bank's last entry (banks 1 and 2), which is read only on an insertion, while a bank whose
+  last entry is valid is full and never takes one. That compare is logic without effect in every bank;
+  `waiting_order` catches the same changes at entries 0 to 6.
 * The late order count has 9 bits, so late entries keep their order only while they became late within 256
   counted cycles of each other (specification, Late entries). A stall adds at most 57; the span can pass 256
   only while a late entry waits in its bank and other banks' late heads pass it, most of all behind a head
@@ -97,7 +115,7 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
   extraction (run mean-1); sign-off sets no limit at ports; the fix is at placement.
 * The partition's tree stage measures the late sorter clock's lag against the registers' midway mean
   (`cts(late_gates)` in `flow/cts.tcl`) about 20 ps off; not changed.
-* Cell counts are above the plan: the partition has 36,391 logic cells against about 28,000.
+* Cell counts are above the plan: the partition has 43,529 cells at synthesis against about 28,000.
 
 ## Layout of the repository
 
@@ -126,7 +144,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make ci` | the landing checks that CI runs, in three groups side by side: `signoff run --only lock,design,bench,coverage,mutants` at each level, and the four-state check, the partition through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check (also on a damaged copy, which must fail), and the ECO revision check |
 | `make signoff` | every level from a clean checkout to GDS and views, the bump map check, a full `signoff run` of each level, and the project's checks below |
 | `make tsched_part`, `make tsched_top` | one level to GDS; the partition's LEF and slow, typical and fast Liberty are written each in its own session (`build/tsched_part/views/`) |
-| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps threshold flavours (the worst setup paths to SLVT; at the top also the clock balance, hold and slew, in sessions of their own); the top takes two repair rounds (`ECO_ROUNDS_tsched_top`), the partition one; at the top each round also trims the trunk and the SRAMs' clock lead, and the second puts repeaters on slow partition inputs and mends hold up to 8 ps; the partition then gives each register clock pin over 55 ps of slew at the typical corner a clock buffer of its own (`5_mend.odb`, `flow/clock_mend.tcl`), from which its fill starts |
+| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps threshold flavours (the worst setup paths to SLVT; at the top also the clock balance, hold and slew, in sessions of their own); the top takes two repair rounds (`ECO_ROUNDS_tsched_top`), the partition one; at the top each round also trims the trunk and the SRAMs' clock lead, and the second puts repeaters on slow partition inputs and mends hold up to 8 ps; the partition then gives each register clock pin over 55 ps of slew at the typical corner a clock buffer of its own and feeds its clock gates' test enables from one buffer beside `scan_en`'s input buffer (`5_mend.odb`, `flow/clock_mend.tcl`), from which its fill starts |
 | `make check-xprop` | four-state Icarus simulation of the RTL in which no control output may be unknown after reset, then the same on two copies with a register left out of reset, which must fail |
 | `make check-scan-tsched_part`, `check-scan-tsched_top`, `check-scan-damaged` | shifts patterns through every scan chain of a level's final netlist (the top with the partition linked in), and through a copy with a cut chain, which must fail |
 | `make check-flat-timing`, `check-flat-timing-faults` | flat timing of both levels' final netlists with each instance's SPEF at the slow and fast corners, with the departure and port-ready paths; then on a missing SPEF and a shortened period, which must fail |
