@@ -332,8 +332,8 @@ Eligibility sorter
 ==================
 
 The sorter has four banks of ``ENTRIES_PER_BANK`` shift-register entries. An
-entry holds the key, an eligible flag, D, a late flag, a shared flag, flow[8:0],
-the length and a valid bit.
+entry holds the key, an eligible flag, D, a late flag, a 9-bit late order (see
+Late entries), flow[8:0], the length and a valid bit.
 
 A new entry goes to the bank with the fewest entries, by registered occupancy,
 and a tie goes to the lowest bank. It is eligible at once when its key is not
