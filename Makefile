@@ -120,7 +120,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
 	$(call run_step,$*,4_cts,$(OPENROAD) flow/cts.tcl)
 
 # Routing
-$(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/route.tcl \
+$(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/route.tcl flow/hold_keep.tcl \
     $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp)
 
@@ -139,7 +139,7 @@ ECO_ROUNDS_tsched_part ?= 1
 ECO_ROUNDS_tsched_top ?= 2
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flow/%.closure.tcl flow/%.eco.tcl \
-    flow/extract.tcl flow/eco.tcl flow/eco_wires.tcl flow/trunk_trim.tcl flow/hold_mend.tcl flow/vt_swap.tcl \
+    flow/extract.tcl flow/eco.tcl flow/hold_keep.tcl flow/eco_wires.tcl flow/trunk_trim.tcl flow/hold_mend.tcl flow/vt_swap.tcl \
     $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp,rounds $(ECO_ROUNDS_$*) hold round $(ECO_HOLD_ROUND_$*))
 

@@ -1,6 +1,7 @@
 # Repair on the routed database
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/$level.eco.tcl
+source [file dirname [info script]]/hold_keep.tcl
 
 # Each round repairs one database on its own extracted wires; the first also
 # splits slow clock leaves
@@ -283,7 +284,9 @@ if {$hold_round} {
       -skip_gate_cloning
   }
 }
+set held [hold_keep_begin]
 repair_hold $hold_margin
+hold_keep_end $held
 
 # Mend the endpoints that the hold repair leaves (RSZ-0064) with a buffer of
 # their own ahead of the endpoint pin, where the level asks for it

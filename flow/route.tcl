@@ -1,5 +1,6 @@
 # Global and detailed routing
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/hold_keep.tcl
 
 read_timing_views {slow fast}
 read_db $stage_dir/4_cts.odb
@@ -24,7 +25,9 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $cts(setup_margin) -repair_tns $route(repair_tns)
+set held [hold_keep_begin]
 repair_hold $cts(hold_margin)
+hold_keep_end $held
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

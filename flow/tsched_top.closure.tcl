@@ -38,6 +38,11 @@ set cts(balance_buffer) BUFx4_ASAP7_75t_L
 set cts(balance_step) 15
 set cts(balance_limit) 40
 
+# Keep the routing stage's and the repair rounds' hold repair off rst_n's buffer
+# tree, so that it delays the reset endpoints that miss hold and not the whole
+# tree (flow/hold_keep.tcl)
+set hold_keep(ports) {rst_n}
+
 # Routing
 set route(layer_adjustment) 0.25
 
