@@ -193,6 +193,10 @@ $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
 	  $(OPENROAD) flow/extract.tcl)
 	$(if $(filter 2,$(ECO_ROUNDS_$*)),$(call eco_round_2,$*),$(call eco_swap,$*,5_eco_1))
 
+# The repair's recipe writes its extracted wires with the database, and the mend
+# stage reads both; without this rule a clean build stops at the mend stage
+$(BUILD)/%/5_eco.spef: $(BUILD)/%/5_eco.odb ;
+
 # Take a level's routed database as its repaired one, without the repair, for a
 # level whose repair does not yet route clean; then finish it with make LEVEL
 .PHONY: %-unrepaired
