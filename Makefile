@@ -143,16 +143,6 @@ $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flo
     $(CONSTRAINTS_DIR)/%.func.sdc FORCE
 	$(call stamp,rounds $(ECO_ROUNDS_$*) hold round $(ECO_HOLD_ROUND_$*))
 
-# The second round, and the threshold swap on the last round's database
-define eco_round_2
-	$(call run_step,$(1),5_4_eco,ECO_ROUND=2 SOURCE_DB=$(BUILD)/$(1)/5_eco_1.odb SPEF=$(BUILD)/$(1)/5_eco_1.spef \
-	  OUTPUT=5_eco_2 $(OPENROAD) flow/eco.tcl)
-	$(call run_step,$(1),5_5_extract,SOURCE_DB=$(BUILD)/$(1)/5_eco_2.odb SPEF=$(BUILD)/$(1)/5_eco_2.spef \
-	  $(OPENROAD) flow/extract.tcl)
-	$(call eco_swap,$(1),5_eco_2)
-	$(if $(filter 1,$(ECO_HOLD_ROUND_$(1))),$(call eco_hold_round,$(1)))
-endef
-
 # A hold round after the threshold swap, on the last routing's extracted wires,
 # that routes only what it changes (flow/eco.tcl, eco(hold_rounds))
 ECO_HOLD_ROUND_tsched_part ?= 0
@@ -184,14 +174,33 @@ define eco_swap_sessions
 	  SPEF=$(BUILD)/$(1)/$(2).spef OUTPUT=5_eco $(OPENROAD) flow/vt_swap.tcl)
 endef
 
-$(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
+# Each round is a target of its own, with its database and extracted wires, so
+# that a build stopped in a later round resumes after the last round that ended
+$(BUILD)/%/5_eco_1.odb: $(BUILD)/%/stamps/eco
 	$(call run_step,$*,5_1_extract,SOURCE_DB=$(BUILD)/$*/5_route.odb SPEF=$(BUILD)/$*/5_route.spef \
 	  $(OPENROAD) flow/extract.tcl)
 	$(call run_step,$*,5_2_eco,ECO_ROUND=1 SOURCE_DB=$(BUILD)/$*/5_route.odb SPEF=$(BUILD)/$*/5_route.spef \
 	  OUTPUT=5_eco_1 $(OPENROAD) flow/eco.tcl)
 	$(call run_step,$*,5_3_extract,SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
 	  $(OPENROAD) flow/extract.tcl)
-	$(if $(filter 2,$(ECO_ROUNDS_$*)),$(call eco_round_2,$*),$(call eco_swap,$*,5_eco_1))
+
+$(BUILD)/%/5_eco_2.odb: $(BUILD)/%/5_eco_1.odb $(BUILD)/%/5_eco_1.spef
+	$(call run_step,$*,5_4_eco,ECO_ROUND=2 SOURCE_DB=$(BUILD)/$*/5_eco_1.odb SPEF=$(BUILD)/$*/5_eco_1.spef \
+	  OUTPUT=5_eco_2 $(OPENROAD) flow/eco.tcl)
+	$(call run_step,$*,5_5_extract,SOURCE_DB=$(BUILD)/$*/5_eco_2.odb SPEF=$(BUILD)/$*/5_eco_2.spef \
+	  $(OPENROAD) flow/extract.tcl)
+
+# A round's recipe writes its extracted wires after its database
+$(BUILD)/%/5_eco_1.spef: $(BUILD)/%/5_eco_1.odb ;
+$(BUILD)/%/5_eco_2.spef: $(BUILD)/%/5_eco_2.odb ;
+
+# The threshold swap on the last round, and after a second round the hold round
+define eco_last_rule
+$(BUILD)/$(1)/5_eco.odb: $(BUILD)/$(1)/5_eco_$(ECO_ROUNDS_$(1)).odb $(BUILD)/$(1)/5_eco_$(ECO_ROUNDS_$(1)).spef
+	$$(call eco_swap,$(1),5_eco_$(ECO_ROUNDS_$(1)))
+	$$(if $$(and $$(filter 2,$$(ECO_ROUNDS_$(1))),$$(filter 1,$$(ECO_HOLD_ROUND_$(1)))),$$(call eco_hold_round,$(1)))
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_last_rule,$(level))))
 
 # The repair's recipe writes its extracted wires with the database, and the mend
 # stage reads both; without this rule a clean build stops at the mend stage
