@@ -1396,3 +1396,36 @@ record of each run is named in the last column.
      - 0
      - -
      - Run late-1: the late order count, with both levels built again on it
+   * - keep-1
+     - tsched_part
+     - 97fe03e
+     - final, built again from an empty build folder on late-1's inputs; signoff-part-20 SIGNOFF PASS with late-1's figures
+     - +1.5 (sign-off)
+     - -
+     - +9.6
+     - 0
+     - 0
+     - 6,116.2 (cells)
+     - Run keep-1: the top's hold repair kept off the reset tree, on a new machine
+   * - keep-1 eco
+     - tsched_part_eco
+     - 97fe03e
+     - ECO patch on keep-1's mended partition, 359 cells added, 244 removed; signoff-part-eco-13 SIGNOFF PASS
+     - +0.6 (sign-off)
+     - -
+     - +7.6
+     - 0
+     - 0
+     - 6,132.6 (cells)
+     - Run keep-1: the top's hold repair kept off the reset tree, on a new machine
+   * - keep-1 top
+     - tsched_top
+     - 97fe03e
+     - hold repair kept off rst_n's tree; routed; first repair round ended (flow timing on extracted wires), second running at the landing
+     - -123.7 (round 1, extracted)
+     - -2,223.9
+     - +3.3
+     - 0
+     - 0
+     - -
+     - Run keep-1: the top's hold repair kept off the reset tree, on a new machine

@@ -1,0 +1,156 @@
+Run keep-1: the top's hold repair kept off the reset tree, on a new machine
+===========================================================================
+
+Session of 2026-12-25 (12:47 to the landing), on a machine that had been
+replaced: its build folder started empty, so the partition, the ECO partition
+and the top were built again from the committed files. At the top's global
+routing in run late-1 the routing stage's hold repair had put a 131 ps delay
+cell (HB4, slow corner) on the ``rst_n`` trunk right after its input buffer,
+and the register block's bound registers and clock gates then missed setup by
+up to 49.8 ps beside the partitions' ``rst_n`` pins (record "Run late-1: the
+late order count, with both levels built again on it", Open at the top).
+
+Cause and fix
+-------------
+
+The delay cell answered a fast-corner hold miss of about 14 ps at the reset
+registers of port 3's queue (``u_xbar.g_port[3].u_queue``, tail and free
+count), whose clock arrives about 56 ps after the input reference of 279 ps.
+The repair put the cell where it met the miss with one cell, at the root of
+the tree, where it delays all of the tree's endpoints; the first repair round
+then added a second HB4 on the same net. ``flow/hold_keep.tcl`` (commit
+a95311e) holds the nets of the buffer tree of each port that a level lists
+(``hold_keep(ports)``, ``rst_n`` at the top, none at the partition) around
+``repair_hold`` in the routing stage and in each repair round, so the repair
+delays the endpoints that miss and not the tree.
+
+A flow fault showed on the empty build folder: ``make tsched_part`` stopped
+after the repair stage with "No rule to make target
+build/tsched_part/5_mend.odb", since the mend stamp lists the repair's SPEF,
+which no rule named (earlier build folders held the file from before the
+stamp listed it). The SPEF now has an empty rule behind the repaired database
+(commit 97fe03e). A grouped pattern target of database and SPEF was tried
+first and made GNU make 4.4.1 run the whole repair again for the SPEF on the
+next call, "due to: unknown reasons"; that try was stopped during its first
+extraction and the backed-up logs of the repair were put back. The stop cost
+about 20 minutes.
+
+Runs
+----
+
+All partition runs are at 12 threads, the ECO partition's at 3 and the top's
+at 10, as in run late-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what
+     - result
+   * - part-keep
+     - a95311e (partition inputs as ab8886b)
+     - ``make tsched_part THREADS=12`` on the empty build folder; after
+       the stop at the mend stage, the same on 97fe03e from the mend
+     - the same partition as late-1: tree stage, repair and mend as
+       before (``gate_enable7798`` beside ``input399`` for the 21 clock
+       gates' test enables); routed in 22.8 min, repair 23.9 min, mend
+       14.7 min
+   * - slack-part-keep
+     - 97fe03e
+     - ``signoff run signoff/tsched_part.toml --only slack``
+     - pass: setup +1.5 ps, hold +9.6 ps, as signoff-part-19
+   * - signoff-part-20
+     - 97fe03e
+     - ``signoff run signoff/tsched_part.toml -j 2 --record``, beside the
+       top's routing and the ECO partition's
+     - **SIGNOFF PASS**: setup +1.5 ps, hold +9.6 ps, power 39.6 mW,
+       cell area 6,116.2 um^2, wire length 233,590 um; every figure in
+       ``runs/signoff.csv`` as signoff-part-19 recorded it
+   * - part-eco-keep
+     - 97fe03e
+     - ``make tsched_part_eco THREADS=3`` on the rebuilt mended partition
+     - the same patch as late-1: 359 cells added, 0 moved, 244 removed,
+       the same except list; the patch stage took 45.9 min
+   * - signoff-part-eco-13
+     - 97fe03e
+     - ``signoff run signoff/tsched_part_eco.toml -j 2 --record``
+     - **SIGNOFF PASS**: setup +0.6 ps, hold +7.6 ps, power 39.2 mW;
+       every figure in ``runs/signoff.csv`` as signoff-part-eco-12
+       recorded it
+   * - top-keep
+     - 97fe03e
+     - ``make tsched_top THREADS=10 -o build/tsched_part/5_route.odb -o
+       build/tsched_part/5_eco.odb`` from the floorplan
+     - tree stage as late-1 (setup -130.9 ps, TNS -1,291.2 ps, hold
+       +7.6 ps); global routing: the hold repair kept off 28 nets of
+       ``rst_n``'s tree and inserted 107 hold buffers for 114 endpoints,
+       setup -142.4 ps at ``u_port3/rst_n`` (TNS -6,300.8 ps against
+       late-1's -16,816.9 ps), hold +5.3 ps; detailed routing 0
+       violations, the stage 97.8 min beside both partition sign-offs;
+       no delay cell on ``rst_n``'s tree (28 nets, 27 buffers); repair
+       round 1 in 58.5 min from -114.4 ps at ``u_port3/rst_n`` (94
+       endpoints), 283 cells added or resized, 79 hold buffers, routed
+       with 0 violations; on its extracted wires setup -123.7 ps, hold
+       +3.3 ps, TNS -2,223.9 ps; round 2 running at the landing
+   * - ci-keep
+     - 97fe03e
+     - ``make ci THREADS=4`` on a clean clone with an empty HOME
+     - passed (physical 7 passed, 0 failed) in 43 minutes, beside the
+       top's first repair round
+
+A first try of top-keep in the session before this one, on late-1's build
+folder, reached the same global-routing figures and was stopped in detailed
+routing when that machine was shut down.
+
+Open at the top
+---------------
+
+The hold repair no longer touches ``rst_n``'s tree, but the top still
+misses on ``rst_n``, and at more endpoints than the partitions' pins. A
+scratch timing session on round 1's database and extracted wires (slow
+corner, the flow's own constraints and views) lists 99 setup endpoints
+under zero: the four partitions' ``rst_n`` pins (-123.4, -118.5, -112.4 and
+-52.5 ps at ``u_port1``, ``u_port0``, ``u_port3`` and ``u_port2``), 91
+registers and clock gates of the register block reset by ``rst_n``
+(``enqueue_count`` 35, ``departure_count`` 43, ``saturation_count`` 3 and
+the ``g_bound`` clock gates 12; worst -56.7 ps at ``enqueue_count[126]``),
+and the port-ready inputs of ports 0 and 1 (-6.4 and -3.3 ps), which the
+second round and the threshold swap have mended in earlier runs.
+
+The register block's paths cross a BUFx2 that the routing stage's setup
+repair put on the trunk (``rebuffer12322``): it sits beside ``place8020``,
+98 um south of ``input119``, which now drives the long wire to it alone, and
+it adds 74.7 ps (its input wire included) ahead of the whole southern half
+of the tree::
+
+     1    2.5   16.2    4.2 1058.1 v rst_n (in)
+     3   18.8   10.2   18.1 1076.1 v input119/Y (BUFx12f_ASAP7_75t_SL)
+     1    2.7   21.0   74.7 1150.9 v rebuffer12322/Y (BUFx2_ASAP7_75t_SL)
+     2   23.3   16.6   21.7 1172.5 v place8020/Y (BUFx12f_ASAP7_75t_SL)
+     2   16.4   16.6   54.3 1226.8 v place8019/Y (BUFx12f_ASAP7_75t_SL)
+    ...
+    86   69.4   21.5   31.4 1441.4 v place6804/Y (BUFx24_ASAP7_75t_SL)
+     1    0.8   21.9  137.7 1579.1 v _38948_/Y (AND2x4_ASAP7_75t_SL)
+                            1579.2   data arrival time
+                      460.8 1571.8   clock network delay (propagated)
+                             -56.7   slack (VIOLATED)
+
+The capture clock of these registers arrives 93 ps before the 553.9 ps
+reference from which the input's 500 ps budget counts, which leaves 464 ps
+from the pin to these registers' inputs. The clock tree stage's
+database has no such buffer (``input119`` drives ``place8020`` itself).
+Keeping the setup repair off the tree as well, as the hold repair now is,
+is the next trial at global routing; the partitions' pins miss without it
+(run core-1) and need the change of architecture or budget that the README
+lists.
+
+Not run in this session: the top's second repair round to its end, its
+threshold swap, hold round and fill, the ECO top, both top sign-offs, flat
+timing, the bump map check and the hand-off views. A stopped top build
+resumes at its second round (commit 0064bef).
+
+Pictures: ``runs/pictures/tsched_top_keep1_routed.png``, the top after its
+routing stage, drawn by ``scripts/layout_picture.py`` from
+``5_route.odb``. The partitions are those of run late-1, whose picture the
+README shows.

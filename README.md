@@ -12,33 +12,36 @@ one hardened partition, `tsched_part`, placed four times with four flow-state SR
 
 ## Status
 
-The design is **not signed off** as a whole. On the present RTL the base partition (signoff-part-19) and
-the ECO partition (signoff-part-eco-12) are **SIGNOFF PASS**; the top and the ECO top are being built again
-on them and are not signed off.
+The design is **not signed off** as a whole. On the present RTL the base partition (signoff-part-20) and
+the ECO partition (signoff-part-eco-13) are **SIGNOFF PASS**; the top was routed on them and its repair
+rounds were running at this landing, so the top and the ECO top are not signed off.
 
 The RTL changed at commit a160a1d (issue 26): the register port no longer takes an access at the aclk
 edge that starts a core reset, and each port's queue grants its skid heads oldest first (design review
 V3). `rst_n` is timed at the interface's 500 ps at the top (e817850). At commits 909693c and f857eee
 every entry that becomes late stores a 9-bit count of the cycles in which entries became late, and late
 entries leave in the order in which they became late (design review V1, specification, Late entries).
-The figures below come from run **late-1** (record "Run late-1: the late order count, with both levels
-built again on it"): the partition at commit ab8886b (its mend stage also feeds the clock gates' test
-enables from a buffer of their own) and the ECO partition at 3f13d18. The top was routed on them at
-ab8886b; its first repair round ended and its second was running at this landing; its last sign-off (signoff-top-14, run
-core-1) is of the RTL before the late order count and no longer describes the design.
+The figures below come from run **keep-1** (record "Run keep-1: the top's hold repair kept off the reset
+tree, on a new machine"), which built every level again from an empty build folder at commit 97fe03e.
+The partitions' flow inputs are those of run late-1 (ab8886b, ECO patch 3f13d18), and their sign-off
+figures equal late-1's (signoff-part-19, signoff-part-eco-12). The top's hold repair is now kept off
+`rst_n`'s buffer tree (a95311e); the top's last sign-off (signoff-top-14, run core-1) is of the RTL
+before the late order count and no longer describes the design.
 
-* Base partition (ab8886b): **SIGNOFF PASS** (signoff-part-19): die 135.00 x 111.24 um (15,017 um^2),
+* Base partition: **SIGNOFF PASS** (signoff-part-20, 97fe03e): die 135.00 x 111.24 um (15,017 um^2),
   49.5% at the start, setup +1.5 ps (`u_dsort.deadline[228]`), hold +9.6 ps, port skew 25.2 ps, clock
   slew 31.5 ps, IR drop 0.90%, power 39.6 mW, mutants 26 of 30 (86.7%) and 20 of 20 in control logic,
   DRC, LVS, equivalence, gate simulation and clocks pass.
-* ECO partition (3f13d18): **SIGNOFF PASS** (signoff-part-eco-12): 359 cells added, none moved, 244
+* ECO partition: **SIGNOFF PASS** (signoff-part-eco-13, 97fe03e): 359 cells added, none moved, 244
   removed (at most 400 added and moved); setup +0.6 ps, hold +7.6 ps, port skew 25.6 ps, clock slew 31.5 ps,
   IR drop 0.90%, power 39.2 mW, mutants 26 of 30 and 19 of 20, frozen check, DRC, LVS, equivalence and gate
   simulation pass.
-* Top (ab8886b): routed with no violations (global routing -142 ps), repair rounds running at the landing,
-  not signed off. At global routing `rst_n` misses at the partitions' pins (-43 to -106 ps) and, new on
-  this run, at the register block's bound registers and clock gates (-50 ps): the routing stage's hold
-  repair put a 131 ps delay cell on the `rst_n` trunk right after its input buffer.
+* Top (97fe03e): routed with no violations; the routing stage's hold repair is kept off `rst_n`'s buffer
+  tree, which now holds no delay cell (run late-1 had a 131 ps one right after its input buffer). Its
+  first repair round ended (flow timing on extracted wires: setup -123.7 ps, hold +3.3 ps) and its
+  second was running at this landing; not signed off. `rst_n` misses at the partitions' pins (-52 to
+  -123 ps) and at 91 reset registers and clock gates of the register block (-56.7 ps), behind a buffer
+  that the routing stage's setup repair put on the `rst_n` trunk (open items).
 * ECO top: not built on this partition.
 * Flat timing, the bump map check and the hand-off views were not run on this RTL. The eco-room check
   passes on the new partition (102.0 ps and 306.1 um^2 beside the SRAMs).
@@ -51,38 +54,41 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at the partition | signoff-part-19, signoff-part-eco-12, CI rehearsal of 565816f (late-1) |
+| testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at the partition | signoff-part-20, signoff-part-eco-13, CI rehearsal of 97fe03e (keep-1) |
 | sustained departures per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench workload |
 | enqueue to insertion without contention | at most 11 cycles | 9 | 9 | bench workload |
-| coverage of lines and branches | 90% | pass at both levels | pass | signoff-part-19, signoff-part-eco-12, CI rehearsal (late-1) |
-| mutants caught, all and control | 85% and 70% | partition 26 of 30 (86.7%) and 20 of 20; top 30 of 30 and 20 of 20 | partition 26 of 30 and 19 of 20 | signoff-part-19, signoff-part-eco-12, CI rehearsal (late-1) |
-| partition setup, slow corner | 0 ps or better | +1.5 ps | +0.6 ps | signoff-part-19, signoff-part-eco-12 (late-1) |
-| partition hold, fast corner | 0 ps or better | +9.6 ps | +7.6 ps | signoff-part-19, signoff-part-eco-12 (late-1) |
-| partition IR drop | 1% | 0.90% | 0.90% | signoff-part-19, signoff-part-eco-12 (late-1) |
-| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-19, signoff-part-eco-12 (late-1) |
-| partition utilization at the start | 47% | 49.5% on the fixed core (die at most 15,100 um^2) | | floorplan stage of late-1 |
-| ECO cells added and moved per partition | at most 400 | | 359 added, 0 moved, 244 removed | ECO patch stage of late-1 |
-| `rst_n` at the top, 500 ps budget | met | not signed off on this RTL; -43 to -106 ps at the partitions' pins at global routing (late-1); -76.8 ps at sign-off on the RTL before the count (core-1) | not built | top-4 of late-1; signoff-top-14 (core-1) |
+| coverage of lines and branches | 90% | pass at both levels | pass | signoff-part-20, signoff-part-eco-13, CI rehearsal of 97fe03e (keep-1) |
+| mutants caught, all and control | 85% and 70% | partition 26 of 30 (86.7%) and 20 of 20; top 30 of 30 and 20 of 20 | partition 26 of 30 and 19 of 20 | signoff-part-20, signoff-part-eco-13, CI rehearsal of 97fe03e (keep-1) |
+| partition setup, slow corner | 0 ps or better | +1.5 ps | +0.6 ps | signoff-part-20, signoff-part-eco-13 (keep-1) |
+| partition hold, fast corner | 0 ps or better | +9.6 ps | +7.6 ps | signoff-part-20, signoff-part-eco-13 (keep-1) |
+| partition IR drop | 1% | 0.90% | 0.90% | signoff-part-20, signoff-part-eco-13 (keep-1) |
+| partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-20, signoff-part-eco-13 (keep-1) |
+| partition utilization at the start | 47% | 49.5% on the fixed core (die at most 15,100 um^2) | | floorplan stage of late-1 and keep-1 |
+| ECO cells added and moved per partition | at most 400 | | 359 added, 0 moved, 244 removed | ECO patch stage of late-1 and keep-1 |
+| `rst_n` at the top, 500 ps budget | met | not signed off on this RTL; after the first repair round -52 to -123 ps at the partitions' pins and -56.7 ps at the register block (keep-1, flow timing); -76.8 ps at sign-off on the RTL before the count (core-1) | not built | top-keep of keep-1; signoff-top-14 (core-1) |
 | top setup, hold, slew, IR drop, clock slew, port skew | as limited | not signed off on this RTL | not built | |
 | flat timing across the hierarchy | setup and hold met | not run on this RTL | not run | |
 | flow-state SRAM to eligible time | 80 ps for the ECO | +102.0 ps, 306.1 um^2 free beside the SRAMs (pass) | +93.8 ps after the patch | `make check-eco-room` and the ECO patch stage of late-1 |
-| scan chains | at most 1,000 flops | 974 in the partition's longest chain (5,841 flops in six chains) | | floorplan check of late-1 |
-| four-state reset | no control output unknown | pass | pass | CI rehearsal of 565816f |
-| power | | partition 39.6 mW | partition 39.2 mW | signoff-part-19, signoff-part-eco-12 (late-1) |
+| scan chains | at most 1,000 flops | 974 in the partition's longest chain (5,841 flops in six chains) | | floorplan check of late-1; the same chains in keep-1 |
+| four-state reset | no control output unknown | pass | pass | CI rehearsal of 97fe03e (keep-1) |
+| power | | partition 39.6 mW | partition 39.2 mW | signoff-part-20, signoff-part-eco-13 (keep-1) |
 
 ### Open items
 
-* The top and the ECO top are not signed off on the present RTL. Run late-1 routed the top on the new
-  partition (no violations) and its repair rounds were running at this landing; `make tsched_top` resumes
-  from the stage that ended last, and `make tsched_top_eco` and both top sign-offs follow. At global
-  routing the routing stage's hold repair had put a 131 ps delay cell on the `rst_n` trunk right after
-  its input buffer, so the register block's bound registers and clock gates missed by up to 49.8 ps
-  besides the partitions' pins; the hold repair has to be kept off that trunk, which means routing the
-  top again (record "Run late-1").
+* The top and the ECO top are not signed off on the present RTL. Run keep-1 routed the top on the
+  partition (no violations) and its second repair round was running at this landing; `make tsched_top`
+  resumes at that round (each round is its own target since 0064bef), and `make tsched_top_eco` and both
+  top sign-offs follow. After the first round the flow reads 99 setup endpoints under zero: the
+  partitions' `rst_n` pins, 91 `rst_n`-reset registers and clock gates of the register block (worst
+  -56.7 ps at `u_csr.enqueue_count[126]`), and the port-ready inputs of ports 0 and 1 (-6.4 and -3.3 ps).
+  The register block's paths cross a BUFx2 that the routing stage's setup repair put on the `rst_n`
+  trunk (`rebuffer12322`, 74.7 ps with its input wire); keeping the setup repair off the tree too, as
+  the hold repair now is, is the next trial (record "Run keep-1").
 * `rst_n` at 500 ps does not fit: the top missed by 76.8 ps at `u_port3/rst_n` on run core-1
-  (signoff-top-14, the RTL before the late order count) and by 43 to 106 ps at the partitions' pins at
-  run late-1's global routing. The partitions' `rst_n` pins lie up to 338 um from the top's pin, and the
-  top's reset tree takes 140 to 210 ps to them; inside the partition the worst `rst_n` path ends at the
+  (signoff-top-14, the RTL before the late order count), by 43 to 106 ps at the partitions' pins at
+  run late-1's global routing, and by 52 to 123 ps there after run keep-1's first repair round. The
+  partitions' `rst_n` pins lie up to 338 um from the top's pin, and the top's reset tree takes 140 to
+  210 ps to them; inside the partition the worst `rst_n` path ends at the
   deadline sorter's clock gate enable, whose clock arrives about 140 ps before the registers' reference,
   and the validity counts' synchronous resets follow close behind. A partition built to 750 ps missed by
   96 ps (run mend-1). Meeting it needs a change of architecture (clock-gate enables and synchronous
@@ -107,7 +113,9 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
   only while a late entry waits in its bank and other banks' late heads pass it, most of all behind a head
   that is not late. No bench drives that case, and the reference model, which counts cycles without a
   limit, would then differ from the design.
-* Commits from c98baa7 on have not run through one `make signoff` from a clean checkout.
+* Commits from c98baa7 on have not run through one `make signoff` from a clean checkout. Run keep-1 built
+  every level from an empty build folder with `make` and found that the partition's build stopped at
+  its mend stage for want of a rule for the repaired SPEF (mended at 97fe03e).
 * The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
   regions per queue and channel missed setup by 373 ps without routing globally (record "Top-level
   placement along the data flow").
@@ -144,7 +152,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`. Nothing of th
 | `make ci` | the landing checks that CI runs, in three groups side by side: `signoff run --only lock,design,bench,coverage,mutants` at each level, and the four-state check, the partition through placement with its checks, `signoff run --early` on both levels, the floorplan and scan target check (also on a damaged copy, which must fail), and the ECO revision check |
 | `make signoff` | every level from a clean checkout to GDS and views, the bump map check, a full `signoff run` of each level, and the project's checks below |
 | `make tsched_part`, `make tsched_top` | one level to GDS; the partition's LEF and slow, typical and fast Liberty are written each in its own session (`build/tsched_part/views/`) |
-| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps threshold flavours (the worst setup paths to SLVT; at the top also the clock balance, hold and slew, in sessions of their own); the top takes two repair rounds (`ECO_ROUNDS_tsched_top`), the partition one; at the top each round also trims the trunk and the SRAMs' clock lead, and the second puts repeaters on slow partition inputs and mends hold up to 8 ps; the partition then gives each register clock pin over 55 ps of slew at the typical corner a clock buffer of its own and feeds its clock gates' test enables from one buffer beside `scan_en`'s input buffer (`5_mend.odb`, `flow/clock_mend.tcl`), from which its fill starts |
+| `make LEVEL-place`, `LEVEL-cts`, `LEVEL-route`, `LEVEL-eco` | one level up to a stage; a stage reruns only when the content of its inputs or its settings change; `eco` repairs slew, setup, hold and slow clock edges on the extracted routed database, routes what changed, and swaps threshold flavours (the worst setup paths to SLVT; at the top also the clock balance, hold and slew, in sessions of their own); the top takes two repair rounds (`ECO_ROUNDS_tsched_top`), the partition one, each round a target of its own (`5_eco_1.odb`, `5_eco_2.odb`), so that a stopped build resumes after the last round that ended; at the top each round also trims the trunk and the SRAMs' clock lead, and the second puts repeaters on slow partition inputs and mends hold up to 8 ps; the partition then gives each register clock pin over 55 ps of slew at the typical corner a clock buffer of its own and feeds its clock gates' test enables from one buffer beside `scan_en`'s input buffer (`5_mend.odb`, `flow/clock_mend.tcl`), from which its fill starts |
 | `make check-xprop` | four-state Icarus simulation of the RTL in which no control output may be unknown after reset, then the same on two copies with a register left out of reset, which must fail |
 | `make check-scan-tsched_part`, `check-scan-tsched_top`, `check-scan-damaged` | shifts patterns through every scan chain of a level's final netlist (the top with the partition linked in), and through a copy with a cut chain, which must fail |
 | `make check-flat-timing`, `check-flat-timing-faults` | flat timing of both levels' final netlists with each instance's SPEF at the slow and fast corners, with the departure and port-ready paths; then on a missing SPEF and a shortened period, which must fail |
