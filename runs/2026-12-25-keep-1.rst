@@ -140,10 +140,55 @@ The capture clock of these registers arrives 93 ps before the 553.9 ps
 reference from which the input's 500 ps budget counts, which leaves 464 ps
 from the pin to these registers' inputs. The clock tree stage's
 database has no such buffer (``input119`` drives ``place8020`` itself).
-Keeping the setup repair off the tree as well, as the hold repair now is,
-is the next trial at global routing; the partitions' pins miss without it
-(run core-1) and need the change of architecture or budget that the README
-lists.
+
+Trial at global routing
+-----------------------
+
+``runs/trials/keep1_route_gr.tcl`` runs the routing stage on the top's tree
+stage database up to the end of its repairs on global-routing parasitics and
+lists the setup endpoints under zero, with the setup repair kept off
+``rst_n``'s tree as the hold repair is, or not. With the tree's nets held,
+``repair_timing`` stopped with ``[ERROR ODB-0372] Attempt to disconnect iterm
+_33863_/B of dont_touch net net8026`` (a pin swap on a load of a held net),
+so the held trial also skips pin swaps. Both ran at 2 threads beside the
+top's second round, from scratch copies of the script; the one without the
+hold gave the routing stage's own figures at 10 threads exactly, and the
+committed script with ``KEEP_SETUP=1`` gave the held trial's list of 43
+endpoints again, line for line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - as the flow runs (trial base)
+     - setup repair kept off, no pin swaps
+   * - worst setup
+     - -142.4 ps (``u_port3/rst_n``)
+     - -150.5 ps (``u_port3/rst_n``)
+   * - TNS
+     - -6,300.8 ps
+     - -976.1 ps
+   * - endpoints under zero
+     - 278
+     - 43
+   * - of them in the register block
+     - 247 (``g_bound`` gates -65.2 ps)
+     - 23 (``g_bound`` gates -31.7 ps, counters -8.8 ps)
+   * - port-ready inputs
+     - -8.7 to -12.9 ps
+     - -0.5 to -4.6 ps
+   * - hold
+     - +5.3 ps
+     - +2.3 ps
+
+Both keep the partitions' four ``rst_n`` pins (-71.8 to -150.5 ps held) and
+port 1's enqueue channel (``back_arrival`` from ``enq1_valid``, -9.7 ps, the
+same in both). Holding the tree is the better start for the repair rounds,
+but the register block's clock gates still miss by about 30 ps, and the
+partitions' pins need the change of architecture or budget that the README
+lists. The trial skips pin swaps everywhere, so its figures mix both
+changes; a flow change would hold the tree without taking pin swaps from
+other paths.
 
 Not run in this session: the top's second repair round to its end, its
 threshold swap, hold round and fill, the ECO top, both top sign-offs, flat

@@ -82,8 +82,11 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
   partitions' `rst_n` pins, 91 `rst_n`-reset registers and clock gates of the register block (worst
   -56.7 ps at `u_csr.enqueue_count[126]`), and the port-ready inputs of ports 0 and 1 (-6.4 and -3.3 ps).
   The register block's paths cross a BUFx2 that the routing stage's setup repair put on the `rst_n`
-  trunk (`rebuffer12322`, 74.7 ps with its input wire); keeping the setup repair off the tree too, as
-  the hold repair now is, is the next trial (record "Run keep-1").
+  trunk (`rebuffer12322`, 74.7 ps with its input wire). A trial at global routing that keeps the setup
+  repair off the tree too (and skips pin swaps, since the repair otherwise stops on a held net) ends with
+  43 endpoints under zero instead of 278, 23 of them in the register block (its clock gates -31.7 ps)
+  instead of 247 (-65.2 ps), and TNS -976.1 ps instead of -6,300.8 ps (record "Run keep-1", Trial at
+  global routing); it is not yet in the flow.
 * `rst_n` at 500 ps does not fit: the top missed by 76.8 ps at `u_port3/rst_n` on run core-1
   (signoff-top-14, the RTL before the late order count), by 43 to 106 ps at the partitions' pins at
   run late-1's global routing, and by 52 to 123 ps there after run keep-1's first repair round. The
@@ -137,7 +140,7 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 | `scripts/` | the project's own checks, the bump map, the layout picture, and the CI and sign-off sequences |
 | `signoff/` | sign-off configurations, the locked limits, the bump map and the list of open items (`pending`) |
 | `doc/` | the specification, the interface, the design review table and the integration notes |
-| `runs/` | the table of runs, a record of each run that decided something, and `signoff.csv` |
+| `runs/` | the table of runs, a record of each run that decided something, `signoff.csv`, the pictures, and the scripts of trials that a record names (`runs/trials/`, outside the build and CI) |
 
 ## Tools
 
