@@ -44,7 +44,8 @@ before the late order count and no longer describes the design.
   that the routing stage's setup repair put on the `rst_n` trunk (open items).
 * ECO top: not built on this partition.
 * Flat timing, the bump map check and the hand-off views were not run on this RTL. The eco-room check
-  passes on the new partition (102.0 ps and 306.1 um^2 beside the SRAMs).
+  passed on run late-1's partition (102.0 ps and 306.1 um^2 beside the SRAMs); it was not run again on
+  keep-1's rebuild of it.
 
 The RTL is frozen at commit a160a1d: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
