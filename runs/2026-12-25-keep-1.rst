@@ -92,12 +92,19 @@ at 10, as in run late-1.
        round 1 in 58.5 min from -114.4 ps at ``u_port3/rst_n`` (94
        endpoints), 283 cells added or resized, 79 hold buffers, routed
        with 0 violations; on its extracted wires setup -123.7 ps, hold
-       +3.3 ps, TNS -2,223.9 ps; round 2 running at the landing
+       +3.3 ps, TNS -2,223.9 ps; round 2 stopped after 38 minutes, in
+       its detailed routing, to free the cores for the CI rehearsal
+       before the landing
    * - ci-keep
      - 97fe03e
      - ``make ci THREADS=4`` on a clean clone with an empty HOME
      - passed (physical 7 passed, 0 failed) in 43 minutes, beside the
        top's first repair round
+   * - ci-keep2
+     - 9f4e988
+     - CI rehearsal on a clean clone with an empty HOME (``.ci/run``, 14
+       threads), with the top's second round stopped
+     - passed in about 17 minutes (physical 7 passed, 0 failed)
 
 A first try of top-keep in the session before this one, on late-1's build
 folder, reached the same global-routing figures and was stopped in detailed

@@ -1421,7 +1421,7 @@ record of each run is named in the last column.
    * - keep-1 top
      - tsched_top
      - 97fe03e
-     - hold repair kept off rst_n's tree; routed; first repair round ended (flow timing on extracted wires), second running at the landing
+     - hold repair kept off rst_n's tree; routed; first repair round ended (flow timing on extracted wires), second stopped for the landing
      - -123.7 (round 1, extracted)
      - -2,223.9
      - +3.3

@@ -13,8 +13,9 @@ one hardened partition, `tsched_part`, placed four times with four flow-state SR
 ## Status
 
 The design is **not signed off** as a whole. On the present RTL the base partition (signoff-part-20) and
-the ECO partition (signoff-part-eco-13) are **SIGNOFF PASS**; the top was routed on them and its repair
-rounds were running at this landing, so the top and the ECO top are not signed off.
+the ECO partition (signoff-part-eco-13) are **SIGNOFF PASS**; the top was routed on them, its first
+repair round ended and its second was stopped for this landing, so the top and the ECO top are not
+signed off.
 
 The RTL changed at commit a160a1d (issue 26): the register port no longer takes an access at the aclk
 edge that starts a core reset, and each port's queue grants its skid heads oldest first (design review
@@ -39,9 +40,10 @@ before the late order count and no longer describes the design.
 * Top (97fe03e): routed with no violations; the routing stage's hold repair is kept off `rst_n`'s buffer
   tree, which now holds no delay cell (run late-1 had a 131 ps one right after its input buffer). Its
   first repair round ended (flow timing on extracted wires: setup -123.7 ps, hold +3.3 ps) and its
-  second was running at this landing; not signed off. `rst_n` misses at the partitions' pins (-52 to
-  -123 ps) and at 91 reset registers and clock gates of the register block (-56.7 ps), behind a buffer
-  that the routing stage's setup repair put on the `rst_n` trunk (open items).
+  second was stopped in its detailed routing for this landing; not signed off. `rst_n` misses at the
+  partitions' pins (-52 to -123 ps) and at 91 reset registers and clock gates of the register block
+  (-56.7 ps), behind a buffer that the routing stage's setup repair put on the `rst_n` trunk (open
+  items).
 * ECO top: not built on this partition.
 * Flat timing, the bump map check and the hand-off views were not run on this RTL. The eco-room check
   passed on run late-1's partition (102.0 ps and 306.1 um^2 beside the SRAMs); it was not run again on
@@ -77,7 +79,7 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 ### Open items
 
 * The top and the ECO top are not signed off on the present RTL. Run keep-1 routed the top on the
-  partition (no violations) and its second repair round was running at this landing; `make tsched_top`
+  partition (no violations) and its second repair round was stopped for this landing; `make tsched_top`
   resumes at that round (each round is its own target since 0064bef), and `make tsched_top_eco` and both
   top sign-offs follow. After the first round the flow reads 99 setup endpoints under zero: the
   partitions' `rst_n` pins, 91 `rst_n`-reset registers and clock gates of the register block (worst
