@@ -239,6 +239,65 @@ if {[info exists eco(block_input_slew)] && $round in $eco(block_input_rounds)} {
   puts "Put repeaters on $repeated block inputs over $eco(block_input_slew) ps"
 }
 
+# Put repeaters on each signal net with a load pin whose edge at the slow
+# corner, on the extracted wires that the round reads, is over the level's
+# limit (eco(max_transition)), in the rounds of eco(slew_mend_rounds): as many
+# as the edge is multiples of three quarters of the limit, less one, evenly
+# spaced on the line from the driver to the pin. The repair's own slew pass
+# judges a net by its placement estimate, which left a BUFx2 driving 140 um of
+# M2 to a repeater before a partition's scan input at 640 ps on both rounds'
+# wires (run keep-1; 740 ps at signoff-top-14 of run core-1).
+if {[info exists eco(slew_mend_rounds)] && $round in $eco(slew_mend_rounds)} {
+  set limit $eco(max_transition)
+  set mended 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set pin [get_pins $pin_name]
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew <= $limit} {
+        continue
+      }
+      set count [expr {int(ceil($slew / (0.75 * $limit))) - 1}]
+      lassign [$driver getAvgXY] found driver_x driver_y
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      # Insert from the pin back towards the driver; each repeater's input is
+      # the next one's load. insert_buffer may add a number to the name that it
+      # is given, so the repeater is found as the load's new driver.
+      set load $iterm
+      for {set k $count} {$k >= 1} {incr k -1} {
+        set fraction [expr {double($k) / ($count + 1)}]
+        set x [expr {($driver_x + $fraction * ($pin_x - $driver_x)) / $units}]
+        set y [expr {($driver_y + $fraction * ($pin_y - $driver_y)) / $units}]
+        set name slew_mend_${round}_${mended}_$k
+        set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
+        insert_buffer -buffer_cell $eco(slew_mend_buffer) -load_pins [list $load_name] -location [list $x $y] \
+          -buffer_name $name -net_name ${name}_net
+        set repeater [[[$load getNet] getFirstOutput] getInst]
+        set load [$repeater findITerm A]
+      }
+      lappend eco_nets $net
+      puts [format "Slew mend: %d repeaters from %s to %s, %.1f ps at the slow corner" $count \
+        [[$driver getInst] getName] $pin_name $slew]
+      incr mended
+    }
+  }
+  puts "Slew mend: repeaters on $mended pins over $limit ps"
+}
+
 # Hold every pin to the level's slew limit where the level sets one, so that the
 # repair also sees slow edges at the inputs of hardened blocks, whose timing
 # models carry no limit of their own. The repair aims its margin below this
@@ -381,56 +440,94 @@ if {[info exists eco(clock_ndr_off)] && $eco(clock_ndr_off)} {
 
 # Route what changed. The router can stop with DRT-1231 on the pin of a net
 # that kept its wires; take that net's wires off too and route again, from the
-# same set of unrouted nets with the named nets added.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $stage_dir/$::env(OUTPUT)_drc.rpt -drc_report_iter_step 2 -droute_end_iter 64 \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-  if {!$failed} {
+# same set of unrouted nets with the named nets added. Where the level limits
+# the violations that the router may leave and it leaves more, take the wires
+# off every net that the report names and route those again, at most twice:
+# the top's hold round of run keep-1 (two hold buffers at the partitions'
+# port-ready pins) left six shorts and end-of-line spacings on M2, with 0
+# violations in its first pass over the changed nets.
+set report $stage_dir/$::env(OUTPUT)_drc.rpt
+for {set pass 1} {1} {incr pass} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route -output_drc $stage_dir/$::env(OUTPUT)_drc.rpt -drc_report_iter_step 2 -droute_end_iter 64 \
+        -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error $message
+    }
+    foreach {match pin} $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst == "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst == "NULL"} {
+        error "DRT-1231 names $pin, whose instance is not in the database"
+      }
+      set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+      lappend rerouted_nets $net
+      puts "Will take the wires off [$net getName] at $pin"
+    }
+    set rerouted_nets [lsort -unique $rerouted_nets]
+    set cleared 0
+    foreach net $rerouted_nets {
+      if {[$net getWire] != "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+    puts "Attempt $attempt stopped; took the wires off $cleared of [llength $rerouted_nets] nets to route again"
+  }
+
+  # Count what the router left, and stop where the level allows fewer
+  set left 0
+  set named {}
+  if {[file exists $report]} {
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set left [regexp -all -line {^\s*violation type:} $text]
+    foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+      lappend named $name
+    }
+  }
+  puts "Detailed routing left $left violations"
+  if {![info exists eco(route_violations_limit)] || $left <= $eco(route_violations_limit)} {
     break
   }
-  if {$attempt == 3 || [llength $pins] == 0} {
-    error $message
+  if {$pass == 3} {
+    utl::error FLW 26 "Detailed routing left $left violations, above $eco(route_violations_limit) ($report)"
   }
-  foreach {match pin} $pins {
-    set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $name]
-    if {$inst == "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $name]]
-    }
-    if {$inst == "NULL"} {
-      error "DRT-1231 names $pin, whose instance is not in the database"
-    }
-    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
-    lappend rerouted_nets $net
-    puts "Will take the wires off [$net getName] at $pin"
-  }
-  set rerouted_nets [lsort -unique $rerouted_nets]
   set cleared 0
-  foreach net $rerouted_nets {
+  foreach name [lsort -unique $named] {
+    set net [$block findNet $name]
+    if {$net == "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net == "NULL"} {
+      utl::error FLW 130 "The router's report names net $name, which is not in the database"
+    }
+    if {[$net isSpecial]} {
+      continue
+    }
+    lappend rerouted_nets $net
     if {[$net getWire] != "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
     }
   }
-  puts "Attempt $attempt stopped; took the wires off $cleared of [llength $rerouted_nets] nets to route again"
-}
-
-# Count what the router left, and stop where the level allows fewer
-set report $stage_dir/$::env(OUTPUT)_drc.rpt
-set left 0
-if {[file exists $report]} {
-  set file [open $report]
-  set left [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-}
-puts "Detailed routing left $left violations"
-if {[info exists eco(route_violations_limit)] && $left > $eco(route_violations_limit)} {
-  utl::error FLW 26 "Detailed routing left $left violations, above $eco(route_violations_limit) ($report)"
+  set rerouted_nets [lsort -unique $rerouted_nets]
+  if {$cleared == 0} {
+    utl::error FLW 131 "Detailed routing left $left violations on no net whose wires can be taken off ($report)"
+  }
+  puts "Pass $pass left $left violations; took the wires off $cleared nets that the report names, to route them again"
 }
 
 check_antennas
