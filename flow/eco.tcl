@@ -239,65 +239,6 @@ if {[info exists eco(block_input_slew)] && $round in $eco(block_input_rounds)} {
   puts "Put repeaters on $repeated block inputs over $eco(block_input_slew) ps"
 }
 
-# Put repeaters on each signal net with a load pin whose edge at the slow
-# corner, on the extracted wires that the round reads, is over the level's
-# limit (eco(max_transition)), in the rounds of eco(slew_mend_rounds): as many
-# as the edge is multiples of three quarters of the limit, less one, evenly
-# spaced on the line from the driver to the pin. The repair's own slew pass
-# judges a net by its placement estimate, which left a BUFx2 driving 140 um of
-# M2 to a repeater before a partition's scan input at 640 ps on both rounds'
-# wires (run keep-1; 740 ps at signoff-top-14 of run core-1).
-if {[info exists eco(slew_mend_rounds)] && $round in $eco(slew_mend_rounds)} {
-  set limit $eco(max_transition)
-  set mended 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] != "SIGNAL" || [$net isSpecial]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver == "NULL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-      set pin [get_pins $pin_name]
-      if {[get_property $pin is_clock]} {
-        continue
-      }
-      set slew [get_property $pin slew_max]
-      if {$slew <= $limit} {
-        continue
-      }
-      set count [expr {int(ceil($slew / (0.75 * $limit))) - 1}]
-      lassign [$driver getAvgXY] found driver_x driver_y
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      # Insert from the pin back towards the driver; each repeater's input is
-      # the next one's load. insert_buffer may add a number to the name that it
-      # is given, so the repeater is found as the load's new driver.
-      set load $iterm
-      for {set k $count} {$k >= 1} {incr k -1} {
-        set fraction [expr {double($k) / ($count + 1)}]
-        set x [expr {($driver_x + $fraction * ($pin_x - $driver_x)) / $units}]
-        set y [expr {($driver_y + $fraction * ($pin_y - $driver_y)) / $units}]
-        set name slew_mend_${round}_${mended}_$k
-        set load_name [[$load getInst] getName]/[[$load getMTerm] getName]
-        insert_buffer -buffer_cell $eco(slew_mend_buffer) -load_pins [list $load_name] -location [list $x $y] \
-          -buffer_name $name -net_name ${name}_net
-        set repeater [[[$load getNet] getFirstOutput] getInst]
-        set load [$repeater findITerm A]
-      }
-      lappend eco_nets $net
-      puts [format "Slew mend: %d repeaters from %s to %s, %.1f ps at the slow corner" $count \
-        [[$driver getInst] getName] $pin_name $slew]
-      incr mended
-    }
-  }
-  puts "Slew mend: repeaters on $mended pins over $limit ps"
-}
-
 # Hold every pin to the level's slew limit where the level sets one, so that the
 # repair also sees slow edges at the inputs of hardened blocks, whose timing
 # models carry no limit of their own. The repair aims its margin below this

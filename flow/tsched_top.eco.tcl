@@ -46,12 +46,6 @@ set eco(block_input_slew) 250
 set eco(block_input_rounds) {2}
 set eco(block_input_buffer) BUFx4_ASAP7_75t_L
 
-# In the hold round, after the last full routing, put repeaters on every net
-# with a load pin over the 320 ps limit on that routing's extracted wires
-# (flow/eco.tcl, slew mend)
-set eco(slew_mend_rounds) {3}
-set eco(slew_mend_buffer) BUFx4_ASAP7_75t_L
-
 # Bring the partitions' port registers to the registers' mean on the routed
 # trunk with pad buffers ahead of the partitions' clock pins or the registers'
 # tree, at most this many in all, each of the size that serves best
