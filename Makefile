@@ -144,9 +144,14 @@ $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb flow/common.tcl flow/%.cfg.tcl flo
 	$(call stamp,rounds $(ECO_ROUNDS_$*) hold round $(ECO_HOLD_ROUND_$*))
 
 # A hold round after the threshold swap, on the last routing's extracted wires,
-# that routes only what it changes (flow/eco.tcl, eco(hold_rounds))
+# that routes only what it changes (flow/eco.tcl, eco(hold_rounds)). The top
+# leaves it out: in run keep-1 its routing of two hold buffers at the
+# partitions' port-ready pins left six shorts and end-of-line spacings on M2
+# (beside u_port0's port-ready input buffer, and on a scan-enable net of port
+# 1's queue) through three routings of the named nets, for hold misses of 2.6
+# and 2.4 ps at the fast corner that the swap's hold pass leaves
 ECO_HOLD_ROUND_tsched_part ?= 0
-ECO_HOLD_ROUND_tsched_top ?= 1
+ECO_HOLD_ROUND_tsched_top ?= 0
 define eco_hold_round
 	$(call run_step,$(1),5_9_eco_hold,ECO_ROUND=3 SOURCE_DB=$(BUILD)/$(1)/5_eco.odb SPEF=$(BUILD)/$(1)/5_eco.spef \
 	  OUTPUT=5_eco_3 $(OPENROAD) flow/eco.tcl)
