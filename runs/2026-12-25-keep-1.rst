@@ -206,3 +206,121 @@ Pictures: ``runs/pictures/tsched_top_keep1_routed.png``, the top after its
 routing stage, drawn by ``scripts/layout_picture.py`` from
 ``5_route.odb``. The partitions are those of run late-1, whose picture the
 README shows.
+
+Second session: the top's repair to its end
+-------------------------------------------
+
+Session of 2026-12-25 (18:54 to the landing), on the same machine and build
+folder. The top resumed at its second repair round (``make tsched_top
+THREADS=10``, commit d422f47), which ran once whole; everything after it was
+run on the flow of the commits named below, with the rounds and the
+partition held by ``make -o``, since changes to ``flow/eco.tcl`` and the
+Makefile's hold-round setting change the repair stamp that the rounds share
+(rounds 1 and 2 run neither change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - what
+     - result
+   * - top-keep round 2
+     - d422f47
+     - ``make tsched_top THREADS=10 -o build/tsched_part/5_route.odb -o
+       build/tsched_part/5_eco.odb``, resumed after round 1
+     - 48.0 min: trunk trim (one pad ahead of ``u_port0/clk``, 68.9 ps
+       from the registers' mean in all), SRAM trim (one pad), 70 block
+       inputs over 250 ps given repeaters, 42 slew buffers, 123 setup
+       endpoints (16 cells resized, 12 pin swaps), 10 hold buffers; the
+       hold mend left ``u_port0/dep_ready`` (+3.1 ps hold, 7.1 ps setup)
+       and ``u_port1/dep_ready`` (+3.9, 0.9); routed whole with 0
+       violations; on its extracted wires setup -103.2 ps, hold -0.9 ps,
+       TNS -515.6 ps, and three pins over 320 ps of slew
+       (``wire13539/A`` 639.5 ps)
+   * - top-keep swap
+     - d422f47
+     - the threshold swap's three sessions
+     - clock balance 3 swaps; hold pass 5 cells back to LVT (the input
+       buffers of ``dep0_ready`` and ``dep1_ready`` and three trunk
+       buffers); setup pass: no LVT cell on the worst path; slew pass 12
+       swaps; flow timing setup -88.9 ps (``u_port1/rst_n``), hold -2.6 ps,
+       TNS -419.4 ps
+   * - top-keep hold round
+     - d422f47
+     - the hold round (round 3): two hold buffers at
+       ``u_port1/dep_ready`` (-2.6 ps) and ``u_port0/dep_ready`` (-2.4 ps)
+     - stopped with FLW-0026: detailed routing (17.1 min) left six
+       violations on M2: a short of ``net10`` (``input11``, the port-ready
+       input buffer of port 0) with ``net215`` at (71.81, 3.31), and a
+       short and end-of-line spacings of ``net7913`` (a scan-enable net of
+       port 1's queue) with ``net7142`` and a flop of the queue at
+       (239.4 to 243.4, 137.6 to 137.9); the round had 0 violations in its
+       first pass
+   * - top-keep hold round, slew mend
+     - 1d8e59d
+     - the hold round with repeaters on each pin over 320 ps on the
+       round's extracted wires, and a second routing of the nets that the
+       router's report names
+     - 3 pins, 4 repeaters put on the line from each driver; the
+       placement moved them up to 58.1 um out of ``u_port0``'s outline;
+       routing left 121 violations (59 shorts on the first repeater's input
+       net); stopped in the second routing
+   * - top-keep hold round, retry
+     - 15d19b1
+     - the hold round with the slew mend taken out
+     - six violations again, and six after routing the four named nets
+       again; stopped in the third routing
+   * - top-keep final
+     - c131312
+     - the hold round left out (``ECO_HOLD_ROUND_tsched_top ?= 0``); fill,
+       GDS and DEF from the swap's database
+     - finish 39 s
+   * - judge-top-keep1
+     - c131312
+     - ``signoff run signoff/tsched_top.toml --only
+       slack,electrical,clocks,levels -j 8``
+     - setup -89.8 ps at ``u_port1/rst_n`` (19 of 17,192 endpoints,
+       -436.5 ps in all; ``u_port3`` -85.5, ``u_port0`` -73.5, ``u_port2``
+       -23.4, the register block -19.9 ps at ``departure_count[56]``),
+       hold -2.8 ps at ``u_port1/dep_ready`` (2 endpoints, func and
+       shift), slew: the three pins above (fail); clocks and levels pass
+   * - top-eco-keep
+     - c131312
+     - the ECO top's database and merged GDS, run by hand as
+       ``scripts/eco_layout.mk`` runs them (``make tsched_top_eco`` began
+       the top's threshold swap again and was stopped before it wrote
+       anything)
+     - database and GDS written
+   * - bumps-keep
+     - c131312
+     - ``make check-bumps`` on the final top
+     - pass
+   * - ci-keep3
+     - 15d19b1
+     - CI rehearsal (``.ci/run``, 14 threads, clean clone, empty HOME),
+       beside the hold round
+     - passed in about 16 minutes (physical 7 passed, 0 failed)
+
+The slew misses are wire-bound. On round 2's database and extracted wires a
+scratch session gave the three drivers (``wire13797`` to ``wire13799``,
+BUFx2 in the 5 um strip between the die's west edge and ``u_port0``) BUFx12f
+cells: the edges went from 639.5, 437.5 and 395.8 ps to 529.5, 355.6 and
+329.8 ps; a BUFx24 on the worst left 520.4 ps. That net carries 45.6 fF of
+wire to one load 140 um east, at ``u_port1``'s scan inputs. The first repair
+round's buffering of ``scan_in[9]`` to ``[11]`` put these drivers there, and
+the repair's slew pass judges the nets by their placement estimate. A fix
+places the repeaters along the nets' routes, or keeps the first round's
+buffers of the west-edge inputs out of that strip.
+
+The second setup trial of the routing stage (``KEEP_SETUP=2`` in
+``runs/trials/keep1_route_gr.tcl``: the held repair without pin swaps, then
+a repair with the tree free to sizing and pin swaps alone), at 4 threads
+beside round 2, ends with 42 setup endpoints under zero (22 in the register
+block) and TNS -972.3 ps, against 43, 23 and -976.1 ps without the second
+pass, with the same worst paths (``u_port3/rst_n`` -150.5 ps, ``g_bound``
+gates -31.7 ps). Pin swaps elsewhere gain almost nothing there, so holding
+the tree in the setup repair and skipping pin swaps would serve the flow.
+
+Pictures: ``runs/pictures/tsched_top_keep1_final.png``, the final top, drawn
+by ``scripts/layout_picture.py`` from ``6_final.odb``.

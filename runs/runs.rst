@@ -1429,3 +1429,14 @@ record of each run is named in the last column.
      - 0
      - -
      - Run keep-1: the top's hold repair kept off the reset tree, on a new machine
+   * - keep-1 top final
+     - tsched_top
+     - c131312
+     - second round, threshold swap and fill; hold round left out (its routing left six violations); judge-top-keep1 (signoff --only)
+     - -89.8 (sign-off)
+     - -436.5
+     - -2.8
+     - 0
+     - 0
+     - -
+     - Run keep-1: the top's hold repair kept off the reset tree, on a new machine

@@ -13,7 +13,8 @@
 #
 # With the tree's nets held, repair_timing stopped with ODB-0372 when a pin
 # swap tried to disconnect a load of a held net, so KEEP_SETUP=1 also skips
-# pin swaps.
+# pin swaps. KEEP_SETUP=2 then runs a second setup repair with the tree free,
+# to sizing and pin swaps only (no buffering, cloning or buffer removal).
 source flow/common.tcl
 source flow/hold_keep.tcl
 set keep_setup $::env(KEEP_SETUP)
@@ -36,7 +37,15 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-if {$keep_setup} {
+if {$keep_setup == 2} {
+  set held_setup [hold_keep_begin]
+  repair_timing -skip_pin_swap -setup -setup_margin $cts(setup_margin) -repair_tns $route(repair_tns)
+  hold_keep_end $held_setup
+  report_worst_slack -max -digits 1
+  report_tns -digits 1
+  repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -setup_margin $cts(setup_margin) \
+    -repair_tns $route(repair_tns)
+} elseif {$keep_setup} {
   set held_setup [hold_keep_begin]
   repair_timing -skip_pin_swap -setup -setup_margin $cts(setup_margin) -repair_tns $route(repair_tns)
   hold_keep_end $held_setup
