@@ -301,6 +301,43 @@ Makefile's hold-round setting change the repair stamp that the rounds share
      - CI rehearsal (``.ci/run``, 14 threads, clean clone, empty HOME),
        beside the hold round
      - passed in about 16 minutes (physical 7 passed, 0 failed)
+   * - signoff-top-15
+     - c131312
+     - ``signoff run signoff/tsched_top.toml -j 8 --record``
+     - **SIGNOFF OPEN** (open: slack, electrical; 27 passed): setup
+       -89.8 ps, hold -2.8 ps, slew 639.5 ps at ``wire13539/A``, each as
+       listed; IR drop 1.53%, clock slew 49.3 ps, port skew 38.0 ps,
+       power 227.9 mW, 180,518 cells over both levels, mutants 30 of 30 and
+       20 of 20, DRC (0 violations on 279 of 1,392 windows), LVS,
+       equivalence, gate simulation, clocks, crossings and levels pass;
+       41.5 min at 8 jobs beside the ECO top's runs
+   * - signoff-top-eco-8
+     - c131312
+     - ``signoff run signoff/tsched_top_eco.toml -j 5 --record``
+     - stopped: power and ir ended with ERROR, since the ECO top's
+       configuration reads the ECO partition's report from
+       ``build/signoff/tsched_part_eco/report.json``, where ``make
+       signoff`` writes it, and this build's ECO partition sign-off had
+       gone to ``signoff-part-eco-13``; that folder is now linked there
+       in the build folder (not committed)
+   * - flat-keep
+     - c131312
+     - ``make THREADS=2 check-flat-timing`` on the final levels
+     - fails: slow corner setup -99.7 ps from ``rst_n`` into
+       ``u_port3``'s validity counts (TNS -104,308.7 ps over the
+       partitions' reset endpoints), hold +5.3 ps, port-ready setup 18.9
+       to 21.2 ps; fast corner hold -4.9 ps from ``dep1_ready`` into
+       ``u_port1``'s deadline sorter (``dep0_ready`` -3.2 ps, ports 2
+       and 3 +4.5 and +4.6 ps), setup +65.3 ps
+   * - handoff-keep
+     - c131312
+     - ``make handoff THREADS=2`` with the four final databases held by
+       ``-o``
+     - views of both revisions written
+   * - eco-room-keep
+     - c131312
+     - ``make check-eco-room`` on keep-1's partition
+     - pass: 102.0 ps, 306.1 um^2, as late-1
 
 The slew misses are wire-bound. On round 2's database and extracted wires a
 scratch session gave the three drivers (``wire13797`` to ``wire13799``,

@@ -1440,3 +1440,14 @@ record of each run is named in the last column.
      - 0
      - -
      - Run keep-1: the top's hold repair kept off the reset tree, on a new machine
+   * - signoff-top-15
+     - tsched_top
+     - c131312
+     - keep-1's final top; SIGNOFF OPEN (slack and electrical, as listed); DRC, LVS, IR drop 1.53%, clocks, levels pass
+     - -89.8 (sign-off)
+     - -
+     - -2.8
+     - 0
+     - 0
+     - 4,628.9 (cells)
+     - Run keep-1: the top's hold repair kept off the reset tree, on a new machine

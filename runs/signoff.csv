@@ -30,18 +30,18 @@ tsched_part_eco,timed_endpoints,29954
 tsched_part_eco,wire_length_um,236541
 tsched_top,bench_departures_per_kcycle,1000
 tsched_top,bench_insert_cycles,9
-tsched_top,cell_area_um2,4609.95
+tsched_top,cell_area_um2,4628.89
 tsched_top,core_area_um2,134165
 tsched_top,die_area_um2,135919
 tsched_top,excepted_endpoints,0
 tsched_top,exceptions,1
-tsched_top,hold_slack_ns,-0.004369
+tsched_top,hold_slack_ns,-0.002813
 tsched_top,period_ns,1.111
-tsched_top,power_mw,224.624
-tsched_top,setup_slack_ns,-0.076751
+tsched_top,power_mw,227.897
+tsched_top,setup_slack_ns,-0.0898
 tsched_top,synth_cells,28215
 tsched_top,timed_endpoints,29508
-tsched_top,wire_length_um,412761
+tsched_top,wire_length_um,414309
 tsched_top_eco,bench_departures_per_kcycle,1000
 tsched_top_eco,bench_insert_cycles,9
 tsched_top_eco,cell_area_um2,4583
