@@ -320,6 +320,24 @@ Makefile's hold-round setting change the repair stamp that the rounds share
        signoff`` writes it, and this build's ECO partition sign-off had
        gone to ``signoff-part-eco-13``; that folder is now linked there
        in the build folder (not committed)
+   * - signoff-top-eco-9
+     - c131312
+     - ``signoff run signoff/tsched_top_eco.toml -j 5 --record``, with
+       the ECO partition's report linked where the configuration reads it
+     - **SIGNOFF OPEN** (open: slack, electrical; 28 passed): setup
+       -89.5 ps on ``rst_n`` (19 endpoints), hold -3.0 ps at
+       ``u_port1/dep_ready``, the three slew misses; IR drop 1.52%, clock
+       slew 49.3 ps, port skew 38.0 ps, power 226.4 mW, frozen (0
+       changes), DRC, LVS, equivalence, gate simulation and levels pass;
+       mutants 29 of 30 and 20 of 20: survivor
+       ``u_port3.u_elig.take_arrival[17]`` held at 1 in the burst
+       allowance's arrival compare (``take_less``), with no test added
+       for it in this run; 61 min at 5 jobs
+   * - ci-keep4
+     - a02b7f2
+     - CI rehearsal (``.ci/run``, 14 threads, clean clone, empty HOME),
+       beside the ECO top's sign-off
+     - passed in about 15 minutes (physical 7 passed, 0 failed)
    * - flat-keep
      - c131312
      - ``make THREADS=2 check-flat-timing`` on the final levels

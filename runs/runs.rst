@@ -1451,3 +1451,14 @@ record of each run is named in the last column.
      - 0
      - 4,628.9 (cells)
      - Run keep-1: the top's hold repair kept off the reset tree, on a new machine
+   * - signoff-top-eco-9
+     - tsched_top_eco
+     - c131312
+     - keep-1's ECO top; SIGNOFF OPEN (slack and electrical, as listed); frozen, DRC, LVS, IR drop 1.52%, levels pass; mutants 29 of 30
+     - -89.5 (sign-off)
+     - -
+     - -3.0
+     - 0
+     - 0
+     - -
+     - Run keep-1: the top's hold repair kept off the reset tree, on a new machine

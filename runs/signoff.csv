@@ -44,16 +44,16 @@ tsched_top,timed_endpoints,29508
 tsched_top,wire_length_um,414309
 tsched_top_eco,bench_departures_per_kcycle,1000
 tsched_top_eco,bench_insert_cycles,9
-tsched_top_eco,cell_area_um2,4583
+tsched_top_eco,cell_area_um2,4628.89
 tsched_top_eco,core_area_um2,134165
 tsched_top_eco,die_area_um2,135919
 tsched_top_eco,eco_cells,0
 tsched_top_eco,excepted_endpoints,0
 tsched_top_eco,exceptions,1
-tsched_top_eco,hold_slack_ns,-0.006938
+tsched_top_eco,hold_slack_ns,-0.002993
 tsched_top_eco,period_ns,1.111
-tsched_top_eco,power_mw,223.238
-tsched_top_eco,setup_slack_ns,0.004765
-tsched_top_eco,synth_cells,28089
-tsched_top_eco,timed_endpoints,29428
-tsched_top_eco,wire_length_um,411317
+tsched_top_eco,power_mw,226.361
+tsched_top_eco,setup_slack_ns,-0.089547
+tsched_top_eco,synth_cells,28215
+tsched_top_eco,timed_endpoints,29508
+tsched_top_eco,wire_length_um,414309

@@ -13,9 +13,10 @@ one hardened partition, `tsched_part`, placed four times with four flow-state SR
 ## Status
 
 The design is **not signed off** as a whole. On the present RTL the base partition (signoff-part-20) and
-the ECO partition (signoff-part-eco-13) are **SIGNOFF PASS**; the top was routed on them, its first
-repair round ended and its second was stopped for this landing, so the top and the ECO top are not
-signed off.
+the ECO partition (signoff-part-eco-13) are **SIGNOFF PASS**. The top (signoff-top-15) and the ECO top
+(signoff-top-eco-9) are both **SIGNOFF OPEN**: every check passes but slack and electrical, whose
+three misses `signoff/pending` lists: `rst_n` misses its 500 ps budget, two port-ready inputs miss hold
+by up to 3.0 ps, and three scan-input repeaters see more than 320 ps of slew.
 
 The RTL changed at commit a160a1d (issue 26): the register port no longer takes an access at the aclk
 edge that starts a core reset, and each port's queue grants its skid heads oldest first (design review
@@ -23,11 +24,11 @@ V3). `rst_n` is timed at the interface's 500 ps at the top (e817850). At commits
 every entry that becomes late stores a 9-bit count of the cycles in which entries became late, and late
 entries leave in the order in which they became late (design review V1, specification, Late entries).
 The figures below come from run **keep-1** (record "Run keep-1: the top's hold repair kept off the reset
-tree, on a new machine"), which built every level again from an empty build folder at commit 97fe03e.
-The partitions' flow inputs are those of run late-1 (ab8886b, ECO patch 3f13d18), and their sign-off
-figures equal late-1's (signoff-part-19, signoff-part-eco-12). The top's hold repair is now kept off
-`rst_n`'s buffer tree (a95311e); the top's last sign-off (signoff-top-14, run core-1) is of the RTL
-before the late order count and no longer describes the design.
+tree, on a new machine"), which built every level again from an empty build folder at commit 97fe03e
+and finished the top on the flow of commit c131312. The partitions' flow inputs are those of run late-1
+(ab8886b, ECO patch 3f13d18), and their sign-off figures equal late-1's (signoff-part-19,
+signoff-part-eco-12). The top's hold repair is kept off `rst_n`'s buffer tree (a95311e), and the top
+leaves out its hold round (c131312), whose routing left six violations in this run.
 
 * Base partition: **SIGNOFF PASS** (signoff-part-20, 97fe03e): die 135.00 x 111.24 um (15,017 um^2),
   49.5% at the start, setup +1.5 ps (`u_dsort.deadline[228]`), hold +9.6 ps, port skew 25.2 ps, clock
@@ -37,17 +38,21 @@ before the late order count and no longer describes the design.
   removed (at most 400 added and moved); setup +0.6 ps, hold +7.6 ps, port skew 25.6 ps, clock slew 31.5 ps,
   IR drop 0.90%, power 39.2 mW, mutants 26 of 30 and 19 of 20, frozen check, DRC, LVS, equivalence and gate
   simulation pass.
-* Top (97fe03e): routed with no violations; the routing stage's hold repair is kept off `rst_n`'s buffer
-  tree, which now holds no delay cell (run late-1 had a 131 ps one right after its input buffer). Its
-  first repair round ended (flow timing on extracted wires: setup -123.7 ps, hold +3.3 ps) and its
-  second was stopped in its detailed routing for this landing; not signed off. `rst_n` misses at the
-  partitions' pins (-52 to -123 ps) and at 91 reset registers and clock gates of the register block
-  (-56.7 ps), behind a buffer that the routing stage's setup repair put on the `rst_n` trunk (open
-  items).
-* ECO top: not built on this partition.
-* Flat timing, the bump map check and the hand-off views were not run on this RTL. The eco-room check
-  passed on run late-1's partition (102.0 ps and 306.1 um^2 beside the SRAMs); it was not run again on
-  keep-1's rebuild of it.
+* Top: **SIGNOFF OPEN** (signoff-top-15, c131312): setup -89.8 ps at `u_port1/rst_n` (19
+  endpoints, all on `rst_n`), hold -2.8 ps at `u_port1/dep_ready` (2 endpoints), slew 639.5 ps at
+  `wire13539/A` (3 pins), all three listed; IR drop 1.53%, clock slew 49.3 ps, port skew 38.0 ps, power
+  227.9 mW, 180,518 cells over both levels, mutants 30 of 30 and 20 of 20; DRC, LVS, equivalence, gate
+  simulation, clocks, crossings and levels pass.
+* ECO top: **SIGNOFF OPEN** (signoff-top-eco-9, c131312): the frozen top with the ECO partition's
+  layout merged in; setup -89.5 ps on `rst_n`, hold -3.0 ps at
+  `u_port1/dep_ready`, the same three slew misses, all listed; IR drop 1.52%, clock slew 49.3 ps, port
+  skew 38.0 ps, power 226.4 mW, mutants 29 of 30 (one survivor, open items) and 20 of 20; frozen check
+  (0 changes), DRC, LVS, equivalence, gate simulation and levels pass.
+* Flat timing (`make check-flat-timing`, keep-1's final levels) fails: at the slow corner setup
+  -99.7 ps from `rst_n` into `u_port3`'s validity counts (the `rst_n` miss, seen flat), at the fast
+  corner hold -4.9 ps from `dep1_ready` into `u_port1`'s deadline sorter (open items). The bump map
+  check passes, and the hand-off views of both revisions were written (`make handoff`). The eco-room
+  check passes on keep-1's partition (102.0 ps and 306.1 um^2 beside the SRAMs).
 
 The RTL is frozen at commit a160a1d: from there, an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
@@ -57,53 +62,64 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
 
 | target | specification | base revision | ECO revision | source |
 |---|---|---|---|---|
-| testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at the partition | signoff-part-20, signoff-part-eco-13, CI rehearsal of 97fe03e (keep-1) |
+| testbench runs on the RTL | all pass | 12 of 12 at both levels | 12 of 12 at both levels | signoff-part-20, signoff-part-eco-13, signoff-top-15, signoff-top-eco-9 (keep-1) |
 | sustained departures per port | 1,000 per 1,000 cycles | 1,000 | 1,000 | bench workload |
 | enqueue to insertion without contention | at most 11 cycles | 9 | 9 | bench workload |
-| coverage of lines and branches | 90% | pass at both levels | pass | signoff-part-20, signoff-part-eco-13, CI rehearsal of 97fe03e (keep-1) |
-| mutants caught, all and control | 85% and 70% | partition 26 of 30 (86.7%) and 20 of 20; top 30 of 30 and 20 of 20 | partition 26 of 30 and 19 of 20 | signoff-part-20, signoff-part-eco-13, CI rehearsal of 97fe03e (keep-1) |
+| coverage of lines and branches | 90% | pass at both levels | pass at both levels | signoff-part-20, signoff-part-eco-13, signoff-top-15, signoff-top-eco-9 (keep-1) |
+| mutants caught, all and control | 85% and 70% | partition 26 of 30 (86.7%) and 20 of 20; top 30 of 30 and 20 of 20 | partition 26 of 30 and 19 of 20; top 29 of 30 (96.7%) and 20 of 20 | signoff-part-20, signoff-part-eco-13, signoff-top-15, signoff-top-eco-9 (keep-1) |
 | partition setup, slow corner | 0 ps or better | +1.5 ps | +0.6 ps | signoff-part-20, signoff-part-eco-13 (keep-1) |
 | partition hold, fast corner | 0 ps or better | +9.6 ps | +7.6 ps | signoff-part-20, signoff-part-eco-13 (keep-1) |
 | partition IR drop | 1% | 0.90% | 0.90% | signoff-part-20, signoff-part-eco-13 (keep-1) |
 | partition DRC, LVS, equivalence, clocks | clean | pass | pass | signoff-part-20, signoff-part-eco-13 (keep-1) |
 | partition utilization at the start | 47% | 49.5% on the fixed core (die at most 15,100 um^2) | | floorplan stage of late-1 and keep-1 |
 | ECO cells added and moved per partition | at most 400 | | 359 added, 0 moved, 244 removed | ECO patch stage of late-1 and keep-1 |
-| `rst_n` at the top, 500 ps budget | met | not signed off on this RTL; after the first repair round -52 to -123 ps at the partitions' pins and -56.7 ps at the register block (keep-1, flow timing); -76.8 ps at sign-off on the RTL before the count (core-1) | not built | top-keep of keep-1; signoff-top-14 (core-1) |
-| top setup, hold, slew, IR drop, clock slew, port skew | as limited | not signed off on this RTL | not built | |
-| flat timing across the hierarchy | setup and hold met | not run on this RTL | not run | |
-| flow-state SRAM to eligible time | 80 ps for the ECO | +102.0 ps, 306.1 um^2 free beside the SRAMs (pass) | +93.8 ps after the patch | `make check-eco-room` and the ECO patch stage of late-1 |
+| `rst_n` at the top, 500 ps budget | met | -89.8 ps at `u_port1/rst_n` (19 endpoints: the four partitions' pins, -23.4 to -89.8 ps, and the register block, -19.9 ps; listed) | -89.5 ps (19 endpoints; listed) | signoff-top-15, signoff-top-eco-9 (keep-1) |
+| top setup, slow corner | 0 ps or better | -89.8 ps (`rst_n` alone; listed) | -89.5 ps (`rst_n` alone; listed) | signoff-top-15, signoff-top-eco-9 (keep-1) |
+| top hold, fast corner | 0 ps or better | -2.8 ps at `u_port1/dep_ready` (2 endpoints; listed) | -3.0 ps (2 endpoints; listed) | signoff-top-15, signoff-top-eco-9 (keep-1) |
+| top slew | 320 ps | 639.5 ps at `wire13539/A` (3 pins; listed) | as the top | signoff-top-15, signoff-top-eco-9 (keep-1) |
+| top IR drop, clock slew, port skew, DRC, LVS, equivalence | as limited | IR drop 1.53%, clock slew 49.3 ps, port skew 38.0 ps; DRC, LVS, equivalence pass | IR drop 1.52%, clock slew 49.3 ps, port skew 38.0 ps; DRC, LVS, equivalence, frozen pass | signoff-top-15, signoff-top-eco-9 (keep-1) |
+| flat timing across the hierarchy | setup and hold met | slow setup -99.7 ps (`rst_n`), fast hold -4.9 ps (`dep1_ready`); fails | not run | `make check-flat-timing` on keep-1's final levels |
+| flow-state SRAM to eligible time | 80 ps for the ECO | +102.0 ps, 306.1 um^2 free beside the SRAMs (pass) | +93.8 ps after the patch | `make check-eco-room` on keep-1's partition; the ECO patch stage of late-1 and keep-1 |
 | scan chains | at most 1,000 flops | 974 in the partition's longest chain (5,841 flops in six chains) | | floorplan check of late-1; the same chains in keep-1 |
 | four-state reset | no control output unknown | pass | pass | CI rehearsal of 97fe03e (keep-1) |
-| power | | partition 39.6 mW | partition 39.2 mW | signoff-part-20, signoff-part-eco-13 (keep-1) |
+| power | | partition 39.6 mW; top 227.9 mW | partition 39.2 mW; top 226.4 mW | signoff-part-20, signoff-part-eco-13, signoff-top-15, signoff-top-eco-9 (keep-1) |
 
 ### Open items
 
-* The top and the ECO top are not signed off on the present RTL. Run keep-1 routed the top on the
-  partition (no violations) and its second repair round was stopped for this landing; `make tsched_top`
-  resumes at that round (each round is its own target since 0064bef), and `make tsched_top_eco` and both
-  top sign-offs follow. After the first round the flow reads 99 setup endpoints under zero: the
-  partitions' `rst_n` pins, 91 `rst_n`-reset registers and clock gates of the register block (worst
-  -56.7 ps at `u_csr.enqueue_count[126]`), and the port-ready inputs of ports 0 and 1 (-6.4 and -3.3 ps).
-  The register block's paths cross a BUFx2 that the routing stage's setup repair put on the `rst_n`
-  trunk (`rebuffer12322`, 74.7 ps with its input wire). A trial at global routing that keeps the setup
-  repair off the tree too (and skips pin swaps, since the repair otherwise stops on a held net) ends with
-  43 endpoints under zero instead of 278, 23 of them in the register block (its clock gates -31.7 ps)
-  instead of 247 (-65.2 ps), and TNS -976.1 ps instead of -6,300.8 ps (record "Run keep-1", Trial at
-  global routing); it is not yet in the flow.
-* `rst_n` at 500 ps does not fit: the top missed by 76.8 ps at `u_port3/rst_n` on run core-1
-  (signoff-top-14, the RTL before the late order count), by 43 to 106 ps at the partitions' pins at
-  run late-1's global routing, and by 52 to 123 ps there after run keep-1's first repair round. The
+* `rst_n` at 500 ps does not fit: signoff-top-15 misses by 89.8 ps at `u_port1/rst_n` (85.5, 73.5 and
+  23.4 ps at `u_port3`, `u_port0` and `u_port2`) and by up to 19.9 ps at `rst_n`-reset registers of the
+  register block, 19 endpoints in all; flat timing reads -99.7 ps at `u_port3`'s validity counts. The
   partitions' `rst_n` pins lie up to 338 um from the top's pin, and the top's reset tree takes 140 to
-  210 ps to them; inside the partition the worst `rst_n` path ends at the
-  deadline sorter's clock gate enable, whose clock arrives about 140 ps before the registers' reference,
-  and the validity counts' synchronous resets follow close behind. A partition built to 750 ps missed by
-  96 ps (run mend-1). Meeting it needs a change of architecture (clock-gate enables and synchronous
-  resets fed from a reset register, which changes the shortest reset the block accepts) or of the budget.
+  210 ps to them; inside the partition the worst `rst_n` path ends at the deadline sorter's clock gate
+  enable, whose clock arrives about 140 ps before the registers' reference, and the validity counts'
+  synchronous resets follow close behind. A partition built to 750 ps missed by 96 ps (run mend-1).
+  Meeting it needs a change of architecture (clock-gate enables and synchronous resets fed from a reset
+  register, which changes the shortest reset the block accepts) or of the budget. The routing stage's
+  setup repair also puts a buffer on the `rst_n` trunk that costs the register block's reset paths
+  about 75 ps; a trial at global routing that keeps the setup repair off the tree (and skips pin swaps,
+  since the repair otherwise stops on a held net) leaves 43 endpoints under zero instead of 278 and TNS
+  -976.1 ps instead of -6,300.8 ps, and a second repair with the tree free to sizing and pin swaps
+  changes almost nothing (42 endpoints; record "Run keep-1", both trials); it is not yet in the flow.
+* Hold at the port-ready inputs of ports 0 and 1 misses by 2.8 and about 2.6 ps at the fast corner
+  (signoff-top-15, func and shift), and by 4.9 and 3.2 ps in flat timing. The second repair round left
+  both at +3.1 and +3.9 ps with 7.1 and 0.9 ps of setup, under the 15 ps room that its SLVT hold buffer
+  needs, and the threshold swap's hold pass took them under zero. The hold round that mended them with
+  two buffers is left out (c131312): its routing left six shorts and end-of-line spacings on M2 (beside
+  `u_port0`'s port-ready input buffer, and on a scan-enable net of port 1's queue) through three
+  routings of the nets that the router named.
+* Three scan inputs of `u_port1` arrive over the 320 ps slew limit at the repeaters ahead of them
+  (`wire13539/A` 639.5 ps, `wire13534/A` 437.5 ps, `wire13540/A` 395.8 ps at the slow corner): a
+  BUFx2 in the 5 um strip between the die's west edge and `u_port0` drives about 140 um to each. The
+  first repair round's buffering of `scan_in[9]` to `[11]` puts these drivers there, and the repair's
+  slew pass judges the nets by their placement estimate. Upsizing the drivers leaves 520 ps, and
+  repeaters on the straight line fell inside `u_port0` (1d8e59d, taken out at 15d19b1); the repeaters
+  belong along the nets' routes.
+* One of the ECO top's 30 sampled mutants survives every test (signoff-top-eco-9): bit 17 of
+  `u_port3.u_elig.take_arrival` held at 1 in the burst allowance's arrival compare (`take_less`, ECO
+  RTL of the eligibility unit). No test was added for it in this run.
 * The partition starts at 49.5% utilization against the requirements' 47%: the late order count added
   459 flops, and the locked die area (at most 15,100 um^2) holds the core at 132.84 x 109.08 um, which
   at 47% would need three more 1.08 um steps of width and one of height (specification, Partition).
-* The top's later hold mend now falls back to an SLVT buffer where setup is short for the LVT one
-  (86438bd); no run has yet reached the later round with it.
 * The directed review bench `late_join` fails: it expects the late head to depart first, which the room
   rule does not allow (it departs fourth at the earliest). `late_order` and `grant_order` pass.
 * Four of the partition's 30 sampled mutants survive every test and are taken as equivalent, without a
@@ -121,7 +137,11 @@ the fast corner for hold. `runs/signoff.csv` holds the rows that the sign-off ru
   limit, would then differ from the design.
 * Commits from c98baa7 on have not run through one `make signoff` from a clean checkout. Run keep-1 built
   every level from an empty build folder with `make` and found that the partition's build stopped at
-  its mend stage for want of a rule for the repaired SPEF (mended at 97fe03e).
+  its mend stage for want of a rule for the repaired SPEF (mended at 97fe03e). Its top was finished with
+  `make -o` holding the repair rounds and the partition, since the later changes to `flow/eco.tcl` and
+  to the hold-round setting change the repair stamp that the rounds share (neither changes what the
+  rounds do), and `make tsched_top_eco` on that build began the top's threshold swap again, so the ECO
+  top was built by hand as its recipe runs (record "Run keep-1").
 * The crossbar sits in one cluster in the middle of the strip rather than above each port's partition:
   regions per queue and channel missed setup by 373 ps without routing globally (record "Top-level
   placement along the data flow").
